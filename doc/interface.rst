@@ -1,0 +1,207 @@
+..
+   ==========================================================================
+   interface.rst : carme-lsa ports, registers and collision rules
+   ==========================================================================
+
+=========================
+carme-lsa interface
+=========================
+
+1. Ports
+========
+
+Every port is listed below with its clock. Budgets are counted from the mean
+clock arrival at the port registers and apply in mode ``func``. NUM_VC is 8.
+
+1.1 Lane
+--------
+
+The lane ports face the adjacent PHY's lane layer on the east edge. The lane
+protocol is given in the specification, section 4.
+
+.. table:: Lane ports (core_clk, 4.8 ns in and out)
+
+   ==================  ===  =====  =================================================
+   Port                Dir  Width  Function
+   ==================  ===  =====  =================================================
+   lane_in_data        in   32     received word, byte 0 in [7:0] and first in time
+   lane_in_k           in   4      K flag for each byte
+   lane_in_valid       in   1      a word is present; at most 15 cycles in 16
+   lane_out_data       out  32     transmitted word
+   lane_out_k          out  4      K flag for each byte
+   lane_out_valid      out  1      low in one cycle in 16, high in the others
+   ==================  ===  =====  =================================================
+
+The lane layer has no ready signal. The block takes every valid word on
+lane_in, and the lane layer takes every valid word on lane_out.
+
+1.2 Model
+---------
+
+The model ports face the payload model on the west edge.
+
+.. table:: Model ports (model_clk, 25 ns in and out)
+
+   ==================  ===  ======  ===============================================
+   Port                Dir  Width   Function
+   ==================  ===  ======  ===============================================
+   model_in_data       in   36      four N-chars, N-char i in [9i+8:9i]
+   model_in_vc         in   4       VC of the word
+   model_in_valid      in   1       a word is offered
+   model_in_ready      out  NUM_VC  bit v: a word on VC v is taken
+   model_out_data      out  36      four N-chars
+   model_out_vc        out  4       VC of the word
+   model_out_valid     out  1       a word is delivered in this cycle
+   model_out_ready     in   NUM_VC  bit v: the payload can take 16 more words on VC v
+   ==================  ===  ======  ===============================================
+
+A word on model_in transfers in a cycle in which model_in_valid is high and
+bit model_in_vc of model_in_ready is high. model_in_ready is registered and
+never depends on model_in_vc. A word with model_in_vc at or above NUM_VC is
+never taken.
+
+A word on model_out transfers in every cycle in which model_out_valid is
+high. The payload holds bit v of model_out_ready high only while it can take
+at least 16 more words on VC v, and the block sends no word on VC v while the
+bit is low and the words already on their way have been delivered (at most
+15 follow a falling bit).
+
+A control N-char has bit 9i+8 set, with value 00 for EOP, 01 for EEP and 02
+for FILL. A packet ends with the word that holds its EOP or EEP. The N-chars
+after the end in that word are FILL.
+
+1.3 Control ring
+----------------
+
+.. table:: Ring ports (ring_clk, 45 ns in and out)
+
+   ==================  ===  =====  ================================================
+   Port                Dir  Width  Function
+   ==================  ===  =====  ================================================
+   ring_in_data        in   8      frame byte from the previous node
+   ring_in_frame       in   1      high for the 8 bytes of a frame
+   ring_out_data       out  8      frame byte to the next node
+   ring_out_frame      out  1      high for the 8 bytes of a frame
+   ==================  ===  =====  ================================================
+
+The ring frame is given in the specification, section 11. Between frames
+ring_out_data is zero.
+
+1.4 Passing bus
+---------------
+
+The passing bus goes from the trace-capture block, south of the block, to the
+DRAM controller north of it, through two core_clk register stages. Its data
+and byte enables have no reset; its valid is cleared by core_rst_n.
+
+.. table:: Passing-bus ports (core_clk, 6.6 ns in and out)
+
+   ==================  ===  =====  ======================================
+   Port                Dir  Width  Function
+   ==================  ===  =====  ======================================
+   pass_in_data        in   128    write data, south edge
+   pass_in_be          in   16     byte enables
+   pass_in_valid       in   1      write request
+   pass_out_data       out  128    write data, north edge, two cycles later
+   pass_out_be         out  16     byte enables
+   pass_out_valid      out  1      write request
+   ==================  ===  =====  ======================================
+
+1.5 Clocks, resets and test
+---------------------------
+
+.. table:: Clock, reset and test ports
+
+   ==================  ===  =====  =========================================================
+   Port                Dir  Width  Function
+   ==================  ===  =====  =========================================================
+   core_clk            in   1      83.3 MHz, east edge
+   core_rst_n          in   1      asynchronous, active low, east edge
+   model_clk           in   1      20 MHz, west edge
+   model_rst_n         in   1      asynchronous, active low
+   ring_clk            in   1      10 MHz, west edge
+   ring_rst_n          in   1      asynchronous, active low
+   scan_en             in   1      shift enable
+   scan_mode           in   1      1 in every test mode; bypasses the reset synchronizers
+   scan_in             in   16     chain inputs
+   scan_out            out  16     chain outputs, low until the chains are stitched
+   ==================  ===  =====  =========================================================
+
+2. Registers
+============
+
+Registers are 32 bits wide at 16-bit word addresses, reached over the control
+ring. Bits not listed read as zero and ignore writes. A read or write of an
+address that is not listed returns the error flag, and a read returns zero.
+
+.. table:: Register map
+
+   ================  ==========  ======  ====================================================
+   Address           Name        Access  Content
+   ================  ==========  ======  ====================================================
+   0000              ID          R       [31:16] 4C53, [15:8] revision 01, [7:0] NUM_VC
+   0001              LINK_CTRL   W       [0] 1 restarts link initialisation; reads as zero
+   0002              LINK_STAT   R       [1:0] state (0 REQUEST, 1 ACKNOWLEDGE, 2 RUN),
+                                         [4] replay running, [11:8] frames in flight,
+                                         [21:16] schedule slot
+   0003              SLOT_LEN    RW      [15:0] schedule slot length in cycles, reset 1024;
+                                         0 is taken as 1
+   0010 + v          VC_CFG      RW      [2:0] priority, 0 highest, reset 0;
+                                         [15:8] bandwidth reservation R, reset 0
+   0020 + v          VC_STAT     R       [2:0] credits, [6:4] free receive slots,
+                                         [9:8] closed transmit slots, [23:16] count F
+   0040 + s          SCHED       RW      [NUM_VC-1:0] VCs allowed in slot s (0 to 63),
+                                         reset all ones
+   0080              FRAMES_TX   RC      first transmissions
+   0081              FRAMES_RX   RC      frames accepted
+   0082              REPLAYED    RC      frames sent again
+   0083              BAD_FRAMES  RC      frames with a CRC or framing error
+   0084              SEQ_ERRORS  RC      good frames with a sequence gap
+   0085              DUPLICATES  RC      good frames already accepted
+   0086              NACKS_TX    RC      NACKs sent
+   0087              NACKS_RX    RC      NACKs accepted
+   0088              TIMEOUTS    RC      replays started by the timer
+   0089              TOKEN_ERR   RC      ordered sets dropped for their check byte or code
+   008A              CREDIT_ERR  RC      good frames on a VC without a free slot
+   008B              LINK_INITS  RC      entries into REQUEST
+   ================  ==========  ======  ====================================================
+
+Counters (RC) are 16 bits, stop at FFFF, and are cleared by any write.
+
+3. Where requests meet
+======================
+
+The outcome of each case where two requests meet on one address or resource
+is given below.
+
+.. table:: Collision outcomes
+
+   ==========================================  ===============================================================
+   Case                                        Outcome
+   ==========================================  ===============================================================
+   Two VCs on one receive macro                Only one frame arrives at a time, so port 0 writes one VC. The
+                                               drain reads committed slots on port 1. A slot is never written
+                                               and read in one cycle, so the order is free.
+   A drain and a write in one slot             Cannot happen: a slot is written only while free and drained
+                                               only once committed.
+   A model word and a frame read on one        The word is written to the open slot on port 0 and the frame
+   transmit macro                              is read from a closed slot on port 1; the order is free.
+   A replay read and a first-transmission      Port 1 reads slot A+1 and port 0 writes slot N-1; they differ
+   write on the replay buffer                  because at most 8 frames are in flight.
+   A ring write and a counter event on one     The write clears the counter first and the event then counts,
+   counter in one cycle                        so the counter reads 1.
+   A ring write to VC_CFG, SCHED or SLOT_LEN   The arbitration in the write's cycle uses the old value, and
+   and an arbitration                          later ones the new value.
+   A token and a frame word in one lane slot   The token is sent and the frame word waits for the next slot.
+   Several tokens in one lane slot             INIT, then NACK, then ACK, then FCT; only the latest ACK of a
+                                               run of pending ACKs is sent, since ACKs are cumulative.
+   A link reset and a frame being received     The frame is discarded and not acknowledged.
+   A link reset and a frame being sent         The frame stops without EOF. A first transmission is sent again
+                                               whole from its transmit slot once the link runs; frames in the
+                                               replay buffer are dropped.
+   A link reset and a partial packet in a      The buffered words of the open packet are discarded; words
+   receive buffer                              already delivered to the model are not recalled.
+   A model word whose VC readiness falls in    The word transfers: readiness is registered, and a fall takes
+   the same cycle                              effect in the next cycle.
+   A ring frame while the core is in reset     The frame returns with done and error set and is not executed.
+   ==========================================  ===============================================================

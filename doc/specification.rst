@@ -1,0 +1,528 @@
+..
+   ==========================================================================
+   specification.rst : carme-lsa design specification
+   ==========================================================================
+
+=============================
+carme-lsa design specification
+=============================
+
+1. The design
+=============
+
+carme-lsa is the link speed adapter between one SpaceFibre lane and a
+payload model that runs on an FPGA at a quarter of the link's word rate. It
+is one flat hard block in sky130hd with seven 512x32 dual-port SRAMs, signed
+off as level ``carme_lsa``. The bridge chip carries two instances (nominal
+and redundant).
+
+The block moves one 32-bit word per core cycle in each direction. The lane
+side carries frames, flow-control tokens and acknowledgments as defined in
+section 4. The model side carries packets of 9-bit N-chars, four to a word,
+on eight virtual channels (VCs). Every port, register and collision rule that
+verification needs is given in the interface description; this document
+gives the protocol and the architecture.
+
+The sizing parameter is ``NUM_VC`` (8, accepted range 6 to 10). The buffer
+rules fix the macro count at ceil(NUM_VC/2) receive buffers, ceil(NUM_VC/4)
+transmit buffers and one replay buffer.
+
+.. table:: Main parameters
+
+   ====================  =========  ==========================================
+   Parameter             Value      Derivation
+   ====================  =========  ==========================================
+   NUM_VC                8          trial synthesis, section 12
+   Frame length          1 to 64    256 N-chars, four to a word
+   Receive slots a VC    4          one credit a frame, four credits a VC
+   Transmit slots a VC   2          two frames queued a VC
+   Replay window         8 frames   acknowledgment round trip on 100 m
+   Sequence number       8 bits     window of 8 within a modulus of 256
+   FCT count             8 bits     cumulative, modulo 256
+   Model FIFO depth      8 words    two-flop Gray pointers, section 10
+   Replay timeout        1024       core cycles without acknowledgment progress
+   FCT refresh interval  256        core cycles, one VC in turn
+   ====================  =========  ==========================================
+
+The replay window follows from the round trip. 100 m of fibre delays a word
+by about 500 ns each way, or 42 core cycles. A 64-word frame takes 66 lane
+words, or 70 cycles at 15 of 16. With about 20 cycles of pipeline at both
+ends, the acknowledgment of a frame returns about 174 cycles after its SOF,
+while 8 frames in flight cover 560 cycles.
+
+2. Clocks, resets and modes
+===========================
+
+Three clocks enter the block, each with its own active-low reset. Each reset
+is asserted asynchronously and released through a two-stage synchronizer in
+its own domain (``reset_sync``). ``scan_mode`` bypasses the synchronizers so
+that the raw reset pins control every register in test.
+
+.. table:: Clocks
+
+   ===========  ============================  ===========  =====================================
+   Clock        Period                        Reset        Domain contents
+   ===========  ============================  ===========  =====================================
+   core_clk     12.0 ns                       core_rst_n   framers, retry, arbiter, buffers,
+                                                           SRAMs, register file, passing bus
+   model_clk    50 ns, asynchronous           model_rst_n  model side of both FIFOs
+   ring_clk     100 ns, asynchronous          ring_rst_n   control ring node
+   ===========  ============================  ===========  =====================================
+
+Setup uncertainty is 0.36 ns and hold uncertainty 0.05 ns in every mode. In
+mode ``shift`` all three clocks run at 40 ns (25 MHz) with ``scan_en`` at 1.
+Each scan chain stays inside one clock domain, so no lockup latch is needed.
+Clock gates are sky130_fd_sc_hd__sdlclkp cells behind the ``clock_gate``
+wrapper, with SCE driven by ``scan_en``.
+
+2.1 Crossings
+-------------
+
+Crossings are of two kinds only. Data between core_clk and model_clk passes
+through the two asynchronous FIFOs of section 10. Register accesses between
+ring_clk and core_clk use a four-phase request and acknowledge handshake,
+with address, data and command held stable while the request is high.
+Every other signal that crosses is a static level taken through ``sync_2ff``:
+the peer-in-reset flags and the per-VC readiness levels of section 10.
+
+2.2 Reset of one domain alone
+-----------------------------
+
+A reset of one domain must not leave a crossing half open. Each FIFO half and
+each handshake end holds a peer-in-reset flag. The other domain's raw reset
+sets it asynchronously, and it is released through this domain's own
+synchronizer. The flag is not used directly. It is synchronized into the
+running domain, and only the synchronized copy closes the port, on an edge of
+the running domain's clock, so that a port signal never changes between two
+of its own clock edges. Each half reopens only when both halves are out of
+reset and the other half's pointers are known to be zero.
+
+The half that is reset clears its pointers only after the running half has
+closed its port. Until then the FIFO storage and the running half keep
+their state. A word that the model transfers in the two or three model
+cycles between the core's reset and the port's closing belongs to the packet
+that the reset cuts, and is discarded with it.
+
+.. table:: What a reset of one domain alone does
+
+   ============  ===================================================  =================================================
+   Reset         Inside the domain                                    Seen by the other domains
+   ============  ===================================================  =================================================
+   core_rst_n    clears buffers, credits, sequence numbers, replay    model_in_ready falls and model_out_valid stops
+                 state, schedule position and registers; the link     within three model cycles; each link-to-model
+                 then starts again with initialisation (section 5)    packet open at model_out is ended with an EEP;
+                                                                      the rest of each model-to-link packet that the
+                                                                      payload was sending is discarded; ring accesses
+                                                                      return with the error flag set
+   model_rst_n   clears the model side of both FIFOs and its packet   the core ends each model-to-link packet that was
+                 records                                              open with an EEP in the transmit buffer; the
+                                                                      rest of each link-to-model packet open at
+                                                                      model_out is discarded by the drain; the lane
+                                                                      and the ring go on
+   ring_rst_n    clears the ring node and its frame buffer            an access in progress is dropped; the core's
+                                                                      registers keep their values
+   link reset    (register bit, section 5) restarts link              the partial packet of each receive VC that is
+                 initialisation, clears sequence numbers, credits     still in the buffer is discarded; frames in the
+                 and replay state                                     replay buffer are dropped; the transmit buffers
+                                                                      keep their frames
+   ============  ===================================================  =================================================
+
+No port accepts a transfer while the logic behind it, on either side of a
+crossing, is in reset. A packet cut by a reset of one domain is ended with
+an EEP where its consumer sees it, so that it never merges with the next
+packet on its VC. After such a cut, the side that is still receiving the
+packet discards that VC's words up to and including the packet's original
+EOP or EEP, in both directions, before it accepts a new packet.
+
+3. Units
+========
+
+.. table:: Units
+
+   ==============  ==============================================================
+   Unit            Content
+   ==============  ==============================================================
+   rx_framer       lane input register, ordered-set decode, descrambler, CRC-16
+                   and sequence check, receive write stream
+   tx_framer       token and frame multiplexing, scrambler, CRC-16, 15-of-16
+                   pacing, lane output register
+   retry_ctrl      link initialisation, replay buffer (one macro), go-back-N
+                   retransmission, frame descriptors, ACK and NACK generation,
+                   replay timer
+   qos_arbiter     far-end credit counters, priority, bandwidth reservation,
+                   64-slot schedule, round robin, one-cycle grant
+   vc_buffers      four receive macros (two VCs each, four slots a VC), two
+                   transmit macros (four VCs each, two slots a VC), side-bit
+                   arrays, receive drain, FCT counts
+   model_fifos     the two asynchronous FIFOs, peer-in-reset flags, model-side
+                   packet records, N-char word conversion
+   ring_node       ring frame buffer, request and acknowledge handshake
+   reg_file        configuration, schedule table and status counters
+   pass_bus_pipe   two core_clk stages of the 145-bit passing bus
+   ==============  ==============================================================
+
+The wrappers ``sram_512x32``, ``clock_gate``, ``sync_2ff`` and
+``reset_sync`` hold every kit cell that the RTL instantiates.
+
+4. Lane protocol
+================
+
+4.1 Words
+---------
+
+A lane word is 32 data bits and four K flags, byte i being
+lane_*_data[8i+7:8i] with flag lane_*_k[i]. Byte 0 is sent first. The lane
+layer below the block holds the 8b/10b coding, so a byte with its K flag set
+is a K character.
+
+An ordered set has K flags 0001 and one of the K characters below in byte 0.
+Bytes 1 and 2 carry its fields, and byte 3 is a check byte, the CRC-8 (x^8 +
+x^2 + x + 1, initial value 0, no reflection) of byte 1 followed by byte 2. An
+ordered set with a wrong check byte, or with K flags 0001 and an unknown
+K character that is not an N-char code below, is dropped and counted as a
+token error. IDLE and EOF carry no check.
+
+.. table:: Ordered sets
+
+   ======  ========  ===================  ===================  ===============
+   Name    Byte 0    Byte 1               Byte 2               Byte 3
+   ======  ========  ===================  ===================  ===============
+   IDLE    BC (K28.5)  00                 00                   00
+   SOF     FB (K27.7)  VC number          sequence number      check
+   EOF     FD (K29.7)  CRC[7:0]           CRC[15:8]            00
+   FCT     F7 (K23.7)  VC number          count                check
+   ACK     7C (K28.3)  sequence number    00                   check
+   NACK    9C (K28.4)  sequence number    00                   check
+   INIT    3C (K28.1)  01 request, 02 acknowledge  00          check
+   ======  ========  ===================  ===================  ===============
+
+Inside a frame, a data word may hold control N-chars as K characters in any
+byte: 5C (K28.2) is EOP, DC (K28.6) is EEP and 1C (K28.0) is FILL. Bytes
+with a clear K flag are data N-chars. A word whose K flags are 0001 is an
+ordered set only if byte 0 is one of the ordered-set characters.
+
+4.2 Frames
+----------
+
+A frame is SOF, 1 to 64 data words, and EOF. Tokens (FCT, ACK, NACK, INIT)
+and IDLE may stand between any two words of a frame and are not part of it,
+and lane_in_valid may be low in any cycle. A data word outside a frame, an
+EOF outside a frame, a frame of more than 64 data words, and a SOF inside a
+frame are framing errors: the open frame is discarded as if its CRC had
+failed, and a SOF starts a new frame.
+
+Data bytes are scrambled and K characters are not. The scrambler is a 16-bit
+Fibonacci shift register s[15:0], set to FFFF by each SOF. One step outputs
+s[15] and shifts in s[15] ^ s[4] ^ s[3] ^ s[2] at s[0]. Each data word of
+the frame takes 32 steps, and data bit j (j = 0 first) is XORed with the
+output of step j. Bits under a set K flag still consume their steps but are
+sent unscrambled.
+
+The CRC is CRC-16 with polynomial 1021 (hexadecimal), initial value FFFF, no
+reflection and no final inversion. It covers the SOF's byte 1 and byte 2 (16
+bits, byte 1 first, most significant bit first), then each unscrambled data
+word as the 36-bit N-char word {k[3], data[31:24], k[2], data[23:16], k[1],
+data[15:8], k[0], data[7:0]}, most significant bit first. EOF carries the
+result.
+
+4.3 Pacing
+----------
+
+The transmitter holds lane_out_valid low in one cycle of every 16, counted
+by a free-running counter from reset, and high in the other 15. A valid
+cycle with nothing to send carries IDLE. The receiver accepts a word in
+every cycle in which lane_in_valid is high and never stalls the lane.
+
+The transmitter sends, in falling precedence: INIT while the link is not
+running, NACK, ACK, FCT, then the words of the current frame. A token may
+stand between two words of a frame. Within a frame the data words follow
+the SOF without gaps other than tokens and the pacing cycle.
+
+5. Link initialisation
+======================
+
+The link has three states: REQUEST, ACKNOWLEDGE and RUN. It enters REQUEST
+when the core leaves reset, when the link-reset register bit is written, and
+when an INIT request arrives in RUN. Entering REQUEST clears sequence
+numbers, credits, FCT counts, replay state and the receive VCs' partial
+packets.
+
+.. table:: Link states
+
+   ============  ==============================  ======================================
+   State         Sends on every free lane slot   Leaves
+   ============  ==============================  ======================================
+   REQUEST       INIT request                    to ACKNOWLEDGE on any INIT received
+   ACKNOWLEDGE   INIT acknowledge                to RUN on an INIT acknowledge received;
+                                                 to REQUEST after 4096 cycles
+   RUN           frames and tokens               to REQUEST on an INIT request received
+   ============  ==============================  ======================================
+
+In RUN an INIT acknowledge is ignored. Frames, FCTs, ACKs and NACKs that
+arrive outside RUN are ignored. Because the lane keeps order, the far end
+sends no INIT request after its first acknowledge, so a node in RUN sees
+only stale acknowledges. The far end's acknowledges continue for a whole
+round trip after it reaches ACKNOWLEDGE, so a node that reaches ACKNOWLEDGE
+on the first of them still receives a second one. On entering RUN, every
+receive VC has an FCT pending, whose count is its number of free slots.
+
+6. Retry
+========
+
+Frames are numbered from 0 after link initialisation, modulo 256, in the
+order of their first transmission.
+
+6.1 Receiver
+------------
+
+The receiver holds E, the next sequence number that it expects. A frame is
+good if its CRC matches, it has 1 to 64 data words, its VC is below NUM_VC,
+and that VC has a free receive slot.
+
+.. table:: Receiver actions on an EOF
+
+   ================================================  ===============================================
+   Frame                                             Action
+   ================================================  ===============================================
+   good, sequence number E                           commit the slot, E becomes E+1, send an ACK
+                                                     carrying the frame's sequence number, clear
+                                                     the NACK-sent flag
+   good, (E - sequence number) mod 256 in 1 to 128   duplicate: discard, send ACK(E-1)
+   any other (bad CRC, length, VC, no slot, gap)     discard; send NACK(E-1) unless the NACK-sent
+                                                     flag is set, then set it
+   ================================================  ===============================================
+
+6.2 Transmitter
+---------------
+
+The transmitter holds N, the next new sequence number, and A, the last one
+acknowledged (A starts at 255). The frames in flight are A+1 to N-1, at most
+eight. A new frame may start only while fewer than eight are in flight.
+
+An ACK(s) with (s - A) mod 256 from 1 to the number in flight sets A to s.
+Any other ACK is stale and ignored. A NACK(s) acknowledges in the same way
+and then starts a replay from A+1. A NACK with s outside A to N-1 is ignored.
+The replay timer restarts at each acknowledgment progress and at each
+replay start; after 1024 cycles with frames in flight it starts a replay.
+A replay that is running is restarted by a new NACK only after its current
+frame has ended.
+
+During a replay, frames A+1 to N-1 are sent again in order, each with its
+own VC and sequence number, unchanged data and a freshly computed CRC.
+New frames wait until the replay has caught up with N. A replayed frame uses
+no credit.
+
+The replay buffer holds frame s in slot s mod 8 (64 words a slot), written
+on port 0 while the frame is first sent, and read on port 1 during a replay.
+A replay's first read may fall in the same cycle as the last write of the
+frame before it, which is why the two ports are used apart.
+
+7. Flow control
+===============
+
+One credit allows one frame of up to 64 words. Each receive VC owns four
+slots of 64 words, so the far end holds at most four credits a VC.
+
+The receiver keeps for each VC an 8-bit count F. When the link enters RUN,
+F is the number of the VC's free slots (4 with an empty buffer), and it then
+rises by one for each slot that the drain frees, modulo 256. When F
+changes, an FCT carrying the VC and F is pending. Independently, every 256
+cycles the next VC in turn gets a refresh FCT with its current F. Because the
+count is cumulative, a lost or corrupted FCT is made good by the next one
+for its VC, and a repeated one changes nothing. The refresh bounds the time
+for which a lost credit stays lost to 2,048 cycles at NUM_VC = 8.
+
+The transmitter keeps for each VC the credit limit L and the count of first
+transmissions S, both 8 bits and cleared at link initialisation. An FCT(v,
+c) sets L to c when (c - L) mod 256 is 1 to 4 and (c - S) mod 256 is at most 4;
+any other FCT is stale and ignored. VC v may start a new frame while L - S
+(mod 256) is above zero.
+
+8. Quality of service
+=====================
+
+A VC is eligible when its transmit buffer has a closed frame, it has credit,
+the replay window has room, no replay is running, and the schedule allows it
+in the current slot.
+
+The schedule has 64 slots, each SLOT_LEN core cycles long, and a table that
+gives for each slot the set of VCs that may send in it. After link
+initialisation the slot counter starts at 0 and advances every SLOT_LEN
+cycles, wrapping after 63.
+
+Each VC has a 3-bit priority (0 highest) and an 8-bit bandwidth reservation
+R. A reservation counter B for each VC (10 bits, saturating at 1023) gains R
+every 256 cycles and loses the length of each frame that the VC starts
+(stopping at 0). A VC with B above zero is under its reservation.
+
+The grant goes, in this order, to the eligible VCs under their reservation,
+then to all eligible VCs. Within the chosen group the highest priority wins,
+and among equal priorities a round robin that starts after the last VC
+granted. The grant is decided in one cycle.
+
+9. Buffers
+==========
+
+9.1 Buffer word
+---------------
+
+Every buffer word is 33 bits: a side bit beside the macro and 32 bits in the
+macro. With the side bit at 0, the 32 bits are four data N-chars, N-char i in
+bits [8i+7:8i]. With the side bit at 1, the word holds at least one control
+N-char: bits [7:0] hold a 2-bit type for each N-char (N-char i in [2i+1:2i];
+0 data, 1 EOP, 2 EEP, 3 FILL) and bits [31:8] hold the data N-chars in order,
+the first in [15:8], unused bytes zero. A word holds a packet end if any of
+its types is EOP or EEP.
+
+On the model side, a word is four N-chars of 9 bits, N-char i in bits
+[9i+8:9i] with bit 9i+8 set for a control N-char. Control N-char values are
+00 EOP, 01 EEP and 02 FILL; any other value is taken as EEP.
+
+9.2 Receive buffers
+-------------------
+
+Receive macro m holds VCs 2m and 2m+1. Each VC owns four slots of 64 words
+(VC 2m+j, slot k at addresses 256j + 64k to 256j + 64k + 63). A frame is
+written into the VC's next free slot as its words arrive, and the slot is
+committed at a good EOF, or freed again at a bad one. Committed slots are
+drained in order. The drain takes a VC's words only while that VC's
+model_out_ready level is high (section 10), one word a cycle at most over
+all VCs, by round robin between VCs at frame boundaries. A slot becomes
+free when its last word has been read, which raises F for its VC.
+
+The receive manager records for each VC where its open packet starts (the
+first word after the last packet end committed). A link reset discards the
+words of each VC's open packet that are still in the buffer. Words of that
+packet that the drain has already passed to the model are not recalled.
+
+9.3 Transmit buffers
+--------------------
+
+Transmit macro m holds VCs 4m to 4m+3. Each VC owns two slots of 64 words
+(VC 4m+j, slot k at addresses 128j + 64k to 128j + 64k + 63). Words from the
+model are written into the VC's open slot. A slot closes, and its frame
+becomes ready, when it holds 64 words, or when it holds a packet end and the
+VC's other slot is empty. So a frame carries one or more packets, or part of
+one, and short packets share frames while the VC's other slot waits. A
+closed slot is freed when its frame has been read for its first
+transmission, since the replay buffer then holds a copy.
+
+A VC's readiness for model words (section 10) is high while its other slot is
+empty, or while its open slot has at least 16 free words. Section 10 bounds
+the words that can arrive after the readiness falls to 15, so no word ever
+finds its VC without space.
+
+10. Model interface and clock crossings
+=======================================
+
+10.1 Model to link
+------------------
+
+model_in_ready has one registered bit a VC. A word on VC v transfers when
+model_in_valid is high, model_in_vc is v and bit v is high. Bit v is the
+transmit manager's readiness for VC v, taken through ``sync_2ff`` and a
+register. A VC without space therefore never blocks another VC, and no ready
+depends on model_in_vc within a cycle.
+
+The words cross in a FIFO of 8 entries of 37 bits (buffer word and VC), with
+Gray pointers through two-flop synchronizers. The core side moves the head
+word into the transmit buffer in every cycle in which the FIFO is not empty.
+Words that can arrive after the core lowers a VC's readiness are at most the
+FIFO's 8, 3 that the model transfers before it sees the change, and 2 in the
+core pipeline, or 13, which is under the 16 words that readiness keeps.
+
+10.2 Link to model
+------------------
+
+model_out_ready is a vector with one bit a VC. The payload holds bit v high
+only while it can take at least 16 more words on VC v. A word transfers in
+every model cycle in which model_out_valid is high; the payload must take
+it. The drain sends a VC's words into the FIFO only while the synchronized
+bit is high. Words that can follow the payload's lowering of bit v are at
+most the FIFO's 8, the model-side output register's 1, 3 from the core
+pipeline and 3 that the drain sends before it sees the change, or 15.
+
+10.3 Packet records
+-------------------
+
+The model side records for each VC whether a packet is open in each
+direction, and keeps these records through a core reset. After a core reset,
+it sends an EEP on each VC whose link-to-model packet was open, then
+discards that VC's words from the link up to and including the next packet
+end. It also discards the model's words on each VC whose model-to-link
+packet was open, up to and including that packet's end.
+
+The core side records for each VC whether a model-to-link packet is open in
+the transmit buffer. After a model reset, it writes an EEP word (an EEP
+followed by three FILLs) into each such VC's open slot, waiting for a free
+word where the slot is full, and it discards the link-to-model words of each
+VC whose packet was open at the model side, up to and including that
+packet's end.
+
+11. Control ring
+================
+
+The ring carries frames of 8 bytes on ring_*_data, with ring_*_frame high
+for all 8 consecutive ring_clk cycles. Only one frame is on the ring at a
+time; the ring master sends the next frame after the last one has come back.
+
+.. table:: Ring frame
+
+   =====  ============================================================
+   Byte   Content
+   =====  ============================================================
+   0      hop count
+   1      command: bit 0 read, bit 1 write, bit 6 error, bit 7 done
+   2      register address [15:8]
+   3      register address [7:0]
+   4-7    data [31:24], [23:16], [15:8], [7:0]
+   =====  ============================================================
+
+A node stores the whole frame. A frame with bit 7 of byte 1 set passes
+unchanged. Otherwise a frame with a hop count of zero is executed here: a
+write stores the data, a read replaces the data with the register's value,
+and bit 7 is set, with bit 6 also set for an unknown address or while the
+core is in reset. A frame with a non-zero hop count passes with the count
+lowered by one. The node sends the frame on within 24 ring cycles of its
+last byte. The register file and its map are in the interface description.
+
+12. Timing and size
+===================
+
+12.1 Turnaround
+---------------
+
+An FCT, ACK or NACK at lane_in must start the frame that it releases at
+lane_out within 8 cycles. The bound holds when the transmitter is otherwise
+idle and the token is the last condition that the frame waits for. A frame
+that waits for a schedule slot is counted from the slot start.
+
+.. table:: Turnaround pipeline
+
+   =====  ===============================================================
+   Cycle  Stage
+   =====  ===============================================================
+   0      token word at lane_in, captured by the lane input register
+   1      ordered-set decode (type, VC, sequence number), registered
+   2      credit counter or replay window update, registered
+   3      arbitration, grant registered, first read address registered
+   4      macro read, data after the falling edge, captured at the macro
+   5      transport to the transmit framer, SOF formed
+   6      SOF in the lane output register, visible at lane_out
+   7      first data word at lane_out, unless the pacing cycle falls here
+   =====  ===============================================================
+
+12.2 Memory read path
+---------------------
+
+The macro captures address and write data on the rising edge and drives read
+data after the falling edge. Every read port is captured by a register
+inside ``sram_512x32``, placed beside the dout pins, with no logic in front
+of it. Multiplexing and transport happen in the following cycles.
+
+12.3 Size
+---------
+
+The first synthesis sets NUM_VC. The plan's estimate is 36,000 cells at
+NUM_VC = 8; the counts and the choice are recorded with the trial synthesis
+in the run records.
