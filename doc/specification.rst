@@ -526,3 +526,108 @@ of it. Multiplexing and transport happen in the following cycles.
 The first synthesis sets NUM_VC. The plan's estimate is 36,000 cells at
 NUM_VC = 8; the counts and the choice are recorded with the trial synthesis
 in the run records.
+
+13. Floorplan
+=============
+
+The core is sized at 45% utilization (cells, taps and macros over the core
+area) with an aspect of about 1.4:1, east-west long. The cell area in that
+sum is the routed one, so the outline is set from the first synthesis as
+(macros + 1.1 x synthesized cells + taps) / 0.45. The seven macros take
+7 x 683.1 x 416.54 um, or 1.99 mm2. With about 0.47 mm2 of cells and
+0.06 mm2 of taps, the core is about 5.7 mm2, or 2,830 x 2,020 um.
+
+The macros stay unrotated (N, FN, S or FS), so that their met4 data pins stay
+on the horizontal faces and are reached vertically. They stand in three rows
+of 416.5 um, which leaves four horizontal streets of about 190 um: along the
+north edge, between rows A and B, between rows B and C, and along the south
+edge.
+
+.. table:: Macro slots
+
+   =========  ============  ============  ==================================
+   Row        West column   Middle column East region
+   =========  ============  ============  ==================================
+   A (north)  RX0, FN       RX1, FN       receive framer
+   B          RX2, S        RX3, S        arbiter and retry controller
+   C (south)  TX0, N        TX1, N        REPLAY, S, then transmit framer
+   =========  ============  ============  ==================================
+
+Each street collects the ports of one flow, and each macro's side-face
+control pins face the logic that drives them. Street A/B carries the
+broadcast receive write bus from the receive framer to port 0 of all four
+receive macros, whose port-0 controls face east. The north street and street
+B/C carry the receive drain westward to the model FIFOs. Street B/C also
+carries the transmit read ports eastward to the transmit framer and the
+replay write port. The south street carries the transmit write ports from
+the model FIFOs in its west half and the replay read port in its east half.
+The model FIFOs and the ring node sit in a strip of about 150 um along the
+west edge. The lane logic sits in the east region beside the lane pins,
+lane_in in the north half of the east edge and lane_out in the south half.
+
+The passing bus has its own vertical corridor between the west and middle
+columns. The gap there is 210 um: a 150 um corridor and a 30 um pin-access
+margin at each macro face. Its 145 pins at each end alternate between met2
+and met4 across the corridor, about 1 um apart. Its two stages are placed at
+about one third and two thirds of the height, so that each of its three
+segments is about 670 um. Only the bus's own registers and repeaters are
+placed in the corridor. Soft placement blockages keep logic out of the
+street mouths, and a hard blockage reserves space beside the receive write
+logic and the FCT logic for the ECO.
+
+14. Power and clock distribution
+================================
+
+The grid uses met1 rails, met4 vertical straps and met5 horizontal straps.
+Met5 carries power only, and no signal or clock net goes above met4. Met5
+straps cross the macros and reach the macro rings on met4. The chip's met5
+straps enter the block on its east and west edges, and those points are the
+sources for the IR-drop analysis. Every SRAM is counted as 10 mW, and the
+static drop limit is 2% of each rail.
+
+Each clock gets a balanced tree. The SRAM clock pins are taken off the macro
+tree and hung on the register tree, with the SRAMs allowed to lead their
+capture registers slightly. The project's own scripts measure skew and
+insertion delay at every corner.
+
+15. ECO readiness
+=================
+
+The planned ECO writes an EEP into each receive VC's open packet on a link
+reset, where this revision discards the partial packet. It touches the
+receive write data, address and frame-count logic beside the receive macros,
+about 100 gates and one flop a VC. After a link reset both ends start their
+credits again and the receive manager sends counts for free slots only. A
+slot that holds a pending or written EEP is not free, so the EEP never takes
+a slot that the far end holds credit for, and when every slot of the VC is
+full the EEP waits for the drain to free one.
+
+Register names survive synthesis, and a hard placement blockage reserves
+space beside the receive write logic and the FCT logic, which the ECO script
+removes. The clock leaves there have spare fanout, and the scan stitch can
+take new flops into existing chains.
+
+16. Verification
+================
+
+The reference model and this specification come before the RTL. The
+self-checking testbench is written from this specification, and its
+workload run prints the figures below, which the sign-off limits bound.
+
+.. table:: Workload figures
+
+   ===============================  ==============================================================  =========
+   Figure                           Meaning                                                         Bound
+   ===============================  ==============================================================  =========
+   tx_lane_words_per_kcycle         words on lane_out that are not IDLE per 1000 core cycles, over  937 min
+                                    1024 cycles from full transmit slots and granted credits, with
+                                    receive traffic running
+   rx_lane_words_per_kcycle         accepted words on lane_in that are not IDLE per 1000 core       937 min
+                                    cycles, over 1024 cycles of back-to-back 64-word frames
+                                    against full initial credits
+   turnaround_cycles                largest count of cycles from an FCT, ACK or NACK at lane_in to  8 max
+                                    the SOF of the frame it releases at lane_out (section 12.1)
+   ===============================  ==============================================================  =========
+
+The bench also asserts that lane_out is never IDLE while a frame is
+eligible, and prints the frame-word and token counts beside the figures.
