@@ -131,8 +131,9 @@ and byte enables have no reset; its valid is cleared by core_rst_n.
 ============
 
 Registers are 32 bits wide at 16-bit word addresses, reached over the control
-ring. Bits not listed read as zero and ignore writes. A read or write of an
-address that is not listed returns the error flag, and a read returns zero.
+ring. Bits not listed read as zero and ignore writes. A write to a read-only
+register is ignored without the error flag. A read or write of an address
+that is not listed returns the error flag, and a read returns zero.
 
 .. table:: Register map
 
@@ -167,6 +168,8 @@ address that is not listed returns the error flag, and a read returns zero.
    ================  ==========  ======  ====================================================
 
 Counters (RC) are 16 bits, stop at FFFF, and are cleared by any write.
+LINK_INITS counts entries into REQUEST from a link-reset write or an INIT
+request received in RUN; the entry at core reset is not counted.
 
 3. Where requests meet
 ======================

@@ -127,10 +127,16 @@ that the reset cuts, and is discarded with it.
                                                                       keep their frames
    ============  ===================================================  =================================================
 
+A domain's reset ends when its synchronizer releases, on the second rising
+edge of its clock after the reset pin rises. An access in the first cycle
+after that completes normally.
+
 No port accepts a transfer while the logic behind it, on either side of a
 crossing, is in reset. A packet cut by a reset of one domain is ended with
 an EEP where its consumer sees it, so that it never merges with the next
-packet on its VC. After such a cut, the side that is still receiving the
+packet on its VC. A model-to-link packet cut by a core reset is ended at the
+far end, whose link initialisation treats the partial packet as its own link
+reset does. After such a cut, the side that is still receiving the
 packet discards that VC's words up to and including the packet's original
 EOP or EEP, in both directions, before it accepts a new packet.
 
