@@ -31,12 +31,16 @@ module side_array (
       .gated_clk (slot_clk)
     );
 
+    logic [63:0] slot_bits;
+
     for (genvar word = 0; word < 64; word++) begin : g_word
       always_ff @(posedge slot_clk) begin
         if (wr_addr[5:0] == word[5:0])
-          bits[64*slot + word] <= wr_bit;
+          slot_bits[word] <= wr_bit;
       end
     end
+
+    assign bits[64*slot +: 64] = slot_bits;
   end
 
   // read matches the macro: address in cycle c, bit valid in cycle c+2
