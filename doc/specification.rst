@@ -109,8 +109,9 @@ that the reset cuts, and is discarded with it.
    Reset         Inside the domain                                    Seen by the other domains
    ============  ===================================================  =================================================
    core_rst_n    clears buffers, credits, sequence numbers, replay    model_in_ready falls and model_out_valid stops
-                 state, schedule position and registers; the link     within three model cycles; each link-to-model
-                 then starts again with initialisation (section 5)    packet open at model_out is ended with an EEP;
+                 state, schedule position and registers; the link     within three model cycles, apart from the EEPs
+                 then starts again with initialisation (section 5)    that end each link-to-model packet open at
+                                                                      model_out;
                                                                       the rest of each model-to-link packet that the
                                                                       payload was sending is discarded; ring accesses
                                                                       return with the error flag set
@@ -282,20 +283,22 @@ order of their first transmission.
 ------------
 
 The receiver holds E, the next sequence number that it expects. A frame is
-good if its CRC matches, it has 1 to 64 data words, its VC is below NUM_VC,
-and that VC has a free receive slot.
+good if its CRC matches, it has 1 to 64 data words and its VC is below
+NUM_VC. A good frame with sequence number E is accepted only if its VC has a
+free receive slot; a duplicate is acknowledged whether or not a slot is
+free.
 
 .. table:: Receiver actions on an EOF
 
    ================================================  ===============================================
    Frame                                             Action
    ================================================  ===============================================
-   good, sequence number E                           commit the slot, E becomes E+1, send an ACK
+   good, sequence number E, free slot                commit the slot, E becomes E+1, send an ACK
                                                      carrying the frame's sequence number, clear
                                                      the NACK-sent flag
    good, (E - sequence number) mod 256 in 1 to 128   duplicate: discard, send ACK(E-1)
-   any other (bad CRC, length, VC, no slot, gap)     discard; send NACK(E-1) unless the NACK-sent
-                                                     flag is set, then set it
+   any other (bad CRC, length, VC, gap, or number    discard; send NACK(E-1) unless the NACK-sent
+   E without a free slot)                            flag is set, then set it
    ================================================  ===============================================
 
 6.2 Transmitter
