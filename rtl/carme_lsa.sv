@@ -157,7 +157,6 @@ module carme_lsa #(
   logic [31:0]            reg_wdata;
   logic [31:0]            reg_rdata;
   logic                   reg_err;
-  logic                   reg_core_ready;
 
   // counter events
   logic                   ev_frames_tx;
