@@ -156,7 +156,8 @@ that is not listed returns the error flag, and a read returns zero.
    0080              FRAMES_TX   RC      first transmissions
    0081              FRAMES_RX   RC      frames accepted
    0082              REPLAYED    RC      frames sent again
-   0083              BAD_FRAMES  RC      frames with a CRC or framing error
+   0083              BAD_FRAMES  RC      frames discarded for CRC, length, VC or framing;
+                                         a run of words outside a frame counts once
    0084              SEQ_ERRORS  RC      good frames with a sequence gap
    0085              DUPLICATES  RC      good frames already accepted
    0086              NACKS_TX    RC      NACKs sent

@@ -137,9 +137,12 @@ crossing, is in reset. A packet cut by a reset of one domain is ended with
 an EEP where its consumer sees it, so that it never merges with the next
 packet on its VC. A model-to-link packet cut by a core reset is ended at the
 far end, whose link initialisation treats the partial packet as its own link
-reset does. After such a cut, the side that is still receiving the
-packet discards that VC's words up to and including the packet's original
-EOP or EEP, in both directions, before it accepts a new packet.
+reset does. After such a cut, the rest of the packet is discarded where it
+comes from, at a point that is sure to see its end: the model side discards
+the payload's words after a core reset, the drain discards the buffered
+words after a model reset, and the far end's transmitter marks its
+continuation after a link initialisation (section 5.1). No side waits for
+the end of a packet whose end may have been lost with a reset.
 
 3. Units
 ========
@@ -195,7 +198,7 @@ token error. IDLE and EOF carry no check.
    Name    Byte 0    Byte 1               Byte 2               Byte 3
    ======  ========  ===================  ===================  ===============
    IDLE    BC (K28.5)  00                 00                   00
-   SOF     FB (K27.7)  VC number          sequence number      check
+   SOF     FB (K27.7)  VC, continuation   sequence number      check
    EOF     FD (K29.7)  CRC[7:0]           CRC[15:8]            00
    FCT     F7 (K23.7)  VC number          count                check
    ACK     7C (K28.3)  sequence number    00                   check
@@ -203,7 +206,8 @@ token error. IDLE and EOF carry no check.
    INIT    3C (K28.1)  01 request, 02 acknowledge  00          check
    ======  ========  ===================  ===================  ===============
 
-Inside a frame, a data word may hold control N-chars as K characters in any
+SOF byte 1 holds the VC number in bits [3:0] and the continuation flag of
+section 5.1 in bit 7. Inside a frame, a data word may hold control N-chars as K characters in any
 byte: 5C (K28.2) is EOP, DC (K28.6) is EEP and 1C (K28.0) is FILL. Bytes
 with a clear K flag are data N-chars. A word whose K flags are 0001 is an
 ordered set only if byte 0 is one of the ordered-set characters.
@@ -272,6 +276,24 @@ only stale acknowledges. The far end's acknowledges continue for a whole
 round trip after it reaches ACKNOWLEDGE, so a node that reaches ACKNOWLEDGE
 on the first of them still receives a second one. On entering RUN, every
 receive VC has an FCT pending, whose count is its number of free slots.
+
+5.1 Packets across link initialisation
+--------------------------------------
+
+Link initialisation drops the frames in flight, so a packet whose first
+words went out before it can lose its middle, and its end may never reach
+the receiver. The transmitter therefore records for each VC whether the last
+frame that it completed for the first time ended inside a packet, that is,
+whether that frame's last word holds no packet end. After link
+initialisation, each such VC's frames carry the continuation flag until a
+frame that holds a packet end has been sent. A frame cut by the
+initialisation does not count as completed.
+
+The receiver discards the words of a frame with the continuation flag up to
+and including its first word that holds a packet end, or all of them if
+there is none. The frame is otherwise handled as any other: it is
+acknowledged, it uses a credit and a slot, and a slot left with no word is
+freed as soon as it is committed.
 
 6. Retry
 ========
@@ -456,10 +478,11 @@ pipeline and 3 that the drain sends before it sees the change, or 15.
 
 The model side records for each VC whether a packet is open in each
 direction, and keeps these records through a core reset. After a core reset,
-it sends an EEP on each VC whose link-to-model packet was open, then
-discards that VC's words from the link up to and including the next packet
-end. It also discards the model's words on each VC whose model-to-link
-packet was open, up to and including that packet's end.
+it sends an EEP on each VC whose link-to-model packet was open. It also
+discards the model's words on each VC whose model-to-link packet was open,
+up to and including that packet's end. The rest of a link-to-model packet
+cut by a core reset is discarded at the far end's transmitter, by the
+continuation flag of section 5.1.
 
 The core side records for each VC whether a model-to-link packet is open in
 the transmit buffer. After a model reset, it writes an EEP word (an EEP
