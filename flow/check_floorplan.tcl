@@ -1,0 +1,281 @@
+# ============================================================================
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# ============================================================================
+
+source flow/settings.tcl
+if {[info exists ::env(CHECK_SETTINGS)]} {
+  source $::env(CHECK_SETTINGS)
+}
+source flow/netlist.tcl
+
+set placed_def [expr {[info exists ::env(PLACED_DEF)] ? $::env(PLACED_DEF) : "$::env(FLOW_DIR)/placed.def"}]
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_def $placed_def
+
+set block    [ord::get_db_block]
+set dbu      [expr {double([$block getDbUnitsPerMicron])}]
+set failures 0
+
+proc fail {text} {
+  global failures
+  puts "FAIL $text"
+  incr failures
+}
+
+proc pass {text} {
+  puts "ok   $text"
+}
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match *fill* [$master getName]] || [string match *decap* [$master getName]]} continue
+  set used [expr {$used + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+}
+set utilization [expr {$used / $core_area}]
+lassign $utilization_band low high
+if {$utilization < $low || $utilization > $high} {
+  fail [format "utilization %.1f%% outside %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+} else {
+  pass [format "utilization %.1f%% (target %.0f%%)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+}
+set aspect [expr {double([$core dx]) / [$core dy]}]
+if {abs($aspect - $aspect_ratio) > 0.1} {
+  fail [format "core aspect %.2f, target %.2f" $aspect $aspect_ratio]
+} else {
+  pass [format "core aspect %.2f" $aspect]
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set placed_slots {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  dict set placed_slots [macro_slot [$inst getName]] $inst
+}
+
+set columns {}
+set rows {}
+foreach {slot column row orientation} $macro_slots {
+  if {![dict exists $placed_slots $slot]} {
+    fail "macro slot $slot is empty"
+    continue
+  }
+  set inst [dict get $placed_slots $slot]
+  set box [$inst getBBox]
+  if {[$inst getOrient] ne $orientation} {
+    fail "macro $slot ([$inst getName]) orientation [$inst getOrient], planned $orientation"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "macro $slot is [$inst getPlacementStatus], not fixed"
+  }
+  set top [expr {[$box yMax] / $dbu}]
+  set offset [expr {fmod($top - $macro_grid_offset + 1e-6, $macro_grid_pitch)}]
+  if {$offset > 0.01 && $offset < $macro_grid_pitch - 0.01} {
+    fail [format "macro %s top edge %.3f um is off the %.1f um grid" $slot $top $macro_grid_pitch]
+  }
+  dict lappend columns $column [$box xMin]
+  dict lappend rows $row [$box yMin]
+}
+foreach {label values} [concat $columns $rows] {
+  if {[llength [lsort -unique $values]] > 1} {
+    fail "macros of $label are not aligned"
+  }
+}
+if {[dict size $rows] == 3 && !([lindex [dict get $rows A] 0] > [lindex [dict get $rows B] 0] && [lindex [dict get $rows B] 0] > [lindex [dict get $rows C] 0])} {
+  fail "macro rows are not A, B, C from north to south"
+}
+if {[dict exists $placed_slots RX0] && [dict exists $placed_slots RX1]} {
+  set gap [expr {([[[dict get $placed_slots RX1] getBBox] xMin] - [[[dict get $placed_slots RX0] getBBox] xMax]) / $dbu}]
+  if {$gap < $corridor_width + 2 * $pin_margin - 1.0} {
+    fail [format "passing-bus corridor %.1f um, planned %.1f um" $gap [expr {$corridor_width + 2 * $pin_margin}]]
+  } else {
+    pass [format "passing-bus corridor %.1f um between macro faces" $gap]
+  }
+}
+if {[dict size $placed_slots] != [llength $macro_slots] / 4} {
+  fail "[dict size $placed_slots] macros for [expr {[llength $macro_slots] / 4}] slots"
+}
+pass "macros checked in [dict size $placed_slots] slots"
+
+# ----------------------------------------------------------------------------
+# Blockages
+# ----------------------------------------------------------------------------
+
+set soft 0
+set hard 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} { incr soft } else { incr hard }
+}
+if {$soft < 4} { fail "$soft soft blockages between macros, 4 planned" } else { pass "$soft soft blockages" }
+if {$hard < 1} { fail "no hard blockage reserves ECO space" } else { pass "$hard ECO blockages" }
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set die [$block getDieArea]
+set signal_layers {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} { lappend signal_layers [$layer getName] }
+}
+set top_index [lsearch $signal_layers met4]
+set misplaced 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set side ""
+  foreach {pattern edge} $pin_sides {
+    if {[string match $pattern $name]} { set side $edge; break }
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set edge [lindex [lsort -real -index 1 [list \
+        [list west  [expr {$x - [$die xMin]}]] [list east  [expr {[$die xMax] - $x}]] \
+        [list south [expr {$y - [$die yMin]}]] [list north [expr {[$die yMax] - $y}]]]] 0 0]
+      set half [expr {$y > ([$die yMin] + [$die yMax]) / 2 ? "north" : "south"}]
+      set wanted [lindex [split $side _] 0]
+      if {$side eq "" || $edge ne $wanted || ([llength [split $side _]] == 2 && $half ne [lindex [split $side _] 1])} {
+        if {$misplaced < 10} { fail "pin $name on the $edge edge, planned $side" }
+        incr misplaced
+      }
+      if {[lsearch $signal_layers [[$box getTechLayer] getName]] > $top_index} {
+        fail "pin $name on [[$box getTechLayer] getName], above met4"
+      }
+    }
+  }
+}
+if {$misplaced == 0} { pass "every pin on its planned edge" }
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+if {[lsearch $signal_layers $signal_max_layer] > $top_index} {
+  fail "signal routing allowed up to $signal_max_layer, limit met4"
+} else {
+  pass "signals routed on $signal_min_layer to $signal_max_layer"
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[$shape isVia]} continue
+    if {[lsearch $signal_layers [[$shape getTechLayer] getName]] > $top_index} {
+      fail "net [$net getName] has wire on [[$shape getTechLayer] getName]"
+      break
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+proc is_buffer {inst} {
+  set master [$inst getMaster]
+  expr {[$inst findITerm A] ne "NULL" && [$inst findITerm X] ne "NULL" && [llength [$master getMTerms]] <= 6}
+}
+
+# The next scan input or the chain's output behind a net, searched through
+# buffer trees, since repair may buffer a scan wire
+proc next_in_chain {net chain} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set buffered {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$chain\]"} { return END }
+      }
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
+        if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+          lappend buffered [[[$iterm getInst] findITerm X] getNet]
+        }
+      }
+    }
+    set nets $buffered
+  }
+  return NULL
+}
+
+# Flops from scan_in[i] to scan_out[i]
+proc trace_chain {chain} {
+  set block [ord::get_db_block]
+  set flops {}
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while {[llength $flops] < 100000} {
+    set next [next_in_chain $net $chain]
+    if {$next eq "END"} { return $flops }
+    if {$next eq "NULL"} break
+    lappend flops $next
+    set net [[$next findITerm Q] getNet]
+  }
+  return [linsert $flops 0 BROKEN]
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+set chained 0
+dict for {clock chain_ids} $scan_chain_clocks {
+  set lengths {}
+  foreach chain $chain_ids {
+    set flops [trace_chain $chain]
+    if {[lindex $flops 0] eq "BROKEN"} {
+      fail "scan chain $chain does not reach scan_out\[$chain\]"
+      continue
+    }
+    set clocks [lsort -unique [lmap inst $flops { clock_source [$inst findITerm CLK] }]]
+    if {$clocks ne [list $clock]} {
+      fail "scan chain $chain is clocked by $clocks, planned $clock"
+    }
+    if {[llength $flops] && [string match $synchronizer_first_stage [[lindex $flops end] getName]]} {
+      fail "scan chain $chain ends on synchronizer stage [[lindex $flops end] getName]"
+    }
+    lappend lengths [llength $flops]
+    incr chained [llength $flops]
+  }
+  if {[llength $lengths]} {
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    if {$longest > (1.0 + $scan_chain_max_spread) * $shortest} {
+      fail "scan chains of $clock range from $shortest to $longest flops"
+    } else {
+      pass "scan chains of $clock: [llength $lengths], $shortest to $longest flops"
+    }
+  }
+}
+set planned [llength [concat {*}[dict values $scan_chain_clocks]]]
+if {$planned != $scan_chain_count} {
+  fail "$planned chains planned, $scan_chain_count wanted"
+}
+if {$chained != $scan_flops} {
+  fail "$chained of $scan_flops scan flops are in chains"
+} else {
+  pass "all $scan_flops scan flops in $scan_chain_count chains"
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+if {$failures} {
+  puts "floorplan check: $failures failures"
+  exit 1
+}
+puts "floorplan check: passed"

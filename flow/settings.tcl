@@ -1,0 +1,105 @@
+# ============================================================================
+# settings.tcl : floorplan, grid and placement settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+set platform_dir   $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef       $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef       $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set sram_master    sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lef       $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$sram_master.lef
+set slow_lib       $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set site_name      unithd
+set tap_master     sky130_fd_sc_hd__tapvpwrvgnd_1
+set endcap_master  sky130_fd_sc_hd__decap_3
+set tap_distance   14
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set target_utilization  0.45
+set utilization_band    {0.40 0.50}
+set cell_growth         1.1
+set aspect_ratio        1.4
+set core_margin         10.0
+set macro_grid_pitch    6.9
+set macro_grid_offset   0.8
+
+# ----------------------------------------------------------------------------
+# Macro slots
+# ----------------------------------------------------------------------------
+
+# Columns from the west core edge: model strip, west column, passing-bus
+# corridor between two pin-access margins, middle column, then the replay
+# buffer after a 60 um gap.
+set west_strip        150.0
+set pin_margin        30.0
+set corridor_width    150.0
+set replay_gap        60.0
+
+# slot  column  row  orientation
+set macro_slots {
+  RX0     west    A  MY
+  RX1     middle  A  MY
+  RX2     west    B  R180
+  RX3     middle  B  R180
+  TX0     west    C  R0
+  TX1     middle  C  R0
+  REPLAY  replay  C  R180
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_hor_layer   met3
+set pin_ver_layer   met2
+set pass_layers     {met2 met4}
+set pass_pin_pitch  1.0
+
+# prefix patterns and their edge; lane pins split the east edge in halves
+set pin_sides {
+  lane_in_*       east_north
+  lane_out_*      east_south
+  core_clk        east
+  core_rst_n      east
+  model_*         west
+  ring_*          west
+  scan_*          west
+  pass_in_*       south
+  pass_out_*      north
+}
+
+# ----------------------------------------------------------------------------
+# Blockages
+# ----------------------------------------------------------------------------
+
+# ECO reservation beside the receive write and FCT logic (street A/B, by
+# the east faces of RX1 and RX3), removed by the ECO script
+set eco_blockage_size  {40.0 40.0}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set signal_min_layer  met1
+set signal_max_layer  met4
+set supply_top_layer  met5
+
+# ----------------------------------------------------------------------------
+# Placement and scan
+# ----------------------------------------------------------------------------
+
+set place_density     0.55
+set scan_chain_count  16
+set scan_chain_clocks {
+  core_clk   {0 1 2 3 4 5 6 7 8 9 10 11 12 13}
+  model_clk  {14}
+  ring_clk   {15}
+}
+set scan_chain_max_spread 0.10
+set synchronizer_first_stage {*stage1*}
