@@ -260,22 +260,37 @@ packets.
 
 .. table:: Link states
 
-   ============  ==============================  ======================================
+   ============  ==============================  ==============================================
    State         Sends on every free lane slot   Leaves
-   ============  ==============================  ======================================
-   REQUEST       INIT request                    to ACKNOWLEDGE on any INIT received
-   ACKNOWLEDGE   INIT acknowledge                to RUN on an INIT acknowledge received;
+   ============  ==============================  ==============================================
+   REQUEST       INIT request                    to ACKNOWLEDGE on any INIT received once the
+                                                 hold-off of 512 cycles has passed; INITs in
+                                                 the hold-off are ignored
+   ACKNOWLEDGE   INIT acknowledge                to RUN on an INIT acknowledge received, once
+                                                 one more acknowledge has been sent;
                                                  to REQUEST after 4096 cycles
    RUN           frames and tokens               to REQUEST on an INIT request received
-   ============  ==============================  ======================================
+   ============  ==============================  ==============================================
 
-In RUN an INIT acknowledge is ignored. Frames, FCTs, ACKs and NACKs that
-arrive outside RUN are ignored. Because the lane keeps order, the far end
-sends no INIT request after its first acknowledge, so a node in RUN sees
-only stale acknowledges. The far end's acknowledges continue for a whole
-round trip after it reaches ACKNOWLEDGE, so a node that reaches ACKNOWLEDGE
-on the first of them still receives a second one. On entering RUN, every
-receive VC has an FCT pending, whose count is its number of free slots.
+In ACKNOWLEDGE an INIT request is ignored, and in RUN an INIT acknowledge is
+ignored. Frames, FCTs, ACKs and NACKs that arrive outside RUN are ignored.
+Because the lane keeps order, the far end sends no INIT request after its
+first acknowledge, so a node in RUN sees only stale acknowledges. The far
+end's acknowledges continue for a whole round trip after it reaches
+ACKNOWLEDGE, so a node that reaches ACKNOWLEDGE on the first of them still
+receives a second one. On entering RUN, every receive VC has an FCT pending,
+whose count is its number of free slots.
+
+The hold-off and the last acknowledge close two holes that the model check
+of the protocol found on a lane that loses nothing. Without the hold-off, a
+node that restarts while the far end is still sending the acknowledges of
+the previous initialisation takes them as new ones and reaches RUN alone,
+and its first frame with sequence number 0 is then acknowledged as a
+duplicate and lost. The hold-off is longer than a lane round trip (about 174
+cycles), so those acknowledges have passed when it ends. Without the last
+acknowledge, a node that receives the far end's request and acknowledge in
+two successive words, with the pacing cycle between, reaches RUN without
+having sent an acknowledge, and the far end waits for the 4096-cycle timer.
 
 5.1 Packets across link initialisation
 --------------------------------------
