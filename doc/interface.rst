@@ -190,12 +190,13 @@ is given below.
                                                only once committed.
    A model word and a frame read on one        The word is written to the open slot on port 0 and the frame
    transmit macro                              is read from a closed slot on port 1; the order is free.
-   A replay read and a first-transmission      Port 1 reads slot A+1 and port 0 writes slot N-1; they differ
-   write on the replay buffer                  because at most 8 frames are in flight.
+   A replay read and a first-transmission      Port 1 reads slot A+1 and port 0 writes slot N-1. They differ
+   write on the replay buffer                  unless only one frame is in flight; then the replay waits until
+                                               the last write of that frame has been issued.
    A ring write and a counter event on one     The write clears the counter first and the event then counts,
    counter in one cycle                        so the counter reads 1.
-   A ring write to VC_CFG, SCHED or SLOT_LEN   The arbitration in the write's cycle uses the old value, and
-   and an arbitration                          later ones the new value.
+   A ring write to VC_CFG, SCHED or SLOT_LEN   Arbitrations up to the second cycle after the write use the
+   and an arbitration                          old value, and from the third cycle on the new value.
    A token and a frame word in one lane slot   The token is sent and the frame word waits for the next slot.
    Several tokens in one lane slot             INIT, then NACK, then ACK, then FCT; only the latest ACK of a
                                                run of pending ACKs is sent, since ACKs are cumulative.
