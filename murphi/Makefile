@@ -1,0 +1,7 @@
+# ============================================================================
+# Makefile : Murphi model checks, standalone
+# ============================================================================
+
+.DEFAULT_GOAL := model
+
+include model.mk
