@@ -3,7 +3,7 @@
 # ============================================================================
 
 MURPHI_DIR   := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
-MURPHI_BUILD ?= /var/cache/carme-lsa/work/murphi
+MURPHI_BUILD ?= $(abspath build/murphi)
 MURPHI_RUN   := MURPHI_BUILD=$(MURPHI_BUILD) $(MURPHI_DIR)/run_model.sh
 RETRY_MODEL  := $(MURPHI_DIR)/retry_credit.m
 INIT_MODEL   := $(MURPHI_DIR)/link_init.m

@@ -288,12 +288,11 @@ begin
     return;
   end;
   behind := seq_diff(rx_expect, f.seq);
-  if occupied[f.vc] = SLOTS then
-    if f.seq = rx_expect then
-      error "frame E arrived with no free receive slot";
-    end;
-    send_nack();
-  elsif f.seq = rx_expect | (FAULT = 1 & behind >= 1 & behind <= SEQ_MOD / 2) then
+  -- A copy of an accepted frame is acknowledged even when its VC is full.
+  if occupied[f.vc] = SLOTS & f.seq = rx_expect then
+    error "frame E arrived with no free receive slot";
+  elsif f.seq = rx_expect
+      | (FAULT = 1 & behind >= 1 & behind <= SEQ_MOD / 2 & occupied[f.vc] < SLOTS) then
     if f.data != delivered[f.vc] then
       error "frame delivered out of order or with wrong data";
     end;

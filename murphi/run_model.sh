@@ -16,7 +16,7 @@ expect=$3
 message=$4
 shift 4
 
-build=${MURPHI_BUILD:-/var/cache/carme-lsa/work/murphi}
+build=${MURPHI_BUILD:-build/murphi}
 mkdir -p "$build"
 
 if ! command -v rumur >/dev/null; then
