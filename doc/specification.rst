@@ -678,3 +678,24 @@ workload run prints the figures below, which the sign-off limits bound.
 
 The bench also asserts that lane_out is never IDLE while a frame is
 eligible, and prints the frame-word and token counts beside the figures.
+
+17. Protocol model check
+========================
+
+The retry, credit and link-initialisation rules of sections 5 to 7 are
+model-checked in Murphi (``make model``, outside CI). The retry and credit
+model holds one transmitter and one receiver with lanes that lose or corrupt
+words, at 1 VC, 2 receive slots, a window of 2 and sequence numbers modulo 4.
+It checks credit ownership, data and order of committed frames, and that
+every VC can still deliver from every reachable state, with FCT loss and the
+refresh. The link model holds two nodes with link resets on either end at
+any time. Two VCs and the cycle timing (turnaround, pacing, replay-buffer
+ports) are left out; the first went past 100 million states.
+
+The retry and credit rules showed no fault at these sizes. The link model
+found the two faults of the first state machine that section 5 now closes
+with the hold-off and the last acknowledge. Each counterexample is a
+directed test of the bench's reset_link run. The model fixed these points,
+which this specification now states: an INIT request in ACKNOWLEDGE is
+ignored; pending ACKs coalesce and an FCT's count is read when it is sent;
+and a duplicate is acknowledged even on a full VC.
