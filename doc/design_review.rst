@@ -13,7 +13,11 @@ carme-lsa design review
 The plan was reviewed against the requirements by working concrete cases
 through it: budgets at the floorplan and across corners, the clock and power
 plans, and the protocol's own hazards. Rows R1 to R9 come from the first
-review and rows R10 to R14 from a second one. Each row gives the failing
+review and rows R10 to R14 from a second one. Rows R15 to R21 come from the
+review of the changes made since: ten VCs on nine macros in three rows of
+three, the per-VC model readiness, link initialisation with its hold-off and
+continuation flag, cumulative FCTs, and the synchronized close of the model
+ports. Each row gives the failing
 case, its severity, the fix now in the design or the reason for none, and
 the test or run that covers it. The bench runs are named as in the bench's
 plusargs, and their state is given in section 2.
@@ -69,4 +73,38 @@ plusargs, and their state is given in section 2.
    R14   serious   One stalled VC at model_out blocks all received      model_out_ready is a vector, one bit a VC, meaning    bench qos: one VC's ready held
                    traffic and can deadlock the payload.                room for 16 words; the drain sends a VC's words       low while the others keep moving
                                                                         only while its bit is high.
+   R15   serious   A model reset sets the drain discarding to the      Link initialisation clears the drain's discard and    bench reset_model: model reset
+                   cut packet's end; a link initialisation then         open-packet records (specification section 2.2).      in mid-packet, then a link reset,
+                   removes that end, and the next good packet is                                                              then a whole packet expected
+                   discarded whole.
+   R16   serious   In this revision a link initialisation that cuts    None in this revision: the requirements keep the      bench reset_link: merge accepted
+                   a partly drained packet leaves it open at the        discard on link reset, and the ECO adds the EEP.      only after a link initialisation;
+                   model, so the next packet merges with it.            The specification states the limit.                   ECO revision runs
+   R17   serious   The synchronized close lets two or three model      The FIFO is the logic behind the port and stays out   bench reset_core: pulses at many
+                   words transfer after core_rst_n falls, against       of reset until the port has closed; such words        phases with model_in_valid high
+                   the rule that no port accepts a transfer while the   belong to the cut packet and are discarded with it
+                   logic behind it is in reset.                         (specification section 2.2).
+   R18   minor     The far end enters RUN and sends its first FCT      Neither end sends a frame or FCT in its first 16      bench reset_link: FCT right after
+                   while this block still waits to send its last        cycles of RUN (specification section 5).              the far end's last acknowledge
+                   acknowledge, so the FCT is dropped and the credit
+                   waits 2,560 cycles for the refresh.
+   R19   minor     The EEPs sent after a core reset ignore             The EEPs wait for the VC's readiness bit              bench reset_core: payload room at
+                   model_out_ready, so a payload with exactly 16        (specification section 10.2).                         the bound when a bit falls
+                   words of room can get one word too many.
+   R20   minor     Side-array flops that no write can reach: half of   Each side array is sized to the VCs that its macro    trial synthesis at 9 and 10, side
+                   TX2's at NUM_VC = 10, which also moves the size      holds, and the trial is repeated.                     flops a macro counted
+                   comparison between 9 and 10 VCs.
+   R21   serious   The drain's FIFO room, its round robin and          The room count is registered in the drain, one more   placed timing at ss on these paths
+                   rx_slot_free form one path from the west strip to    in-flight word counted within the bound of section
+                   the receive write logic beside RX2, about 2.3 mm,    10.2.
+                   with 0.01 ns of slack at synthesis.
    ====  ========  ==================================================  ====================================================  ==================================
+
+That review also recomputed the outline (3,075 x 2,198 um by the formula),
+the street capacity (about 345 met3 tracks a street against under 100 nets
+at the busiest cut), the passing-bus corridor (145 nets on about 470 tracks,
+segments of about 733 um), the pin-access margins, the cycle-3 path from the
+grant to the farthest transmit macro's address pins (about 6 ns of slack),
+the capture registers (about 4.5 ns), the static drop with nine macros at
+10 mW (about 0.7%), the west-edge pin count, both readiness bounds, the
+cumulative FCT acceptance and the continuation flag, and found them sound.

@@ -11,7 +11,7 @@ carme-lsa interface
 ========
 
 Every port is listed below with its clock. Budgets are counted from the mean
-clock arrival at the port registers and apply in mode ``func``. NUM_VC is 8.
+clock arrival at the port registers and apply in mode ``func``. NUM_VC is 10.
 
 1.1 Lane
 --------

@@ -12,7 +12,7 @@ carme-lsa design specification
 
 carme-lsa is the link speed adapter between one SpaceFibre lane and a
 payload model that runs on an FPGA at a quarter of the link's word rate. It
-is one flat hard block in sky130hd with seven 512x32 dual-port SRAMs, signed
+is one flat hard block in sky130hd with nine 512x32 dual-port SRAMs, signed
 off as level ``carme_lsa``. The bridge chip carries two instances (nominal
 and redundant).
 
@@ -23,16 +23,17 @@ on eight virtual channels (VCs). Every port, register and collision rule that
 verification needs is given in the interface description; this document
 gives the protocol and the architecture.
 
-The sizing parameter is ``NUM_VC`` (8, accepted range 6 to 10). The buffer
-rules fix the macro count at ceil(NUM_VC/2) receive buffers, ceil(NUM_VC/4)
-transmit buffers and one replay buffer.
+The sizing parameter is ``NUM_VC``, set to 10 by the trial synthesis
+(accepted range 6 to 10). The buffer rules fix the macro count at
+ceil(NUM_VC/2) receive buffers, ceil(NUM_VC/4) transmit buffers and one
+replay buffer, nine macros in all.
 
 .. table:: Main parameters
 
    ====================  =========  ==========================================
    Parameter             Value      Derivation
    ====================  =========  ==========================================
-   NUM_VC                8          trial synthesis, section 12
+   NUM_VC                10         trial synthesis, section 12.3
    Frame length          1 to 64    256 N-chars, four to a word
    Receive slots a VC    4          one credit a frame, four credits a VC
    Transmit slots a VC   2          two frames queued a VC
@@ -132,8 +133,11 @@ A domain's reset ends when its synchronizer releases, on the second rising
 edge of its clock after the reset pin rises. An access in the first cycle
 after that completes normally.
 
-No port accepts a transfer while the logic behind it, on either side of a
-crossing, is in reset. A packet cut by a reset of one domain is ended with
+No port accepts a transfer while the logic behind it is in reset. For the
+model ports, that logic is the FIFO: its storage and both pointer halves
+stay out of reset until the port has closed, which takes up to three model
+cycles after the core's reset falls. A word taken in that window belongs to
+the packet that the reset cuts and is discarded with it. A packet cut by a reset of one domain is ended with
 an EEP where its consumer sees it, so that it never merges with the next
 packet on its VC. A model-to-link packet cut by a core reset is ended at the
 far end, whose link initialisation treats the partial packet as its own link
@@ -142,7 +146,15 @@ comes from, at a point that is sure to see its end: the model side discards
 the payload's words after a core reset, the drain discards the buffered
 words after a model reset, and the far end's transmitter marks its
 continuation after a link initialisation (section 5.1). No side waits for
-the end of a packet whose end may have been lost with a reset.
+the end of a packet whose end may have been lost with a reset, and link
+initialisation clears the drain's discard and open-packet records.
+
+In this revision a link initialisation ends no packet with an EEP: the
+receiver discards the buffered words of each open packet, and the words
+already passed to the model stay open, so that the next packet on the VC
+merges with them. This happens after a link reset, and after a far end's
+core reset, which reaches this block as link initialisation. The ECO
+revision ends such packets with an EEP in the receive buffer instead.
 
 3. Units
 ========
@@ -279,7 +291,9 @@ first acknowledge, so a node in RUN sees only stale acknowledges. The far
 end's acknowledges continue for a whole round trip after it reaches
 ACKNOWLEDGE, so a node that reaches ACKNOWLEDGE on the first of them still
 receives a second one. On entering RUN, every receive VC has an FCT pending,
-whose count is its number of free slots.
+whose count is its number of free slots. A node sends no frame and no FCT
+in its first 16 cycles of RUN, so that the far end, which may still be
+sending its last acknowledge, is in RUN when they arrive.
 
 The hold-off and the last acknowledge close two holes that the model check
 of the protocol found on a lane that loses nothing. Without the hold-off, a
@@ -376,7 +390,7 @@ changes, an FCT carrying the VC and F is pending. Independently, every 256
 cycles the next VC in turn gets a refresh FCT with its current F. Because the
 count is cumulative, a lost or corrupted FCT is made good by the next one
 for its VC, and a repeated one changes nothing. The refresh bounds the time
-for which a lost credit stays lost to 2,048 cycles at NUM_VC = 8.
+for which a lost credit stays lost to 2,560 cycles at NUM_VC = 10.
 
 The transmitter keeps for each VC the credit limit L and the count of first
 transmissions S, both 8 bits and cleared at link initialisation. An FCT(v,
@@ -486,7 +500,9 @@ every model cycle in which model_out_valid is high; the payload must take
 it. The drain sends a VC's words into the FIFO only while the synchronized
 bit is high. Words that can follow the payload's lowering of bit v are at
 most the FIFO's 8, the model-side output register's 1, 3 from the core
-pipeline and 3 that the drain sends before it sees the change, or 15.
+pipeline and 3 that the drain sends before it sees the change, or 15. The
+EEPs that the model side sends after a core reset (section 10.3) wait for
+the VC's bit like any word.
 
 10.3 Packet records
 -------------------
@@ -570,9 +586,11 @@ of it. Multiplexing and transport happen in the following cycles.
 12.3 Size
 ---------
 
-The first synthesis sets NUM_VC. The plan's estimate is 36,000 cells at
-NUM_VC = 8; the counts and the choice are recorded with the trial synthesis
-in the run records.
+The first synthesis set NUM_VC. The estimate is 36,000 cells, and at 12.0 ns
+the trial synthesis gave 27,466 cells at NUM_VC = 6, 30,283 at 8, 35,311 at
+9 and 36,202 at 10, macros aside. NUM_VC = 10 comes nearest, so the block has
+ten VCs and nine macros. The counts are recorded with the trial synthesis in
+the run records.
 
 13. Floorplan
 =============
