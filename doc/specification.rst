@@ -19,7 +19,7 @@ and redundant).
 The block moves one 32-bit word per core cycle in each direction. The lane
 side carries frames, flow-control tokens and acknowledgments as defined in
 section 4. The model side carries packets of 9-bit N-chars, four to a word,
-on eight virtual channels (VCs). Every port, register and collision rule that
+on ten virtual channels (VCs). Every port, register and collision rule that
 verification needs is given in the interface description; this document
 gives the protocol and the architecture.
 
@@ -173,7 +173,7 @@ revision ends such packets with an EEP in the receive buffer instead.
                    replay timer
    qos_arbiter     far-end credit counters, priority, bandwidth reservation,
                    64-slot schedule, round robin, one-cycle grant
-   vc_buffers      four receive macros (two VCs each, four slots a VC), two
+   vc_buffers      five receive macros (two VCs each, four slots a VC), three
                    transmit macros (four VCs each, two slots a VC), side-bit
                    arrays, receive drain, FCT counts
    model_fifos     the two asynchronous FIFOs, peer-in-reset flags, model-side

@@ -223,6 +223,9 @@ package carme_ref_pkg;
     logic [35:0] partial[16][$];
     bit          resync[16];
     bit          discarding[16];
+    realtime     cut_time[16];
+    realtime     start_time[16];
+    bit          cut_seen[16];
 
     function new(string name_in, int num_vc_in);
       name = name_in;
@@ -255,11 +258,25 @@ package carme_ref_pkg;
       resync[vc] = mode == 2 || (mode == 1 && !had_partial);
     endfunction
 
+    // A link initialisation may leave the consumer's open packet without an
+    // end. Its rest is discarded at the receiver by the continuation flag,
+    // so the next header closes it as a cut. Words drained before the
+    // initialisation reach the consumer up to CUT_SLACK after it is seen.
+    localparam realtime CUT_SLACK = 2000.0;
+
+    function void link_cut(int vc);
+      cut_seen[vc] = 1;
+      cut_time[vc] = $realtime;
+    endfunction
+
     function void word(int vc, logic [35:0] value);
       if (vc >= num_vc) begin
         fail($sformatf("word on VC %0d", vc));
         return;
       end
+      if (partial[vc].size() != 0 && is_header(value) && cut_seen[vc]
+          && start_time[vc] <= cut_time[vc] + CUT_SLACK)
+        close_packet(vc, 1);
       if (discarding[vc]) begin
         if (holds_end(value))
           discarding[vc] = 0;
@@ -275,6 +292,8 @@ package carme_ref_pkg;
           fail($sformatf("VC %0d packet starts without a header: %h", vc, value));
       end
       resync[vc] = 0;
+      if (partial[vc].size() == 0)
+        start_time[vc] = $realtime;
       partial[vc].push_back(value);
       if (holds_end(value))
         close_packet(vc, 0);
