@@ -3,7 +3,7 @@
 // ============================================================================
 
 module carme_lsa #(
-  parameter int NUM_VC = 8
+  parameter int NUM_VC = 10
 ) (
   // clocks and resets
   input  logic                core_clk,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module link_tx #(
-  parameter int NUM_VC = 8
+  parameter int NUM_VC = 10
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -86,6 +86,7 @@ module link_tx #(
   logic       win_slot;
   logic [6:0] win_len;
   logic [6:0] tx_grant_len;
+  logic       lane_slot;
 
   logic [7:0] seq_next;
   logic       window_open_next;
@@ -115,6 +116,7 @@ module link_tx #(
     .link_reset_req   (link_reset_req),
     .tok_init_req     (tok_init_req),
     .tok_init_ack     (tok_init_ack),
+    .lane_slot        (lane_slot),
     .link_run         (link_run),
     .link_state       (link_state),
     .link_restart     (link_restart),
@@ -194,7 +196,9 @@ module link_tx #(
     .rst_n            (rst_n),
     .link_run         (link_run),
     .link_state       (link_state),
+    .link_restart     (link_restart),
     .link_run_start   (link_run_start),
+    .lane_slot        (lane_slot),
     .win_valid        (win_valid),
     .win_vc           (win_vc),
     .win_slot         (win_slot),

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module model_fifos #(
-  parameter int NUM_VC = 8
+  parameter int NUM_VC = 10
 ) (
   input  logic                core_clk,
   input  logic                core_rst_n,
@@ -224,14 +224,11 @@ module model_fifos #(
   logic              down_end;
   logic [NUM_VC-1:0] down_vc_hit;
   logic [NUM_VC-1:0] out_open;
-  logic [NUM_VC-1:0] out_discard;
   logic [NUM_VC-1:0] eep_pending;
   logic [NUM_VC-1:0] out_open_next;
-  logic [NUM_VC-1:0] out_discard_next;
   logic [NUM_VC-1:0] eep_next;
   logic              eep_send;
   logic [3:0]        eep_vc;
-  logic              down_deliver;
 
   assign down_word = down_data[32:0];
   assign down_vc   = down_data[36:33];
@@ -255,38 +252,31 @@ module model_fifos #(
   end
 
   // EEPs go first, so that no word of a new packet overtakes them.
-  assign down_pop     = model_open && !core_cut && !down_empty && !eep_send;
-  assign down_deliver = down_pop && !(|(down_vc_hit & out_discard));
+  // The rest of a packet cut by a core reset is discarded by the far end, so
+  // the link words that follow its EEP are delivered.
+  assign down_pop = model_open && !core_cut && !down_empty && !eep_send;
 
   always_comb begin
-    out_open_next    = out_open;
-    out_discard_next = out_discard;
-    eep_next         = eep_pending;
+    out_open_next = out_open;
+    eep_next      = eep_pending;
     for (int v = 0; v < NUM_VC; v++) begin
-      if (down_pop && down_vc_hit[v]) begin
-        if (out_discard[v])
-          out_discard_next[v] = !down_end;
-        else
-          out_open_next[v] = !down_end;
-      end
+      if (down_pop && down_vc_hit[v])
+        out_open_next[v] = !down_end;
       if (eep_send && eep_vc == 4'(v))
         eep_next[v] = 1'b0;
     end
     if (core_cut) begin
-      eep_next         = eep_next | out_open_next;
-      out_discard_next = out_discard_next | out_open_next;
-      out_open_next    = '0;
+      eep_next      = eep_next | out_open_next;
+      out_open_next = '0;
     end
   end
 
   always_ff @(posedge model_clk or negedge model_rst_n) begin
     if (!model_rst_n) begin
       out_open    <= '0;
-      out_discard <= '0;
       eep_pending <= '0;
     end else begin
       out_open    <= out_open_next;
-      out_discard <= out_discard_next;
       eep_pending <= eep_next;
     end
   end
@@ -296,14 +286,14 @@ module model_fifos #(
     if (!model_rst_n)
       model_out_valid <= 1'b0;
     else
-      model_out_valid <= eep_send || down_deliver;
+      model_out_valid <= eep_send || down_pop;
   end
 
   always_ff @(posedge model_clk) begin
     if (eep_send) begin
       model_out_data <= buf_to_nchar(EEP_WORD);
       model_out_vc   <= eep_vc;
-    end else if (down_deliver) begin
+    end else if (down_pop) begin
       model_out_data <= buf_to_nchar(down_word);
       model_out_vc   <= down_vc;
     end

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module qos_arbiter #(
-  parameter int NUM_VC = 8
+  parameter int NUM_VC = 10
 ) (
   input  logic                clk,
   input  logic                rst_n,

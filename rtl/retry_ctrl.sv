@@ -5,7 +5,7 @@
 module retry_ctrl
   import carme_pkg::*;
 #(
-  parameter int NUM_VC = 8
+  parameter int NUM_VC = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,6 +15,7 @@ module retry_ctrl
   input  logic        link_reset_req,
   input  logic        tok_init_req,
   input  logic        tok_init_ack,
+  input  logic        lane_slot,
   output logic        link_run,
   output logic [1:0]  link_state,
   output logic        link_restart,
@@ -75,20 +76,30 @@ module retry_ctrl
   logic        cancel_q;
   logic        run_start_q;
   logic [11:0] init_timer_q;
+  logic        ack_heard_q;
+  logic        ack_heard;
+  logic        holdoff_done;
   logic        enter_request;
   logic        enter_run;
 
+  // In REQUEST the timer stops at 512, which ends the hold-off.
+  assign holdoff_done = init_timer_q[9];
+  assign ack_heard    = ack_heard_q || tok_init_ack;
+
+  // RUN follows an acknowledge received in ACKNOWLEDGE only with a lane slot
+  // in which this end loads one more INIT acknowledge, so the far end always
+  // gets one even when the pacing gap falls in the only cycle of ACKNOWLEDGE.
   always_comb begin
     state_d       = state_q;
     enter_request = 1'b0;
     enter_run     = 1'b0;
     case (state_q)
       ST_REQUEST: begin
-        if (tok_init_req || tok_init_ack)
+        if (holdoff_done && (tok_init_req || tok_init_ack))
           state_d = ST_ACKNOWLEDGE;
       end
       ST_ACKNOWLEDGE: begin
-        if (tok_init_ack) begin
+        if (ack_heard && lane_slot) begin
           state_d   = ST_RUN;
           enter_run = 1'b1;
         end else if (init_timer_q == 12'hFFF) begin
@@ -121,14 +132,18 @@ module retry_ctrl
       cancel_q     <= 1'b0;
       run_start_q  <= 1'b0;
       init_timer_q <= 12'd0;
+      ack_heard_q  <= 1'b0;
+      ev_link_init <= 1'b0;
     end else begin
-      state_q     <= state_d;
-      restart_q   <= enter_request;
-      cancel_q    <= restart_q;
-      run_start_q <= enter_run;
-      if (state_d != ST_ACKNOWLEDGE || state_q != ST_ACKNOWLEDGE)
+      state_q      <= state_d;
+      restart_q    <= enter_request;
+      cancel_q     <= restart_q;
+      run_start_q  <= enter_run;
+      ack_heard_q  <= state_q == ST_ACKNOWLEDGE && state_d == ST_ACKNOWLEDGE && ack_heard;
+      ev_link_init <= link_reset_req || (state_q == ST_RUN && tok_init_req);
+      if (enter_request || state_d != state_q)
         init_timer_q <= 12'd0;
-      else
+      else if (state_q == ST_ACKNOWLEDGE || (state_q == ST_REQUEST && !holdoff_done))
         init_timer_q <= init_timer_q + 12'd1;
     end
   end
@@ -138,7 +153,6 @@ module retry_ctrl
   assign link_restart   = restart_q;
   assign link_run_start = run_start_q;
   assign tx_cancel      = cancel_q;
-  assign ev_link_init   = restart_q;
 
   // ==========================================================================
   // Sequence numbers and acknowledgments

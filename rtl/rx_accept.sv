@@ -2,8 +2,10 @@
 // rx_accept.sv : receive sequence check, responses and write stream
 // ============================================================================
 
-module rx_accept #(
-  parameter int NUM_VC = 8
+module rx_accept
+  import carme_pkg::*;
+#(
+  parameter int NUM_VC = 10
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -25,6 +27,7 @@ module rx_accept #(
   input  logic              len_ok,
   input  logic              crc_ok,
   input  logic              vc_ok,
+  input  logic              cont,
   input  logic [3:0]        vc,
   input  logic [7:0]        seq,
   input  logic [32:0]       word,
@@ -63,6 +66,7 @@ module rx_accept #(
   logic       frame_slot;
   logic       frame_vc_ok;
   logic [7:0] frame_distance;
+  logic       skip;
 
   logic [15:0] slot_free_wide;
   logic        slot_free;
@@ -171,6 +175,17 @@ module rx_accept #(
   // Write stream
   // ==========================================================================
 
+  // A frame with the continuation flag writes nothing up to and including
+  // its first word with a packet end.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      skip <= 1'b0;
+    else if (word_sof)
+      skip <= cont;
+    else if (word_data && has_end(word))
+      skip <= 1'b0;
+  end
+
   // A frame cut by the SOF behind it gives up its last write for the abort,
   // so that the new frame can open in the next cycle without two events in
   // one cycle.
@@ -196,7 +211,7 @@ module rx_accept #(
       rxw_abort  <= frame_open;
     end else begin
       rxw_open   <= open_frame;
-      rxw_valid  <= word_data && frame_open;
+      rxw_valid  <= word_data && frame_open && !skip;
       rxw_commit <= word_eof && frame_open && accept;
       rxw_abort  <= (word_eof || word_over) && frame_open && !accept;
       if (word_sof)

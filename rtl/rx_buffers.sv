@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rx_buffers #(
-  parameter int NUM_VC = 8,
+  parameter int NUM_VC = 10,
   parameter int NUM_RX = (NUM_VC + 1) / 2
 ) (
   input  logic                clk,
@@ -79,6 +79,8 @@ module rx_buffers #(
   logic              open_event;
   logic              word_event;
   logic              commit_event;
+  logic              fill_event;
+  logic              empty_event;
   logic              free_event;
   logic [NUM_VC-1:0] open_hit;
   logic [NUM_VC-1:0] frame_hit;
@@ -96,6 +98,11 @@ module rx_buffers #(
   assign word_event   = rxw_valid && frame_open && !link_restart && !frame_count[6];
   assign commit_event = rxw_commit && frame_open && !link_restart;
   assign free_event   = frame_open && (rxw_abort || link_restart);
+
+  // A committed frame with no word written frees its slot at once, and the
+  // far end gets the credit back as for a drained slot.
+  assign fill_event  = commit_event && frame_count != 7'd0;
+  assign empty_event = commit_event && frame_count == 7'd0;
 
   always_comb begin
     open_slot = '0;
@@ -134,7 +141,7 @@ module rx_buffers #(
       end
 
       // frame committed
-      if (commit_event && frame_hit[v]) begin
+      if (fill_event && frame_hit[v]) begin
         committed_next[v]             = committed_next[v] + 3'd1;
         last_next[v][frame_slot]      = frame_count[5:0] - 6'd1;
         if (frame_end) begin
@@ -154,7 +161,7 @@ module rx_buffers #(
 
       if (open_event && open_hit[v])
         free_next[v] = free_next[v] - 3'd1;
-      if (free_event && frame_hit[v])
+      if ((free_event || empty_event) && frame_hit[v])
         free_next[v] = free_next[v] + 3'd1;
 
       // Link restart: drop the committed words of the open packet. The drain
@@ -262,8 +269,8 @@ module rx_buffers #(
           fct[v]      <= '0;
           fct_bump[v] <= 1'b0;
         end else begin
-          fct[v]      <= fct[v] + {7'd0, drain_done[v]};
-          fct_bump[v] <= drain_done[v];
+          fct[v]      <= fct[v] + {7'd0, drain_done[v]} + {7'd0, empty_event && frame_hit[v]};
+          fct_bump[v] <= drain_done[v] || (empty_event && frame_hit[v]);
         end
       end
     end

@@ -5,7 +5,7 @@
 module rx_decode
   import carme_pkg::*;
 #(
-  parameter int NUM_VC = 8
+  parameter int NUM_VC = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rx_drain #(
-  parameter int NUM_VC = 8,
+  parameter int NUM_VC = 10,
   parameter int NUM_RX = (NUM_VC + 1) / 2
 ) (
   input  logic                 clk,

@@ -5,7 +5,7 @@
 module rx_framer
   import carme_pkg::*;
 #(
-  parameter int NUM_VC = 8
+  parameter int NUM_VC = 10
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -215,6 +215,7 @@ module rx_framer
   logic        s4_over;
   logic        s4_stray;
   logic        s4_vc_ok;
+  logic        s4_cont;
   logic [3:0]  s4_vc;
   logic [7:0]  s4_seq;
   logic [32:0] s4_word;
@@ -247,7 +248,8 @@ module rx_framer
   always_ff @(posedge clk) begin
     s4_len_ok <= s3_len_ok;
     s4_crc_ok <= crc == s3_bytes[23:8];
-    s4_vc_ok  <= s3_bytes[15:8] < 8'(NUM_VC);
+    s4_vc_ok  <= s3_bytes[14:8] < 7'(NUM_VC);
+    s4_cont   <= s3_bytes[15];
     s4_vc     <= s3_bytes[11:8];
     s4_seq    <= s3_bytes[23:16];
     s4_word   <= lane_to_buf(s3_bytes, s3_k);
@@ -273,6 +275,7 @@ module rx_framer
     .len_ok          (s4_len_ok),
     .crc_ok          (s4_crc_ok),
     .vc_ok           (s4_vc_ok),
+    .cont            (s4_cont),
     .vc              (s4_vc),
     .seq             (s4_seq),
     .word            (s4_word),

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module tx_buffers #(
-  parameter int NUM_VC = 8,
+  parameter int NUM_VC = 10,
   parameter int NUM_TX = (NUM_VC + 3) / 4
 ) (
   input  logic                clk,

@@ -5,14 +5,16 @@
 module tx_framer
   import carme_pkg::*;
 #(
-  parameter int NUM_VC = 8
+  parameter int NUM_VC = 10
 ) (
   input  logic                clk,
   input  logic                rst_n,
 
   input  logic                link_run,
   input  logic [1:0]          link_state,
+  input  logic                link_restart,
   input  logic                link_run_start,
+  output logic                lane_slot,
 
   // frame offers
   input  logic                win_valid,
@@ -93,6 +95,7 @@ module tx_framer
   logic               t2_slot_q;
   logic [7:0]         t2_seq_q;
   logic [5:0]         t2_index_q;
+  logic               t2_cont_q;
 
   logic [2:0] count_q;
   logic       room;
@@ -250,6 +253,60 @@ module tx_framer
   end
 
   // ==========================================================================
+  // Continuation flag
+  // ==========================================================================
+
+  // A first transmission is complete once its slot is released. Its flag is
+  // fixed when its first word reaches t2 and kept by sequence number for the
+  // replays, and a release in the cycle before already counts.
+  logic [NUM_VC-1:0] ends_open_q;
+  logic [NUM_VC-1:0] cont_pending_q;
+  logic [NUM_VC-1:0] cont_pending_d;
+  logic [WINDOW-1:0] replay_cont_q;
+  logic              end_seen_q;
+  logic              word_end;
+  logic              frame_end;
+  logic              first_tx_word;
+
+  assign word_end   = has_end(txr_word);
+  assign frame_end  = word_end || (!t2_first_q && end_seen_q);
+  assign first_tx_word = link_run && t2_valid_q && !t2_replay_q;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++)
+      cont_pending_d[v] = cont_pending_q[v]
+                          && !(tx_release && t2_vc_q == VC_BITS'(v) && frame_end);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ends_open_q    <= '0;
+      cont_pending_q <= '0;
+      end_seen_q     <= 1'b0;
+      t2_cont_q      <= 1'b0;
+    end else begin
+      if (link_restart)
+        cont_pending_q <= ends_open_q;
+      else
+        cont_pending_q <= cont_pending_d;
+
+      for (int v = 0; v < NUM_VC; v++)
+        if (tx_release && t2_vc_q == VC_BITS'(v))
+          ends_open_q[v] <= !word_end;
+
+      if (first_tx_word)
+        end_seen_q <= frame_end;
+
+      t2_cont_q <= t1_replay_q ? replay_cont_q[t1_seq_q[2:0]] : cont_pending_d[t1_vc_q];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_tx_word && t2_first_q)
+      replay_cont_q[t2_seq_q[2:0]] <= t2_cont_q;
+  end
+
+  // ==========================================================================
   // Word queue
   // ==========================================================================
 
@@ -258,6 +315,7 @@ module tx_framer
   logic               q_last_q  [QUEUE_DEPTH];
   logic [VC_BITS-1:0] q_vc_q    [QUEUE_DEPTH];
   logic [7:0]         q_seq_q   [QUEUE_DEPTH];
+  logic               q_cont_q  [QUEUE_DEPTH];
   logic [1:0]         q_head_q;
   logic [1:0]         q_tail_q;
   logic               push;
@@ -272,6 +330,7 @@ module tx_framer
       q_last_q[q_tail_q]  <= t2_last_q;
       q_vc_q[q_tail_q]    <= t2_vc_q;
       q_seq_q[q_tail_q]   <= t2_seq_q;
+      q_cont_q[q_tail_q]  <= t2_cont_q;
     end
   end
 
@@ -311,6 +370,7 @@ module tx_framer
   assign slot_open = beat_q[3:0] != 4'd15;
   assign tick_256  = beat_q == 8'hFF;
   assign beat      = beat_q;
+  assign lane_slot = slot_open;
 
   // ==========================================================================
   // Pending tokens
@@ -409,6 +469,7 @@ module tx_framer
   logic               next_first;
   logic [VC_BITS-1:0] next_vc;
   logic [7:0]         next_seq;
+  logic               next_cont;
   logic               head_ready;
   logic [35:0]        head_lane;
   logic               send_eof;
@@ -428,6 +489,7 @@ module tx_framer
   assign next_first = (count_q != 3'd0) ? q_first_q[q_head_q] : t2_first_q;
   assign next_vc    = (count_q != 3'd0) ? q_vc_q[q_head_q]    : t2_vc_q;
   assign next_seq   = (count_q != 3'd0) ? q_seq_q[q_head_q]   : t2_seq_q;
+  assign next_cont  = (count_q != 3'd0) ? q_cont_q[q_head_q]  : t2_cont_q;
   assign head_ready = count_q != 3'd0 && (!q_first_q[q_head_q] || sof_sent_q);
   assign head_lane  = buf_to_lane(q_word_q[q_head_q]);
 
@@ -444,7 +506,7 @@ module tx_framer
 
   assign pop = send_data;
 
-  assign vc_byte   = 8'(next_vc);
+  assign vc_byte   = {next_cont, 3'd0, 4'(next_vc)};
   assign init_code = (link_state == 2'd1) ? INIT_ACKNOWLEDGE : INIT_REQUEST;
 
   // ordered sets with a check byte share one check generator

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module vc_buffers #(
-  parameter int NUM_VC = 8
+  parameter int NUM_VC = 10
 ) (
   input  logic                core_clk,
   input  logic                core_rst_n,
