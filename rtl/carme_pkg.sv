@@ -185,8 +185,9 @@ package carme_pkg;
     types = word[7:0];
     bytes = 32'd0;
     n = 0;
+    // A side word holds at most three data bytes.
     for (int i = 0; i < 4; i++) begin
-      if (types[2*i +: 2] == T_DATA) begin
+      if (types[2*i +: 2] == T_DATA && n < 3) begin
         bytes[8*i +: 8] = word[8 + 8*n +: 8];
         n++;
       end
