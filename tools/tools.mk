@@ -24,6 +24,7 @@ RUN_PNR = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
 # Equivalence
 # ----------------------------------------------------------------------------
 
+# The job runs in the real folder, with its inputs in in/ below it
 EQUIV_JOB := tools/equiv.yml
 RUN_EQUIV  = cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yml
 
