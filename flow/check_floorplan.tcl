@@ -108,6 +108,99 @@ if {[dict size $placed_slots] != [llength $macro_slots] / 4} {
 }
 pass "macros checked in [dict size $placed_slots] slots"
 
+# Macros within the tap distance of a core edge must touch it, since the
+# short rows between would get no taps.
+set core_box [$block getCoreArea]
+dict for {slot inst} $placed_slots {
+  set box [$inst getBBox]
+  foreach gap [list [expr {[$box xMin] - [$core_box xMin]}] [expr {[$core_box xMax] - [$box xMax]}] \
+                    [expr {[$box yMin] - [$core_box yMin]}] [expr {[$core_box yMax] - [$box yMax]}]] {
+    set gap [expr {$gap / $dbu}]
+    if {$gap > 0.0 && $gap < $tap_distance} {
+      fail [format "macro %s stands %.2f um from a core edge without touching it" $slot $gap]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Macro control faces
+# ----------------------------------------------------------------------------
+
+# The corridor proper lies between the pin-access margins of the west and
+# middle columns. A control net whose nearest logic is in there has opened
+# into the corridor.
+set corridor {}
+if {[dict exists $placed_slots RX0] && [dict exists $placed_slots RX1]} {
+  set corridor [list \
+    [expr {[[[dict get $placed_slots RX0] getBBox] xMax] / $dbu + $pin_margin}] \
+    [expr {[[[dict get $placed_slots RX1] getBBox] xMin] / $dbu - $pin_margin}]]
+} else {
+  fail "corridor not found, RX0 or RX1 missing"
+}
+
+proc face_of {box x y} {
+  set distances [list \
+    [list west  [expr {$x - [$box xMin]}]] [list east  [expr {[$box xMax] - $x}]] \
+    [list south [expr {$y - [$box yMin]}]] [list north [expr {[$box yMax] - $y}]]]
+  lindex [lsort -real -index 1 $distances] 0 0
+}
+
+proc box_centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+set control_pins 0
+set opened 0
+foreach {slot column row orientation} $macro_slots {
+  if {![dict exists $placed_slots $slot]} continue
+  set inst [dict get $placed_slots $slot]
+  set box  [$inst getBBox]
+  set kind [expr {[string match RX* $slot] ? "RX" : [string match TX* $slot] ? "TX" : "REPLAY"}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+    if {![regexp {^[a-z]+([01])} [[$iterm getMTerm] getName] -> port]} continue
+    lassign [box_centre [$iterm getBBox]] x y
+    set face [face_of $box $x $y]
+    if {$face ni {east west}} continue
+    incr control_pins
+
+    set nearest ""
+    set best 1e30
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} continue
+        lassign [box_centre [[$other getInst] getBBox]] ox oy
+        set distance [expr {(abs($ox - $x) + abs($oy - $y)) / $dbu}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest [list [[$other getInst] getName] [expr {$ox / $dbu}] [expr {$oy / $dbu}]]
+        }
+      }
+    }
+    if {$nearest eq ""} {
+      fail "$slot [[$iterm getMTerm] getName] on the $face face is unconnected"
+      continue
+    }
+    lassign $nearest logic lx ly
+    puts [format "     %-6s %-9s %-5s -> %s at (%.0f, %.0f), %.0f um" $slot [[$iterm getMTerm] getName] $face $logic $lx $ly $best]
+
+    set planned [dict get [dict get $control_faces $kind] $port]
+    if {$face ne $planned} {
+      fail "$slot [[$iterm getMTerm] getName] (port $port) on the $face face, planned $planned"
+    }
+    if {[llength $corridor] == 2 && $lx > [lindex $corridor 0] && $lx < [lindex $corridor 1]} {
+      fail "$slot [[$iterm getMTerm] getName] on the $face face opens into the corridor at $logic"
+      incr opened
+    }
+  }
+}
+if {$control_pins == 0} {
+  fail "no side-face control pins found on the macros"
+} elseif {$opened == 0} {
+  pass "$control_pins side-face control pins face their planned side, none into the corridor"
+}
+
 # ----------------------------------------------------------------------------
 # Blockages
 # ----------------------------------------------------------------------------
@@ -117,8 +210,8 @@ set hard 0
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} { incr soft } else { incr hard }
 }
-if {$soft < 4} { fail "$soft soft blockages between macros, 4 planned" } else { pass "$soft soft blockages" }
-if {$hard < 1} { fail "no hard blockage reserves ECO space" } else { pass "$hard ECO blockages" }
+if {$soft < 6} { fail "$soft soft blockages at the street mouths, 6 planned" } else { pass "$soft soft blockages" }
+if {$hard < 2} { fail "$hard hard blockages reserve ECO space, 2 planned" } else { pass "$hard ECO blockages" }
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -16,7 +16,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 
 # Core = (macros + growth x synthesized cells + taps) / target. Taps take a
-# fixed share of every row, so they come off the target.
+# fixed share of the rows outside the macros, which is solved for here.
 set macro_area 0.0
 set cell_area  0.0
 set macros     {}
@@ -33,7 +33,8 @@ foreach inst [$block getInsts] {
 
 set tap         [[ord::get_db] findMaster $tap_master]
 set tap_share   [expr {[$tap getWidth] / double($dbu) / (2.0 * $tap_distance)}]
-set core_area   [expr {($macro_area + $cell_growth * $cell_area) / ($target_utilization - $tap_share)}]
+set core_area   [expr {($macro_area * (1.0 - $tap_share) + $cell_growth * $cell_area) / ($target_utilization - $tap_share)}]
+set tap_area    [expr {$tap_share * ($core_area - $macro_area)}]
 
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
@@ -48,8 +49,8 @@ set margin_y    [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 
-puts [format "outline: macros %.0f um2, cells %.0f um2, taps %.1f%%, core %.1f x %.1f um" \
-  $macro_area $cell_area [expr {100 * $tap_share}] $core_width $core_height]
+puts [format "outline: macros %.0f um2, cells %.0f um2, taps %.0f um2, core %.1f x %.1f um" \
+  $macro_area $cell_area $tap_area $core_width $core_height]
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -84,10 +85,9 @@ set macro_width [expr {[$sram getWidth] / double($dbu)}]
 set macro_height [expr {[$sram getHeight] / double($dbu)}]
 set street      [expr {($core_height - 3 * $macro_height) / 4.0}]
 
-set column_x [dict create \
-  west   [expr {$margin_x + $west_strip}] \
-  middle [expr {$margin_x + $west_strip + $macro_width + 2 * $pin_margin + $corridor_width}]]
-dict set column_x replay [expr {[dict get $column_x middle] + $macro_width + $replay_gap}]
+set column_x [dict create west [expr {$margin_x + $west_strip}]]
+dict set column_x middle [expr {[dict get $column_x west] + $macro_width + 2 * $pin_margin + $corridor_width}]
+dict set column_x east   [expr {[dict get $column_x middle] + $macro_width + $channel_width}]
 dict for {column x} $column_x {
   dict set column_x $column [expr {$margin_x + round(($x - $margin_x) / $site_width) * $site_width}]
 }
@@ -103,8 +103,8 @@ foreach {row bottom} [list \
   dict set row_y $row [expr {$top - $macro_height}]
 }
 
-puts [format "macros: streets %.1f um, replay east face %.1f um from the core edge" \
-  $street [expr {$margin_x + $core_width - [dict get $column_x replay] - $macro_width}]]
+puts [format "macros: streets %.1f um, east region %.1f um" \
+  $street [expr {$margin_x + $core_width - [dict get $column_x east] - $macro_width}]]
 
 foreach {slot column row orientation} $macro_slots {
   if {![dict exists $slot_instance $slot]} {
@@ -163,23 +163,33 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $endc
 
 proc um {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }
 
-# Channels between neighbouring macros of a row: soft, so that the placer
-# keeps logic out of them while repair may still put buffers there.
+# Passing-bus stages sit in the corridor at one third and two thirds of the
+# height, so that the three wire segments are about equal.
+set stage_height 60.0
+set stage_y {}
+foreach stage {1 2} {
+  lappend stage_y [expr {$margin_y + $core_height * $stage / 3.0 - $stage_height / 2.0}]
+}
+
+# The corridor, apart from the two stage bands, and the channel between the
+# middle and east columns in every macro row. Soft, so that the placer
+# keeps logic out while repair may still put buffers there.
+set y0 $margin_y
+foreach y [concat $stage_y [expr {$margin_y + $core_height}]] {
+  [odb::dbBlockage_create $block [um $corridor_x] [um $y0] [um [expr {$corridor_x + $corridor_width}]] [um $y]] setSoft
+  set y0 [expr {$y + $stage_height}]
+}
 foreach row {A B C} {
   set y0 [dict get $row_y $row]
-  set y1 [expr {$y0 + $macro_height}]
-  set x0 [expr {[dict get $column_x west] + $macro_width}]
-  set x1 [dict get $column_x middle]
-  [odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]] setSoft
+  set x0 [expr {[dict get $column_x middle] + $macro_width}]
+  [odb::dbBlockage_create $block [um $x0] [um $y0] [um [dict get $column_x east]] [um [expr {$y0 + $macro_height}]]] setSoft
 }
-set x0 [expr {[dict get $column_x middle] + $macro_width}]
-set y0 [dict get $row_y C]
-[odb::dbBlockage_create $block [um $x0] [um $y0] [um [dict get $column_x replay]] [um [expr {$y0 + $macro_height}]]] setSoft
 
-# ECO space in street A/B by the east faces of RX1 and RX3: hard, and
-# removed by the ECO script, which tells them from the soft ones.
+# ECO space in street A/B, below the east face of RX2 and above that of
+# REPLAY: hard, and removed by the ECO script, which tells them from the
+# soft ones.
 lassign $eco_blockage_size eco_width eco_height
-set eco_x [expr {[dict get $column_x middle] + $macro_width + $pin_margin}]
+set eco_x [expr {[dict get $column_x east] + $macro_width + $pin_margin}]
 foreach y [list [expr {[dict get $row_y A] - $pin_margin - $eco_height}] \
                 [expr {[dict get $row_y B] + $macro_height + $pin_margin}]] {
   odb::dbBlockage_create $block [um $eco_x] [um $y] [um [expr {$eco_x + $eco_width}]] [um [expr {$y + $eco_height}]]
@@ -204,13 +214,11 @@ foreach blockage [$block getBlockages] {
 # Passing-bus stages
 # ----------------------------------------------------------------------------
 
-# Each stage is fenced into the corridor at one third and two thirds of the
-# height, so that the three wire segments are about equal. A register whose
-# data comes straight from a pass_in port is in the first stage.
-set stage_height 60.0
-foreach stage {1 2} {
-  set y [expr {$margin_y + $core_height * $stage / 3.0 - $stage_height / 2.0}]
+# Each stage is fenced into its band. A register whose data comes straight
+# from a pass_in port is in the first stage.
+foreach stage {1 2} y $stage_y {
   set region [odb::dbRegion_create $block pass_stage$stage]
+  $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [um $corridor_x] [um $y] [um [expr {$corridor_x + $corridor_width}]] [um [expr {$y + $stage_height}]]
   set stage_group($stage) [odb::dbGroup_create $region pass_stage$stage]
 }

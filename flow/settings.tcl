@@ -34,22 +34,36 @@ set macro_grid_offset   0.8
 # ----------------------------------------------------------------------------
 
 # Columns from the west core edge: model strip, west column, passing-bus
-# corridor between two pin-access margins, middle column, then the replay
-# buffer after a 60 um gap.
+# corridor between two pin-access margins, middle column, then the east
+# column after a 60 um channel. The lane logic fills the east region.
 set west_strip        150.0
 set pin_margin        30.0
 set corridor_width    150.0
-set replay_gap        60.0
+set channel_width     60.0
 
+# Receive macros face port 0 east to the receive framer and port 1 west to
+# the drain, transmit macros port 0 west to the model FIFOs and port 1 east
+# to the transmit framer. Row B turns its macros so that the write data of
+# RX3, RX4 and REPLAY faces street A/B.
+#
 # slot  column  row  orientation
 set macro_slots {
   RX0     west    A  MY
   RX1     middle  A  MY
-  RX2     west    B  R180
-  RX3     middle  B  R180
+  RX2     east    A  MY
+  RX3     west    B  R180
+  RX4     middle  B  R180
+  REPLAY  east    B  R180
   TX0     west    C  R0
   TX1     middle  C  R0
-  REPLAY  replay  C  R180
+  TX2     east    C  R0
+}
+
+# Compass face of each port's side-face controls, by slot kind
+set control_faces {
+  RX      {0 east 1 west}
+  TX      {0 west 1 east}
+  REPLAY  {0 east 1 west}
 }
 
 # ----------------------------------------------------------------------------
@@ -78,8 +92,9 @@ set pin_sides {
 # Blockages
 # ----------------------------------------------------------------------------
 
-# ECO reservation beside the receive write and FCT logic (street A/B, by
-# the east faces of RX1 and RX3), removed by the ECO script
+# ECO reservation in street A/B beside the receive write logic (by the east
+# face of RX2) and the FCT logic (by the east face of REPLAY), removed by the
+# ECO script
 set eco_blockage_size  {40.0 40.0}
 
 # ----------------------------------------------------------------------------
