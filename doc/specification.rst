@@ -595,50 +595,128 @@ the run records.
 13. Floorplan
 =============
 
+13.1 Outline
+------------
+
 The core is sized at 45% utilization (cells, taps and macros over the core
 area) with an aspect of about 1.4:1, east-west long. The cell area in that
 sum is the routed one, so the outline is set from the first synthesis as
-(macros + 1.1 x synthesized cells + taps) / 0.45. The seven macros take
-7 x 683.1 x 416.54 um, or 1.99 mm2. With about 0.47 mm2 of cells and
-0.06 mm2 of taps, the core is about 5.7 mm2, or 2,830 x 2,020 um.
+(macros + 1.1 x synthesized cells + taps) / 0.45. Taps take 1.6% of every
+row that is not covered by a macro (one 0.46 um tap every 28 um), so their
+area is solved together with the core.
 
-The macros stay unrotated (N, FN, S or FS), so that their met4 data pins stay
-on the horizontal faces and are reached vertically. They stand in three rows
-of 416.5 um, which leaves four horizontal streets of about 190 um: along the
-north edge, between rows A and B, between rows B and C, and along the south
-edge.
+.. table:: Outline at NUM_VC = 10
+
+   =============================  ===============  ==========================================
+   Item                           Value            Derivation
+   =============================  ===============  ==========================================
+   Macros                         2.561 mm2        9 x 683.1 x 416.54 um
+   Synthesized cells              0.372 mm2        36,663 cells, macros aside
+   Cells with growth              0.409 mm2        1.1 x synthesized cells
+   Taps                           0.069 mm2        1.6% of the core outside the macros
+   Core                           6.757 mm2        sum over 0.45
+   Core width x height            3,074.6 x        aspect 1.40, on the site and row grid
+                                  2,197.8 um
+   Die                            3,094.9 x        10 um margin on each side
+                                  2,219.5 um
+   =============================  ===============  ==========================================
+
+13.2 Macro slots
+----------------
+
+The nine macros stand in three rows of three, unrotated or mirrored only
+(N, FN, S or FS), so that their met4 data pins stay on the horizontal faces
+and are reached vertically. The rows follow the data flow. Row A holds the
+receive buffers of VCs 0 to 5 with the receive framer east of them, row B
+the receive buffers of VCs 6 to 9 and the replay buffer with the arbiter
+and retry controller east of them, and row C the transmit buffers with the
+transmit framer east of them.
+
+Each macro has its port-0 controls (clk0, csb0, web0, addr0[8:2]) on one
+side face and its port-1 controls (csb1, addr1[6:2]) on the other. Every
+control face points at the logic that drives it. Receive macros face port 0
+east to the receive framer, their writer, and port 1 west to the drain
+towards the model FIFOs. Transmit macros face port 0 west to the model
+FIFOs and port 1 east to the transmit framer. The replay buffer faces its
+write port east to the retry controller.
+
+The slots are given in the table below. Positions are the lower-left
+corners of the macros in the die, in um.
 
 .. table:: Macro slots
 
-   =========  ============  ============  ==================================
-   Row        West column   Middle column East region
-   =========  ============  ============  ==================================
-   A (north)  RX0, FN       RX1, FN       receive framer
-   B          RX2, S        RX3, S        arbiter and retry controller
-   C (south)  TX0, N        TX1, N        REPLAY, S, then transmit framer
-   =========  ============  ============  ==================================
+   ======  ==================  ============  =========  ========  =======  ==========================
+   Slot    Buffer              Column        Row        x         y        Orientation
+   ======  ==================  ============  =========  ========  =======  ==========================
+   RX0     VCs 0 and 1         west          A (north)  160.08    1557.66  FN, port 0 east
+   RX1     VCs 2 and 3         middle        A          1053.40   1557.66  FN, port 0 east
+   RX2     VCs 4 and 5         east          A          1796.30   1557.66  FN, port 0 east
+   RX3     VCs 6 and 7         west          B          160.08    902.16   S, port 0 east
+   RX4     VCs 8 and 9         middle        B          1053.40   902.16   S, port 0 east
+   REPLAY  replay buffer       east          B          1796.30   902.16   S, port 0 east
+   TX0     VCs 0 to 3          west          C (south)  160.08    246.66   N, port 0 west
+   TX1     VCs 4 to 7          middle        C          1053.40   246.66   N, port 0 west
+   TX2     VCs 8 and 9         east          C          1796.30   246.66   N, port 0 west
+   ======  ==================  ============  =========  ========  =======  ==========================
 
-Each street collects the ports of one flow, and each macro's side-face
-control pins face the logic that drives them. Street A/B carries the
-broadcast receive write bus from the receive framer to port 0 of all four
-receive macros, whose port-0 controls face east. The north street and street
-B/C carry the receive drain westward to the model FIFOs. Street B/C also
-carries the transmit read ports eastward to the transmit framer and the
-replay write port. The south street carries the transmit write ports from
-the model FIFOs in its west half and the replay read port in its east half.
-The model FIFOs and the ring node sit in a strip of about 150 um along the
-west edge. The lane logic sits in the east region beside the lane pins,
-lane_in in the north half of the east edge and lane_out in the south half.
+Row B is turned (S) where row A is mirrored (FN), so that the write data
+pins (din0) of RX3, RX4 and REPLAY face street A/B, as those of row A do.
+The top edge of every macro lies 0.8 um above a multiple of 6.9 um (663.2,
+1,318.7 and 1,974.2 um), where SRAM columns on sky130hd routed. No macro
+touches the core edge, and every macro stands at least 150 um from it, so
+the rows around the macros keep their taps.
+
+13.3 Columns and streets
+------------------------
+
+The columns are set from the west core edge as listed below.
+
+.. table:: Columns from west to east
+
+   =========================  ========  ==================================================
+   Region                     Width     Content
+   =========================  ========  ==================================================
+   West strip                 150 um    model FIFOs and ring node, beside the model and
+                                        ring pins
+   West column                683.1 um  RX0, RX3, TX0
+   Passing-bus corridor       210.2 um  150 um corridor between two 30 um pin-access
+                                        margins
+   Middle column              683.1 um  RX1, RX4, TX1
+   Channel                    59.8 um   about 60 um between neighbouring macros
+   East column                683.1 um  RX2, REPLAY, TX2
+   East region                605.6 um  receive framer (north), arbiter and retry
+                                        controller (middle), transmit framer (south)
+   =========================  ========  ==================================================
+
+The three rows of 416.54 um leave four horizontal streets of about 237 um:
+along the north edge, between rows A and B, between rows B and C, and along
+the south edge. Street A/B carries the broadcast receive write bus from the
+receive framer to port 0 of all five receive macros and the replay write
+port. The north street and street B/C carry the receive drain westward to
+the model FIFOs. Street B/C also carries the transmit read ports eastward
+to the transmit framer. The south street carries the transmit write ports
+from the model FIFOs. The lane logic sits in the east region beside the
+lane pins, lane_in in the north half of the east edge and lane_out in the
+south half.
+
+13.4 Passing bus and blockages
+------------------------------
 
 The passing bus has its own vertical corridor between the west and middle
-columns. The gap there is 210 um: a 150 um corridor and a 30 um pin-access
-margin at each macro face. Its 145 pins at each end alternate between met2
-and met4 across the corridor, about 1 um apart. Its two stages are placed at
-about one third and two thirds of the height, so that each of its three
-segments is about 670 um. Only the bus's own registers and repeaters are
-placed in the corridor. Soft placement blockages keep logic out of the
-street mouths, and a hard blockage reserves space beside the receive write
-logic and the FCT logic for the ECO.
+columns. Its 145 pins at each end alternate between met2 and met4 across the
+corridor, 1 um apart, inputs on the south edge and outputs on the north
+edge. Its two stages are fenced into bands of 60 um at about one third and
+two thirds of the height, so that each of its three segments is about
+730 um. Only the bus's own registers and repeaters are placed in the
+corridor. The control pins on the faces beside the corridor are reached
+through the pin-access margins, and no control net may have its nearest
+logic inside the corridor.
+
+Soft placement blockages cover the corridor outside the two stage bands and
+the 60 um channels between the middle and east columns. Two hard blockages
+of 40 x 40 um in street A/B, 30 um east of the east column, reserve the ECO
+space beside the receive write logic (below RX2) and the FCT logic (above
+REPLAY).
 
 14. Power and clock distribution
 ================================

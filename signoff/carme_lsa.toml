@@ -41,3 +41,68 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [files]
 synth = "build/flow/synth/synth.v"
 def = "build/flow/placed.def"
+
+
+# Crossings, functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["model_out_ready"]
+to = ["u_vc_buffers.u_model_fifos.u_out_ready_sync.stage1"]
+reason = "per-VC readiness level of the payload, taken through sync_2ff into core_clk (specification, section 10.2)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_vc_buffers.u_model_fifos.u_up_fifo.wr_gray", "u_vc_buffers.u_model_fifos.u_up_fifo.rd_gray", "u_vc_buffers.u_model_fifos.u_down_fifo.wr_gray", "u_vc_buffers.u_model_fifos.u_down_fifo.rd_gray"]
+reason = "Gray pointers of the two model FIFOs, through two-flop synchronizers (specification, section 10)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_vc_buffers.u_model_fifos.u_core_half.closed", "u_vc_buffers.u_model_fifos.u_core_half.ready", "u_vc_buffers.u_model_fifos.u_model_half.closed", "u_vc_buffers.u_model_fifos.u_model_half.ready", "u_vc_buffers.u_tx_buffers.tx_space_ok"]
+reason = "static levels: port-closed flags of the FIFO halves and per-VC transmit readiness (specification, sections 2.2 and 10.1)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.access_req", "u_ring_node.u_core_end.access_ack"]
+reason = "four-phase request and acknowledge between ring_clk and core_clk (specification, section 2.1)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_vc_buffers.u_model_fifos.u_up_fifo.storage"]
+to = ["u_vc_buffers.u_tx_buffers.stage_vc", "u_vc_buffers.u_tx_buffers.stage_word"]
+reason = "model-to-link FIFO words, read only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_vc_buffers.u_model_fifos.u_down_fifo.storage"]
+to = ["u_vc_buffers.u_model_fifos.eep_pending", "u_vc_buffers.u_model_fifos.model_out_data", "u_vc_buffers.u_model_fifos.model_out_vc", "u_vc_buffers.u_model_fifos.out_open"]
+reason = "link-to-model FIFO words, read only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.frame"]
+to = ["u_ring_node.u_core_end.reg_addr", "u_ring_node.u_core_end.reg_wdata", "u_ring_node.u_core_end.reg_write"]
+reason = "address, data and command held stable while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.answer_id", "u_reg_file.answer_low", "u_reg_file.reg_err"]
+to = ["u_ring_node.frame"]
+reason = "read answer held stable while the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "raw core reset: its own synchronizer and the peer-in-reset flags of the model and ring domains (specification, section 2.2)"
+
+[[crossing]]
+scheme = "reset"
+from = ["model_rst_n"]
+modes = ["func"]
+reason = "raw model reset: its own synchronizer and the core half's peer-in-reset flag (specification, section 2.2)"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "raw ring reset: its own synchronizer and the core end's peer-in-reset flag (specification, section 2.2)"
