@@ -173,10 +173,13 @@ package carme_ref_pkg;
   // Packets
   // ==========================================================================
 
+  // Words from index cut_at on were taken after a core reset fell and
+  // must never reach the consumer.
   class packet;
     int          vc;
     int          id;
     int          epoch;
+    int          cut_at;
     logic [35:0] words[$];
 
     // Header, payload with random data, last word with EOP and FILLs.
@@ -184,6 +187,7 @@ package carme_ref_pkg;
       logic [35:0] word;
       vc = vc_in;
       id = id_in;
+      cut_at = -1;
       words.push_back({1'b0, id_in[15:8], 1'b0, id_in[7:0], 1'b0, 4'h0, vc_in[3:0], 1'b0, HEADER_MARK});
       for (int n = 1; n < word_count - 1; n++) begin
         word = {1'b0, 8'($urandom), 1'b0, 8'($urandom), 1'b0, 8'($urandom), 1'b0, 8'($urandom)};
@@ -219,13 +223,15 @@ package carme_ref_pkg;
     int          matched;
     int          cut;
     int          lost;
+    int          merged;
     packet       expected[16][$];
     logic [35:0] partial[16][$];
+    int          merge_at[16][$];
     bit          resync[16];
     bit          discarding[16];
     realtime     cut_time[16];
-    realtime     start_time[16];
-    bit          cut_seen[16];
+    realtime     segment_time[16];
+    int          cuts_open[16];
 
     function new(string name_in, int num_vc_in);
       name = name_in;
@@ -258,14 +264,17 @@ package carme_ref_pkg;
       resync[vc] = mode == 2 || (mode == 1 && !had_partial);
     endfunction
 
-    // A link initialisation may leave the consumer's open packet without an
-    // end. Its rest is discarded at the receiver by the continuation flag,
-    // so the next header closes it as a cut. Words drained before the
-    // initialisation reach the consumer up to CUT_SLACK after it is seen.
+    // A link initialisation leaves the consumer's open packet without an end
+    // in this revision. Its rest is discarded at the receiver by the
+    // continuation flag, and the next packet on the VC merges with the open
+    // prefix, once for each initialisation. Words drained before the
+    // initialisation reach the consumer up to CUT_SLACK after it is seen,
+    // so the header that ends one cut may come after the next
+    // initialisation.
     localparam realtime CUT_SLACK = 2000.0;
 
     function void link_cut(int vc);
-      cut_seen[vc] = 1;
+      cuts_open[vc]++;
       cut_time[vc] = $realtime;
     endfunction
 
@@ -274,9 +283,12 @@ package carme_ref_pkg;
         fail($sformatf("word on VC %0d", vc));
         return;
       end
-      if (partial[vc].size() != 0 && is_header(value) && cut_seen[vc]
-          && start_time[vc] <= cut_time[vc] + CUT_SLACK)
-        close_packet(vc, 1);
+      if (partial[vc].size() != 0 && is_header(value) && cuts_open[vc] > 0
+          && segment_time[vc] <= cut_time[vc] + CUT_SLACK) begin
+        merge_at[vc].push_back(partial[vc].size());
+        segment_time[vc] = $realtime;
+        cuts_open[vc]--;
+      end
       if (discarding[vc]) begin
         if (holds_end(value))
           discarding[vc] = 0;
@@ -293,45 +305,70 @@ package carme_ref_pkg;
       end
       resync[vc] = 0;
       if (partial[vc].size() == 0)
-        start_time[vc] = $realtime;
+        segment_time[vc] = $realtime;
       partial[vc].push_back(value);
       if (holds_end(value))
         close_packet(vc, 0);
     endfunction
 
-    function bit is_prefix(packet p, int vc, int count);
+    function bit is_prefix(packet p, int vc, int first, int count);
       if (count > p.words.size())
         return 0;
       for (int n = 0; n < count; n++)
-        if (partial[vc][n] != p.words[n])
+        if (partial[vc][first + n] != p.words[n])
           return 0;
       return 1;
     endfunction
 
     function void close_packet(int vc, bit silent_cut);
-      int  size;
-      bit  eep;
-      size = partial[vc].size();
-      eep = !silent_cut && ends_with_eep(partial[vc][size-1]);
+      int first;
+      int size;
+      bit eep;
+      first = 0;
+      foreach (merge_at[vc][n]) begin
+        match_segment(vc, first, merge_at[vc][n] - first, 1, 0, 1);
+        first = merge_at[vc][n];
+      end
+      size = partial[vc].size() - first;
+      eep = !silent_cut && ends_with_eep(partial[vc][partial[vc].size() - 1]);
+      match_segment(vc, first, size, silent_cut, eep, 0);
+      partial[vc].delete();
+      merge_at[vc].delete();
+    endfunction
+
+    // One packet's words at partial[first], against the oldest expected.
+    function void match_segment(int vc, int first, int size, bit silent_cut, bit eep, bit left_open);
       forever begin
         packet head;
+        int    delivered;
         if (expected[vc].size() == 0) begin
-          fail($sformatf("VC %0d unexpected packet of %0d words, first %h", vc, size, partial[vc][0]));
+          fail($sformatf("VC %0d unexpected packet of %0d words, first %h", vc, size, partial[vc][first]));
           break;
         end
         head = expected[vc][0];
-        if (!silent_cut && !eep && size == head.words.size() && is_prefix(head, vc, size)) begin
+        delivered = -1;
+        if (!silent_cut && !eep && size == head.words.size() && is_prefix(head, vc, first, size)) begin
           matched++;
-          void'(expected[vc].pop_front());
-          break;
+          delivered = size;
         end
-        if (head.epoch < epoch && silent_cut && is_prefix(head, vc, size)) begin
+        else if (head.epoch < epoch && silent_cut && is_prefix(head, vc, first, size)) begin
           cut++;
-          void'(expected[vc].pop_front());
-          break;
+          delivered = size;
         end
-        if (head.epoch < epoch && eep && partial[vc][size-1] == EEP_WORD && is_prefix(head, vc, size - 1)) begin
+        else if (head.epoch < epoch && eep && partial[vc][first + size - 1] == EEP_WORD
+                 && is_prefix(head, vc, first, size - 1)) begin
           cut++;
+          delivered = size - 1;
+        end
+        if (delivered >= 0) begin
+          if (left_open) begin
+            merged++;
+            $display("%s: R16, VC %0d packet %0d left open after %0d words by link initialisation, the next packet merges with it",
+                     name, vc, head.id, size);
+          end
+          if (head.cut_at >= 0 && delivered > head.cut_at)
+            fail($sformatf("R17: VC %0d packet %0d, %0d words delivered, words from %0d on were taken after a core reset fell",
+                           vc, head.id, delivered, head.cut_at));
           void'(expected[vc].pop_front());
           break;
         end
@@ -341,11 +378,10 @@ package carme_ref_pkg;
           continue;
         end
         fail($sformatf("VC %0d packet %0d mismatch: got %0d words (%s), expected %0d, first %h want %h",
-                       vc, head.id, size, eep ? "EEP" : "EOP", head.words.size(), partial[vc][0], head.words[0]));
+                       vc, head.id, size, eep ? "EEP" : "EOP", head.words.size(), partial[vc][first], head.words[0]));
         void'(expected[vc].pop_front());
         break;
       end
-      partial[vc].delete();
     endfunction
 
     // Packets offered since the last reset must all have arrived.
@@ -367,7 +403,8 @@ package carme_ref_pkg;
         if (partial[vc].size() != 0 && !discarding[vc])
           fail($sformatf("VC %0d packet left open with %0d words", vc, partial[vc].size()));
       end
-      $display("%s: %0d packets matched, %0d cut by resets, %0d lost to resets", name, matched, cut, lost);
+      $display("%s: %0d packets matched, %0d cut by resets, %0d lost to resets, %0d merged after link initialisation",
+               name, matched, cut, lost, merged);
     endfunction
   endclass
 
