@@ -239,22 +239,24 @@ module model_fifos #(
       down_vc_hit[v] = down_vc == 4'(v);
   end
 
-  // lowest VC with an EEP to send
+  // lowest VC with an EEP to send and its readiness bit high
   always_comb begin
     eep_send = 1'b0;
     eep_vc   = '0;
     for (int v = NUM_VC - 1; v >= 0; v--) begin
-      if (eep_pending[v]) begin
+      if (eep_pending[v] && model_out_ready[v]) begin
         eep_send = 1'b1;
         eep_vc   = 4'(v);
       end
     end
   end
 
-  // EEPs go first, so that no word of a new packet overtakes them.
-  // The rest of a packet cut by a core reset is discarded by the far end, so
-  // the link words that follow its EEP are delivered.
-  assign down_pop = model_open && !core_cut && !down_empty && !eep_send;
+  // EEPs go first, and a word waits while its own VC still owes one, so that
+  // no word of a new packet overtakes them. The rest of a packet cut by a
+  // core reset is discarded by the far end, so the link words that follow
+  // its EEP are delivered.
+  assign down_pop = model_open && !core_cut && !down_empty && !eep_send
+                    && !(|(down_vc_hit & eep_pending));
 
   always_comb begin
     out_open_next = out_open;

@@ -234,7 +234,9 @@ module reg_file #(
     end else if (sel_sched) begin
       read_value[NUM_VC-1:0] = schedule[reg_addr[5:0]];
     end else if (sel_counter) begin
-      read_value[15:0] = counter[reg_addr[3:0]];
+      for (int n = 0; n < COUNTERS; n++)
+        if (reg_addr[3:0] == 4'(n))
+          read_value[15:0] = counter[n];
     end
   end
 

@@ -187,7 +187,6 @@ module rx_buffers #(
       head_slot      <= '0;
       committed      <= '0;
       free_count     <= {NUM_VC{3'd4}};
-      rx_slot_free   <= '1;
       start_slot     <= '0;
       start_index    <= '0;
       start_at_write <= '1;
@@ -198,8 +197,6 @@ module rx_buffers #(
       start_slot     <= start_slot_next;
       start_index    <= start_index_next;
       start_at_write <= start_at_write_next;
-      for (int v = 0; v < NUM_VC; v++)
-        rx_slot_free[v] <= free_next[v] != 3'd0;
     end
   end
 
@@ -282,6 +279,7 @@ module rx_buffers #(
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
+      rx_slot_free[v]         = free_count[v] != 3'd0;
       rx_free_slots[v*3 +: 3] = free_count[v];
       fct_count[v*8 +: 8]     = fct[v];
       slot_ready[v]           = committed[v] != 3'd0;

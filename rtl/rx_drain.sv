@@ -55,15 +55,25 @@ module rx_drain #(
 
   logic [NUM_VC-1:0] eligible;
   logic [NUM_VC-1:0] after_current;
-  logic [2:0]        in_flight;
+  logic [4:0]        held;
   logic              room;
   logic              issue;
   logic [3:0]        select;
   logic              found_high;
 
-  // Words already issued land in the FIFO within three cycles.
-  assign in_flight = {2'b00, issue_q} + {2'b00, macro_q} + {2'b00, capture_q};
-  assign room      = {1'b0, fifo_used} + {2'b00, in_flight} < 5'd8;
+  // The room for the next cycle is registered, so that the FIFO count from
+  // the west strip ends here. It adds the word issued in this cycle to the
+  // FIFO and the read pipeline, and sees the model's reads a cycle later.
+  assign held = {1'b0, fifo_used} + {4'd0, issue_q} + {4'd0, macro_q} + {4'd0, capture_q};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      room <= 1'b0;
+    else if (issue)
+      room <= held < 5'd7;
+    else
+      room <= held < 5'd8;
+  end
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
@@ -179,6 +189,8 @@ module rx_drain #(
   logic [NUM_VC-1:0] arrive_hit;
   logic [NUM_VC-1:0] discard_next;
   logic [NUM_VC-1:0] open_next;
+  logic              restart_q;
+  logic              restart_qq;
 
   always_comb begin
     word = '0;
@@ -216,6 +228,23 @@ module rx_drain #(
     if (model_cut) begin
       discard_next = discard_next | open_next;
       open_next    = '0;
+    end
+    if (restart_qq) begin
+      discard_next = '0;
+      open_next    = '0;
+    end
+  end
+
+  // Link initialisation may remove the end that a record waits for, so it
+  // clears the records. The clear waits two cycles for the last words read
+  // before it, which still belong to the records as they stood.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_q  <= 1'b0;
+      restart_qq <= 1'b0;
+    end else begin
+      restart_q  <= link_restart;
+      restart_qq <= restart_q;
     end
   end
 

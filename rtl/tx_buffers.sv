@@ -213,6 +213,22 @@ module tx_buffers #(
   // Registered status
   // ==========================================================================
 
+  logic [NUM_VC-1:0] ready_slot_next;
+  logic [NUM_VC-1:0] space_ok_next;
+
+  // at least 16 free words stay behind a raised readiness
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (state_next[v][head_next[v]] == CLOSED)
+        ready_slot_next[v] = head_next[v];
+      else
+        ready_slot_next[v] = !head_next[v];
+      space_ok_next[v] = !eep_next[v]
+                      && (state_next[v][!open_slot_next[v]] == FREE
+                          || (state_next[v][open_slot_next[v]] == FREE && count_next[v] <= 7'd48));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_ready     <= '0;
@@ -222,21 +238,12 @@ module tx_buffers #(
       tx_space_ok  <= '1;
     end else begin
       for (int v = 0; v < NUM_VC; v++) begin
-        logic ready_slot;
-        logic open_free;
-        logic other_free;
-
-        ready_slot = state_next[v][head_next[v]] == CLOSED ? head_next[v] : !head_next[v];
         tx_ready[v]         <= state_next[v][0] == CLOSED || state_next[v][1] == CLOSED;
-        tx_head_slot[v]     <= ready_slot;
-        tx_len[v*7 +: 7]    <= length_next[v][ready_slot];
+        tx_head_slot[v]     <= ready_slot_next[v];
+        tx_len[v*7 +: 7]    <= length_next[v][ready_slot_next[v]];
         tx_closed[v*2 +: 2] <= {1'b0, state_next[v][0] != FREE} + {1'b0, state_next[v][1] != FREE};
-
-        // at least 16 free words stay behind a raised readiness
-        open_free  = state_next[v][open_slot_next[v]] == FREE && count_next[v] <= 7'd48;
-        other_free = state_next[v][!open_slot_next[v]] == FREE;
-        tx_space_ok[v] <= !eep_next[v] && (other_free || open_free);
       end
+      tx_space_ok <= space_ok_next;
     end
   end
 

@@ -97,6 +97,15 @@ module tx_framer
   logic [5:0]         t2_index_q;
   logic               t2_cont_q;
 
+  logic cont_of_vc;
+
+  always_comb begin
+    cont_of_vc = 1'b0;
+    for (int v = 0; v < NUM_VC; v++)
+      if (t1_vc_q == VC_BITS'(v))
+        cont_of_vc = cont_pending_d[v];
+  end
+
   logic [2:0] count_q;
   logic       room;
   logic       at_last;
@@ -297,7 +306,7 @@ module tx_framer
       if (first_tx_word)
         end_seen_q <= frame_end;
 
-      t2_cont_q <= t1_replay_q ? replay_cont_q[t1_seq_q[2:0]] : cont_pending_d[t1_vc_q];
+      t2_cont_q <= t1_replay_q ? replay_cont_q[t1_seq_q[2:0]] : cont_of_vc;
     end
   end
 
@@ -382,7 +391,8 @@ module tx_framer
   logic [7:0]         nack_seq_q;
   logic [NUM_VC-1:0]  fct_pending_q;
   logic [VC_BITS-1:0] fct_turn_q;
-  logic               run_start_q;
+  logic [3:0]         run_cycles_q;
+  logic               run_quiet;
   logic               fct_open;
   logic [3:0]         fct_vc;
   logic [7:0]         fct_value;
@@ -415,9 +425,21 @@ module tx_framer
     end
   end
 
-  // fct_count is reloaded at the start of RUN, so the FCTs that the start
-  // makes pending wait two cycles.
-  assign fct_open = link_run && !link_run_start && !run_start_q;
+  // Quiet start: no SOF or FCT is loaded in the first 15 cycles of RUN. The
+  // last INIT acknowledge is at lane_out in the first, so lane_out carries
+  // neither in the first 16, while the far end may still be sending its own
+  // last acknowledge. This also covers the reload of fct_count at the start.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      run_cycles_q <= 4'd0;
+    else if (!link_run)
+      run_cycles_q <= 4'd0;
+    else if (run_quiet)
+      run_cycles_q <= run_cycles_q + 4'd1;
+  end
+
+  assign run_quiet = run_cycles_q != 4'd15;
+  assign fct_open  = link_run && !run_quiet;
 
   always_comb begin
     fct_vc    = 4'd0;
@@ -434,9 +456,7 @@ module tx_framer
     if (!rst_n) begin
       fct_pending_q <= '0;
       fct_turn_q    <= '0;
-      run_start_q   <= 1'b0;
     end else begin
-      run_start_q <= link_run_start;
       if (!link_run) begin
         fct_pending_q <= '0;
       end else if (link_run_start) begin
@@ -499,7 +519,7 @@ module tx_framer
                      fct_pending_q != '0;
   assign send_eof  = slot_open && link_run && !nack_pending_q && !ack_pending_q &&
                      !send_fct && eof_pending_q;
-  assign send_sof  = slot_open && link_run && !nack_pending_q && !ack_pending_q &&
+  assign send_sof  = slot_open && link_run && !run_quiet && !nack_pending_q && !ack_pending_q &&
                      !send_fct && !eof_pending_q && next_ready && next_first && !sof_sent_q;
   assign send_data = slot_open && link_run && !nack_pending_q && !ack_pending_q &&
                      !send_fct && !eof_pending_q && head_ready;

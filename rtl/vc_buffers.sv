@@ -74,6 +74,11 @@ module vc_buffers #(
   logic [NUM_RX-1:0]    rx_rd_side;
 
   for (genvar m = 0; m < NUM_RX; m++) begin : g_rx
+    // four slots for each VC that the macro holds
+    localparam int RX_VCS   = (NUM_VC - 2 * m < 2) ? NUM_VC - 2 * m : 2;
+    localparam int RX_SLOTS = 4 * RX_VCS;
+    localparam int RX_BITS  = $clog2(RX_SLOTS * 64);
+
     sram_512x32 u_rx_ram (
       .clk     (core_clk),
       .wr_en   (rx_wr_en[m]),
@@ -84,14 +89,14 @@ module vc_buffers #(
       .rd_data (rx_rd_data[m*32 +: 32])
     );
 
-    side_array u_rx_side (
+    side_array #(.SLOTS(RX_SLOTS)) u_rx_side (
       .clk     (core_clk),
       .scan_en (scan_en),
       .wr_en   (rx_wr_en[m]),
-      .wr_addr (rx_wr_addr),
+      .wr_addr (rx_wr_addr[RX_BITS-1:0]),
       .wr_bit  (rx_wr_data[32]),
       .rd_en   (rx_rd_en[m]),
-      .rd_addr (rx_rd_addr),
+      .rd_addr (rx_rd_addr[RX_BITS-1:0]),
       .rd_bit  (rx_rd_side[m])
     );
   end
@@ -181,6 +186,11 @@ module vc_buffers #(
   assign tx_rd_addr = {txr_vc[1:0], txr_slot, txr_index};
 
   for (genvar m = 0; m < NUM_TX; m++) begin : g_tx
+    // two slots for each VC that the macro holds
+    localparam int TX_VCS   = (NUM_VC - 4 * m < 4) ? NUM_VC - 4 * m : 4;
+    localparam int TX_SLOTS = 2 * TX_VCS;
+    localparam int TX_BITS  = $clog2(TX_SLOTS * 64);
+
     assign tx_rd_en[m] = txr_req && txr_vc[3:2] == 2'(m);
 
     sram_512x32 u_tx_ram (
@@ -193,14 +203,14 @@ module vc_buffers #(
       .rd_data (tx_rd_data[m*32 +: 32])
     );
 
-    side_array u_tx_side (
+    side_array #(.SLOTS(TX_SLOTS)) u_tx_side (
       .clk     (core_clk),
       .scan_en (scan_en),
       .wr_en   (tx_wr_en[m]),
-      .wr_addr (tx_wr_addr),
+      .wr_addr (tx_wr_addr[TX_BITS-1:0]),
       .wr_bit  (tx_wr_data[32]),
       .rd_en   (tx_rd_en[m]),
-      .rd_addr (tx_rd_addr),
+      .rd_addr (tx_rd_addr[TX_BITS-1:0]),
       .rd_bit  (tx_rd_side[m])
     );
   end
