@@ -142,18 +142,22 @@ package carme_pkg;
   // Packs four N-chars given as types and bytes into a buffer word.
   function automatic logic [32:0] pack_word(input logic [7:0]  types,
                                             input logic [31:0] bytes);
+    logic [3:0]  is_data;
+    logic [1:0]  place [4];
     logic [23:0] data;
-    int          n;
     if (types == 8'd0)
       return {1'b0, bytes};
+    for (int i = 0; i < 4; i++)
+      is_data[i] = types[2*i +: 2] == T_DATA;
+    place[0] = 2'd0;
+    place[1] = 2'(is_data[0]);
+    place[2] = 2'(is_data[0]) + 2'(is_data[1]);
+    place[3] = 2'(is_data[0]) + 2'(is_data[1]) + 2'(is_data[2]);
     data = 24'd0;
-    n = 0;
-    for (int i = 0; i < 4; i++) begin
-      if (types[2*i +: 2] == T_DATA && n < 3) begin
-        data[8*n +: 8] = bytes[8*i +: 8];
-        n++;
-      end
-    end
+    for (int slot = 0; slot < 3; slot++)
+      for (int i = 0; i < 4; i++)
+        if (is_data[i] && place[i] == 2'(slot))
+          data[8*slot +: 8] = bytes[8*i +: 8];
     return {1'b1, data, types};
   endfunction
 
@@ -179,19 +183,23 @@ package carme_pkg;
   function automatic logic [39:0] unpack_word(input logic [32:0] word);
     logic [7:0]  types;
     logic [31:0] bytes;
-    int          n;
+    logic [3:0]  is_data;
+    logic [1:0]  place [4];
     if (!word[32])
       return {8'd0, word[31:0]};
     types = word[7:0];
+    for (int i = 0; i < 4; i++)
+      is_data[i] = types[2*i +: 2] == T_DATA;
+    place[0] = 2'd0;
+    place[1] = 2'(is_data[0]);
+    place[2] = 2'(is_data[0]) + 2'(is_data[1]);
+    place[3] = 2'(is_data[0]) + 2'(is_data[1]) + 2'(is_data[2]);
     bytes = 32'd0;
-    n = 0;
     // A side word holds at most three data bytes.
-    for (int i = 0; i < 4; i++) begin
-      if (types[2*i +: 2] == T_DATA && n < 3) begin
-        bytes[8*i +: 8] = word[8 + 8*n +: 8];
-        n++;
-      end
-    end
+    for (int i = 0; i < 4; i++)
+      for (int slot = 0; slot < 3; slot++)
+        if (is_data[i] && place[i] == 2'(slot))
+          bytes[8*i +: 8] = word[8 + 8*slot +: 8];
     return {types, bytes};
   endfunction
 
