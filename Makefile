@@ -37,7 +37,7 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 FLOW_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/netlist.tcl
 STAMP_DIR    ?= $(FLOW_DIR)/stamps
 
-.PHONY: synth floorplan pdn place ci-flow equiv early floorplan-check floorplan-check-bad stamp-check picture ci signoff-ci clean-flow FORCE
+.PHONY: synth floorplan pdn place ci-flow equiv early floorplan-check floorplan-check-bad stamp-check picture doc-picture ci signoff-ci clean-flow FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -138,6 +138,10 @@ early: $(FLOW_DIR)/placed.odb
 picture: $(FLOW_DIR)/placed.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 
+# The README's picture is a committed copy of the small one.
+doc-picture: picture
+	cp $(FLOW_DIR)/placed_small.png doc/layout.png
+
 floorplan-check: $(FLOW_DIR)/placed.odb
 	openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 
@@ -178,7 +182,7 @@ ci:
 	test $$failed -eq 0
 
 signoff-ci:
-	$(SIGNOFF) run signoff/carme_lsa.toml --only lock,design,bench --out $(BUILD_DIR)/signoff-ci
+	$(SIGNOFF) run signoff/carme_lsa.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff-ci
 
 -include murphi/model.mk
 

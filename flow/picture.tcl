@@ -17,3 +17,7 @@ save_image -width 2000 {*}$supplies_off -display_option {{Heat Maps/Placement De
   $::env(FLOW_DIR)/density.png
 save_image -width 2000 {*}$supplies_off -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
   $::env(FLOW_DIR)/congestion.png
+
+# small copy for the README
+save_image -width 640 {*}$supplies_off -display_option {Misc/Instances/Names false} \
+  $::env(FLOW_DIR)/placed_small.png
