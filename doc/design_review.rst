@@ -108,3 +108,41 @@ grant to the farthest transmit macro's address pins (about 6 ns of slack),
 the capture registers (about 4.5 ns), the static drop with nine macros at
 10 mW (about 0.7%), the west-edge pin count, both readiness bounds, the
 cumulative FCT acceptance and the continuation flag, and found them sound.
+
+2. State of the tests
+=====================
+
+The table below gives the result of each row's test or run at commit
+5d26fec, from the sign-off bench run and the CI flow of that commit.
+
+.. table:: Test results
+
+   ====  ===========================================================================
+   No.   Result
+   ====  ===========================================================================
+   R1    pass: 937 words a kcycle each way, no IDLE while a frame is eligible
+   R2    pass
+   R3    floorplan check passes with every side-face control pin listed; global-route
+         overflow not yet measured
+   R4    pass: every replayed word compared; the same-port read and write cannot occur
+         by construction and is not asserted, since the bench does not reach inside
+   R5    pass: short pulses at many phases
+   R6    pass
+   R7    base form passes (FCT counts equal free slots); ECO runs not yet written
+   R8    pass: waits counted from the slot start, 6 to 8 cycles
+   R9    pass: 45.7% at placement
+   R10   pass in the bench; the Murphi link model passes with both fixes
+   R11   pass in the bench; the Murphi retry model passes with FCT loss
+   R12   pass
+   R13   pass
+   R14   pass
+   R15   pass
+   R16   stated limit of this revision; the bench expects the merge after a link
+         initialisation and names it
+   R17   pass
+   R18   pass: first FCT 16 cycles after the last acknowledge
+   R19   pass
+   R20   side arrays sized; the repeated trial gives 35,148 cells at 9 VCs and 37,637
+         at 10, so 9 is now the nearer; NUM_VC stays 10 (run record r01)
+   R21   pass: the path is gone from the placed worst paths
+   ====  ===========================================================================
