@@ -97,15 +97,6 @@ module tx_framer
   logic [5:0]         t2_index_q;
   logic               t2_cont_q;
 
-  logic cont_of_vc;
-
-  always_comb begin
-    cont_of_vc = 1'b0;
-    for (int v = 0; v < NUM_VC; v++)
-      if (t1_vc_q == VC_BITS'(v))
-        cont_of_vc = cont_pending_d[v];
-  end
-
   logic [2:0] count_q;
   logic       room;
   logic       at_last;
@@ -271,6 +262,16 @@ module tx_framer
   logic [NUM_VC-1:0] ends_open_q;
   logic [NUM_VC-1:0] cont_pending_q;
   logic [NUM_VC-1:0] cont_pending_d;
+
+  logic cont_of_vc;
+
+  always_comb begin
+    cont_of_vc = 1'b0;
+    for (int v = 0; v < NUM_VC; v++)
+      if (t1_vc_q == VC_BITS'(v))
+        cont_of_vc = cont_pending_d[v];
+  end
+
   logic [WINDOW-1:0] replay_cont_q;
   logic              end_seen_q;
   logic              word_end;
