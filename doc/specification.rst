@@ -795,3 +795,15 @@ directed test of the bench's reset_link run. The model fixed these points,
 which this specification now states: an INIT request in ACKNOWLEDGE is
 ignored; pending ACKs coalesce and an FCT's count is read when it is sent;
 and a duplicate is acknowledged even on a full VC.
+
+The bench has nine runs: workload, retry, qos, schedule, ring and each reset
+alone (core, model, ring, link). The sign-off mutant check catches 27 of the
+30 mutants drawn over all modules and 18 of the 20 drawn in control logic.
+Five survivors are left. Three change no output that the specification
+constrains: SLOT_LEN 0 is mapped to 1 both in the register file and in the
+arbiter, so either mapping alone suffices; the core end's address capture
+reads an address that the ring end holds stable for the whole request; and
+a core end acknowledge without reset only delays the first access after a
+core reset, which the collision table allows. Two, the model half's status
+synchronizer without reset and an inverted release condition in the transmit
+head pointer, have no test yet that shows why they survive.

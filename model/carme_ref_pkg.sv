@@ -232,6 +232,7 @@ package carme_ref_pkg;
     realtime     cut_time[16];
     realtime     segment_time[16];
     int          cuts_open[16];
+    bit          lone_eep_fails;
 
     function new(string name_in, int num_vc_in);
       name = name_in;
@@ -302,6 +303,8 @@ package carme_ref_pkg;
         end
         if (value != EEP_WORD)
           fail($sformatf("VC %0d packet starts without a header: %h", vc, value));
+        else if (lone_eep_fails)
+          fail($sformatf("VC %0d EEP with no packet open", vc));
       end
       resync[vc] = 0;
       if (partial[vc].size() == 0)
