@@ -34,6 +34,14 @@ RUN_EQUIV  = cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yml
 
 RUN_SIM = poppy sim
 
+# Flops get a unit delay in the scan shift, because clock gates and buffers
+# have none and a gated flop would otherwise take its neighbour's new value.
+SIM_CELL_MODELS = -DFUNCTIONAL -v $(CELL_MODEL_DIR)/primitives.v -v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v
+SIM_OPTIONS     = --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS)
+
+RUN_SCAN_SIM       = $(RUN_SIM) --top scan_shift_tb $(SIM_OPTIONS) -nospecify -DUNIT_DELAY=\#1 $(SIM_CELL_MODELS)
+RUN_FOUR_STATE_SIM = $(RUN_SIM) --top four_state_tb $(SIM_OPTIONS) -DUNIT_DELAY= $(SIM_CELL_MODELS)
+
 # ----------------------------------------------------------------------------
 # Stage logs
 # ----------------------------------------------------------------------------
