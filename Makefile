@@ -38,6 +38,7 @@ FLOW_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/netlist.tcl
 STAMP_DIR    ?= $(FLOW_DIR)/stamps
 
 .PHONY: synth floorplan pdn place ci-flow equiv early floorplan-check floorplan-check-bad stamp-check picture doc-picture ci signoff-ci clean-flow FORCE
+.PHONY: scan-check scan-check-bad four-state four-state-bad
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -113,6 +114,58 @@ $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/pdn.odb $(STAMP_DIR)/place.hash
 ci-flow: $(FLOW_DIR)/placed.odb
 
 # ----------------------------------------------------------------------------
+# Clock trees, routing and GDS
+# ----------------------------------------------------------------------------
+
+.PHONY: cts groute route gds clock-report
+
+cts:    $(FLOW_DIR)/cts.odb
+groute: $(FLOW_DIR)/groute.odb
+route:  $(FLOW_DIR)/routed.odb
+gds:    $(FLOW_DIR)/$(DESIGN_TOP).gds
+
+CORNER_SCRIPTS := flow/read_corners.tcl $(FLOW_SCRIPTS)
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/placed.odb flow/cts.tcl $(CORNER_SCRIPTS) $(SDC_FILE)
+	$(RUN_PNR) -log $(FLOW_DIR)/cts.log flow/cts.tcl > /dev/null
+	$(CHECK_LOG) $(FLOW_DIR)/cts.log
+
+# Run-time copy of the SRAM LEF with a gate area on every input pin, so that
+# antenna checks see the wires into the macros
+SRAM_ANTENNA_LEF := $(FLOW_DIR)/lef/$(SRAM_NAME).lef
+export SRAM_ANTENNA_LEF SRAM_NAME
+
+$(SRAM_ANTENNA_LEF): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM_NAME).lef
+	mkdir -p $(@D)
+	sed '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+	test $$(grep -c ANTENNAGATEAREA $@) -eq $$(grep -c 'DIRECTION INPUT' $<)
+
+# The global route stops on overflow, after writing groute_overflow.odb,
+# unless ALLOW_OVERFLOW=1 is given for a trial of the detailed router
+ALLOW_OVERFLOW ?= 0
+export ALLOW_OVERFLOW
+
+$(FLOW_DIR)/groute.odb: $(FLOW_DIR)/cts.odb $(SRAM_ANTENNA_LEF) flow/route.tcl $(CORNER_SCRIPTS)
+	ROUTE_STAGE=global $(RUN_PNR) -log $(FLOW_DIR)/groute.log flow/route.tcl > /dev/null
+	$(CHECK_LOG) $(FLOW_DIR)/groute.log
+
+$(FLOW_DIR)/routed.odb: $(FLOW_DIR)/groute.odb
+	ROUTE_STAGE=detailed $(RUN_PNR) -log $(FLOW_DIR)/route.log flow/route.tcl > /dev/null
+	$(CHECK_LOG) $(FLOW_DIR)/route.log
+
+$(FLOW_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/routed.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py
+
+# Skew and insertion delay at ss, tt and ff, of the routed design unless
+# CLOCK_STAGE names another
+CLOCK_STAGE ?= routed
+
+clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+	CORNERS='slow typical fast' CLOCK_STAGE=$(CLOCK_STAGE) $(RUN_PNR) -log $(FLOW_DIR)/clock_report_$(CLOCK_STAGE).log \
+	  flow/clock_report.tcl > /dev/null
+	sed -n '/^Clock  *Corner/,/^$$/p; /^clock report/p' $(FLOW_DIR)/clock_report_$(CLOCK_STAGE).log
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -163,6 +216,62 @@ stamp-check: $(FLOW_DIR)/placed.odb
 	{ cat $(SDC_FILE); echo '# changed'; } > $(FLOW_DIR)/changed.sdc
 	$(MAKE) -n --no-print-directory $(FLOW_DIR)/placed.odb STAMP_DIR=$(FLOW_DIR)/stamps-copy \
 	  SDC_FILE=$(FLOW_DIR)/changed.sdc | grep '^$(RUN_PNR) -log $(FLOW_DIR)/floorplan.log'
+
+# ----------------------------------------------------------------------------
+# Scan shift and reset simulation
+# ----------------------------------------------------------------------------
+
+CELL_MODEL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODEL     := tb/models/$(SRAM_NAME).v
+DESIGN_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SCAN_DIR       ?= $(BUILD_DIR)/scan
+FOUR_STATE_DIR ?= $(BUILD_DIR)/four_state
+
+SCAN_CHECK = SCAN_SIM='$(RUN_SCAN_SIM) $(SRAM_MODEL)' tests/scan_shift/scan_check.sh
+
+# Every chain of the placed netlist, traced from scan_in to scan_out, then
+# shifted in and out in shift mode
+scan-check: $(FLOW_DIR)/placed.odb
+	$(SCAN_CHECK) $(FLOW_DIR)/placed.v $(SCAN_DIR)/placed
+
+# Copies of the placed netlist with one fault at chain 5, bit 300: a cut
+# link, two neighbours' links swapped, and a flop that does not shift. The
+# trace must stop at the cut and the swap, and the shift must report the bit,
+# for the first two with the chains of the good netlist.
+SCAN_FAULT := --chain 5 --bit 300
+
+scan-check-bad: scan-check
+	for fault in cut swap enable; do \
+	  python3 tests/scan_shift/break_chain.py --fault $$fault $(SCAN_FAULT) --map $(SCAN_DIR)/placed/chains.txt \
+	    $(FLOW_DIR)/placed.v $(SCAN_DIR)/$$fault.v || exit 1; \
+	done
+	! $(SCAN_CHECK) $(SCAN_DIR)/cut.v $(SCAN_DIR)/cut
+	grep '^trace_chains: FAIL chain 5 bit 300:' $(SCAN_DIR)/cut/trace.log
+	! $(SCAN_CHECK) $(SCAN_DIR)/cut.v $(SCAN_DIR)/cut-shift $(SCAN_DIR)/placed
+	grep -m1 '^scan_shift: chain 5 bit 300 ' $(SCAN_DIR)/cut-shift/shift.log
+	! $(SCAN_CHECK) $(SCAN_DIR)/swap.v $(SCAN_DIR)/swap
+	grep '^trace_chains: FAIL' $(SCAN_DIR)/swap/trace.log
+	! $(SCAN_CHECK) $(SCAN_DIR)/swap.v $(SCAN_DIR)/swap-shift $(SCAN_DIR)/placed
+	grep -m1 '^scan_shift: chain 5 bit 300 ' $(SCAN_DIR)/swap-shift/shift.log
+	! $(SCAN_CHECK) $(SCAN_DIR)/enable.v $(SCAN_DIR)/enable
+	grep -m1 '^scan_shift: chain 5 bit 300 ' $(SCAN_DIR)/enable/shift.log
+
+# The RTL from reset with idle inputs: control outputs must never be unknown
+four-state:
+	mkdir -p $(FOUR_STATE_DIR)
+	$(RUN_FOUR_STATE_SIM) $(SRAM_MODEL) $(DESIGN_FILES) tests/four_state/four_state_tb.sv \
+	  > $(FOUR_STATE_DIR)/sim.log 2>&1; status=$$?; \
+	grep '^four_state' $(FOUR_STATE_DIR)/sim.log; \
+	test $$status -eq 0 && grep -q '^four_state: PASS' $(FOUR_STATE_DIR)/sim.log
+
+# The same with the transmit framer's beat counter left without reset
+four-state-bad:
+	mkdir -p $(FOUR_STATE_DIR)/bad
+	sed -f tests/four_state/no_reset.sed rtl/tx_framer.sv > $(FOUR_STATE_DIR)/bad/tx_framer.sv
+	! cmp -s rtl/tx_framer.sv $(FOUR_STATE_DIR)/bad/tx_framer.sv
+	! $(RUN_FOUR_STATE_SIM) $(SRAM_MODEL) $(subst rtl/tx_framer.sv,$(FOUR_STATE_DIR)/bad/tx_framer.sv,$(DESIGN_FILES)) \
+	  tests/four_state/four_state_tb.sv > $(FOUR_STATE_DIR)/bad/sim.log 2>&1
+	grep -m1 'lane_out_valid is unknown' $(FOUR_STATE_DIR)/bad/sim.log
 
 # ----------------------------------------------------------------------------
 # Continuous integration

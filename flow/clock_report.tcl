@@ -1,0 +1,146 @@
+# ============================================================================
+# clock_report.tcl : skew and insertion delay per clock and corner
+# ============================================================================
+
+set stage_in [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "routed"}]
+set ::clock_tree_built 1
+source flow/read_corners.tcl
+
+set_propagated_clock [all_clocks]
+if {$stage_in eq "routed"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+} elseif {$stage_in eq "groute"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+# Every register counts, at every level of the tree, at its active edge and
+# midway between early and late. Latches and the SRAM clock pins are
+# listed apart, the SRAMs by how far they lead the registers' mean. Any
+# register further than the limit from its clock's mean fails the run.
+# The five earliest and latest registers at the first corner go to the log.
+set offset_limit [expr {[info exists ::env(CLOCK_OFFSET_LIMIT)] ? $::env(CLOCK_OFFSET_LIMIT) : 0.30}]
+
+proc sink_arrival {pin clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  foreach edge {^ v} {
+    set head "($clock $edge) r "
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      return [expr {($early + $late) / 2.0}]
+    }
+  }
+  return ""
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
+set failures 0
+set rows {}
+foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+  set registers {}
+  set latches {}
+  set macros {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set master [get_property [$pin instance] ref_name]
+    if {$master eq $sram_master} {
+      lappend macros $pin
+    } elseif {[string match *dlx* $master]} {
+      lappend latches $pin
+    } else {
+      lappend registers $pin
+    }
+  }
+  foreach corner $corners {
+    set register_times {}
+    set named {}
+    set missing 0
+    foreach pin $registers {
+      set time [sink_arrival $pin $clock $corner]
+      if {$time eq ""} { incr missing; continue }
+      lappend register_times $time
+      lappend named [list [get_full_name $pin] $time]
+    }
+    if {$corner eq [lindex $corners 0]} {
+      set named [lsort -real -index 1 $named]
+      foreach entry [concat [lrange $named 0 4] [lrange $named end-4 end]] {
+        puts [format "clock_report: %-9s %-8s %8.3f  %s" $clock $corner [lindex $entry 1] [lindex $entry 0]]
+      }
+    }
+    set gate_times {}
+    foreach pin $latches {
+      set time [sink_arrival $pin $clock $corner]
+      if {$time ne ""} { lappend gate_times $time }
+    }
+    set macro_times {}
+    foreach pin $macros {
+      set time [sink_arrival $pin $clock $corner]
+      if {$time eq ""} continue
+      lappend macro_times $time
+      if {$corner eq [lindex $corners 0]} {
+        puts [format "clock_report: %-9s %-8s %8.3f  %s" $clock $corner $time [get_full_name $pin]]
+      }
+    }
+    if {[llength $register_times] == 0} {
+      puts "clock_report: FAIL $clock at $corner has no register arrivals"
+      incr failures
+      continue
+    }
+    set low  [tcl::mathfunc::min {*}$register_times]
+    set high [tcl::mathfunc::max {*}$register_times]
+    set middle [mean $register_times]
+    set offset [expr {max($high - $middle, $middle - $low)}]
+    set macro_lead "-"
+    if {[llength $macro_times]} {
+      set macro_lead [format "%.3f to %.3f" \
+        [expr {$middle - [tcl::mathfunc::max {*}$macro_times]}] [expr {$middle - [tcl::mathfunc::min {*}$macro_times]}]]
+    }
+    set gate_low "-"
+    if {[llength $gate_times]} {
+      set gate_low [format "%.3f" [tcl::mathfunc::min {*}$gate_times]]
+    }
+    lappend rows [list $clock $corner [llength $register_times] $low $middle $high [expr {$high - $low}] $offset \
+      [llength $gate_times] $gate_low [llength $macro_times] $macro_lead]
+    if {$missing} {
+      puts "clock_report: FAIL $clock at $corner, $missing register clock pins without an arrival"
+      incr failures
+    }
+    if {$offset > $offset_limit} {
+      puts [format "clock_report: FAIL %s at %s, a register %.3f ns from the mean, limit %.3f" $clock $corner $offset $offset_limit]
+      incr failures
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Table
+# ----------------------------------------------------------------------------
+
+puts ""
+puts [format "%-10s %-8s %9s %8s %8s %8s %8s %8s %6s %8s %6s  %s" \
+  Clock Corner Registers "Min(ns)" "Mean" "Max" "Skew" "Offset" Latches "Earliest" Macros "Macro lead (ns)"]
+foreach row $rows {
+  lassign $row clock corner count low middle high skew offset gate_count gate_low macro_count macro_lead
+  puts [format "%-10s %-8s %9d %8.3f %8.3f %8.3f %8.3f %8.3f %6d %8s %6d  %s" \
+    $clock $corner $count $low $middle $high $skew $offset $gate_count $gate_low $macro_count $macro_lead]
+}
+puts ""
+
+# The timer's own figures, between registers joined by a path
+foreach corner $corners {
+  puts "corner $corner"
+  report_clock_skew -scenes $corner -digits 3
+}
+
+if {$failures} {
+  puts "clock report: $failures failures"
+  exit 1
+}
+puts "clock report: passed"

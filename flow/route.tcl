@@ -1,0 +1,225 @@
+# ============================================================================
+# route.tcl : global route, antennas, detailed route, fill
+# ============================================================================
+
+set stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "global"}]
+set stage_in [dict get {global cts detailed groute} $stage]
+set ::clock_tree_built 1
+source flow/read_corners.tcl
+
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock met3-$signal_max_layer
+
+set block [ord::get_db_block]
+set flow_dir $::env(FLOW_DIR)
+
+# ----------------------------------------------------------------------------
+# SRAM antenna areas
+# ----------------------------------------------------------------------------
+
+# The database holds the SRAM master from the kit LEF, which gives no gate
+# area on its inputs, so antenna checks would pass any wire into them. The
+# areas of the run-time LEF copy go onto the master here.
+set sram [[ord::get_db] findMaster $sram_master]
+set pin ""
+set gate_areas 0
+set lef [open $::env(SRAM_ANTENNA_LEF)]
+while {[gets $lef line] >= 0} {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+    set pin $name
+  } elseif {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area] && $pin ne ""} {
+    set mterm [$sram findMTerm $pin]
+    if {![$mterm hasDefaultAntennaModel]} {
+      [$mterm createDefaultAntennaModel] addGateAreaEntry $area
+    }
+    incr gate_areas
+  }
+}
+close $lef
+if {$gate_areas == 0} {
+  error "route: no ANTENNAGATEAREA in $::env(SRAM_ANTENNA_LEF)"
+}
+puts "route: antenna gate area on $gate_areas SRAM input pins"
+
+if {$stage eq "global"} {
+
+  # --------------------------------------------------------------------------
+  # Global route, met1 to met4
+  # --------------------------------------------------------------------------
+
+  # Capacity held back per layer for pin access and the detailed router.
+  # met1 keeps the stock 0.20: at 0.45, street B/C beside the read ports of
+  # TX1 and RX4 overflowed by 313 horizontal tracks, all of them free.
+  set_global_routing_layer_adjustment met1 0.20
+  set_global_routing_layer_adjustment met2 0.35
+  set_global_routing_layer_adjustment met3 0.10
+  set_global_routing_layer_adjustment met4 0.10
+
+  file delete -force $flow_dir/groute_congestion.rpt
+  global_route -guide_file $flow_dir/groute.guide \
+    -congestion_report_file $flow_dir/groute_congestion.rpt \
+    -congestion_iterations 100 -allow_congestion -verbose
+
+  # --------------------------------------------------------------------------
+  # Congestion
+  # --------------------------------------------------------------------------
+
+  # The report lists each gcell edge that overflows, with its direction and
+  # the tracks missing. The tool's own table above gives the layers; the
+  # sums by direction and the worst gcells go to the log, and the run stops
+  # on any overflow, after the database is written for inspection.
+  set overflow_spots {}
+  if {[file exists $flow_dir/groute_congestion.rpt]} {
+    set report [open $flow_dir/groute_congestion.rpt]
+    set direction ""
+    set overflow 0
+    while {[gets $report line] >= 0} {
+      regexp {violation type: (\S+)} $line -> direction
+      regexp {congestion:\s*(\d+)} $line -> overflow
+      if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+        lappend overflow_spots [list $direction $overflow $x0 $y0 $x1 $y1]
+      }
+    }
+    close $report
+  }
+  set direction_overflow {}
+  foreach spot $overflow_spots {
+    dict incr direction_overflow [lindex $spot 0] [lindex $spot 1]
+  }
+  puts "congestion: [llength $overflow_spots] gcell edges overflow"
+  dict for {direction total} $direction_overflow {
+    puts [format "congestion: %-10s %d tracks short" $direction $total]
+  }
+  foreach spot [lrange [lsort -integer -decreasing -index 1 $overflow_spots] 0 19] {
+    puts [format "congestion: hot spot %-10s %2d tracks at (%.0f, %.0f) - (%.0f, %.0f)" {*}$spot]
+  }
+  # ALLOW_OVERFLOW=1 carries a run on, for a trial of the detailed router
+  if {[llength $overflow_spots]} {
+    if {![info exists ::env(ALLOW_OVERFLOW)] || $::env(ALLOW_OVERFLOW) ne "1"} {
+      write_db  $flow_dir/groute_overflow.odb
+      write_def $flow_dir/groute_overflow.def
+      error "route: global route overflows on [llength $overflow_spots] gcell edges"
+    }
+    puts "route: carried on with overflow on [llength $overflow_spots] gcell edges"
+  }
+
+  estimate_parasitics -global_routing
+  puts "global route before repair"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+
+  # --------------------------------------------------------------------------
+  # Repair on global routes
+  # --------------------------------------------------------------------------
+
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup_margin 0.05 -hold_margin 0.10
+  detailed_placement
+  global_route -end_incremental
+
+  # --------------------------------------------------------------------------
+  # Antennas
+  # --------------------------------------------------------------------------
+
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  check_antennas -report_file $flow_dir/groute_antenna.rpt
+  check_placement -verbose
+
+  write_guides $flow_dir/groute.guide
+  write_db  $flow_dir/groute.odb
+  write_def $flow_dir/groute.def
+
+  estimate_parasitics -global_routing
+  set report_name groute
+
+} else {
+
+  # --------------------------------------------------------------------------
+  # Decap and fill
+  # --------------------------------------------------------------------------
+
+  # Decap and fill go in ahead of the router, since decap placed on routed
+  # wires can break spacing to them. Gaps of one and two sites take fill.
+  filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+  global_connect
+
+  # The tie cells' padding keeps logic away from them, and fill may abut
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  check_placement -verbose
+
+  # --------------------------------------------------------------------------
+  # Detailed route
+  # --------------------------------------------------------------------------
+
+  # The guides of the global stage, unless the database kept them
+  set guided 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 1} {
+      set guided [llength [$net getGuides]]
+      break
+    }
+  }
+  if {!$guided} {
+    read_guides $flow_dir/groute.guide
+  }
+  detailed_route -output_drc $flow_dir/route_drc.rpt -droute_end_iter 64 \
+    -droute_time_limit 3600 -verbose 1
+
+  # The router's antenna cure can hang 20 diodes and more on a long
+  # passing-bus net, which took its buffer over the slew limit whatever
+  # margin repair kept before. Limits and timing are repaired on extracted
+  # wires wherever they are broken.
+  repair_routed_timing -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -hold_margin 0.05 -route_args [list -droute_time_limit 1800]
+
+  # --------------------------------------------------------------------------
+  # Checks
+  # --------------------------------------------------------------------------
+
+  set antennas [check_antennas -report_file $flow_dir/routed_antenna.rpt]
+  set wiring   [check_wiring]
+  detailed_route -check_only -output_drc $flow_dir/routed_drc.rpt
+  set markers 0
+  set report [open $flow_dir/routed_drc.rpt]
+  while {[gets $report line] >= 0} {
+    if {[string match "*violation type*" $line]} { incr markers }
+  }
+  close $report
+  puts "route: $markers router markers, $antennas antenna violations, $wiring wiring faults"
+
+  write_db  $flow_dir/routed.odb
+  write_def $flow_dir/routed.def
+  write_verilog $flow_dir/routed.v
+
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  set report_name routed
+}
+
+# ----------------------------------------------------------------------------
+# Timing, slow and fast
+# ----------------------------------------------------------------------------
+
+foreach corner $corners {
+  puts "corner $corner"
+  report_checks -path_delay max -scenes $corner -format full_clock_expanded -fields {slew capacitance fanout} -digits 3
+  report_checks -path_delay min -scenes $corner -format full_clock_expanded -digits 3
+}
+foreach corner $corners {
+  foreach delay {max min} {
+    puts "worst $delay slack at $corner"
+    report_checks -path_delay $delay -scenes $corner -group_path_count 1 -format end -digits 3
+  }
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_clock_skew -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 3 \
+  > $flow_dir/${report_name}_worst20.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 3 \
+  > $flow_dir/${report_name}_hold20.rpt
