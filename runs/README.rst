@@ -8,17 +8,25 @@ Runs
 ====
 
 Each row is one run of the flow that decided something, with the stage it
-reached and its figures. Slacks are at ss 1.60 V 100 C with 5% OCV, 0.36 ns
-of setup uncertainty and ideal clocks, since no clock tree is built yet.
-Hold, overflow and DRC have no figure before the tree and the router, and
-area is the core's. The record of each run stands beside this table under
+reached and its figures. Setup slacks are at ss 1.60 V 100 C with 5% OCV
+and 0.36 ns of setup uncertainty, and hold is the worse of ss and
+ff -40 C 1.95 V. Clocks are ideal up to placement and propagated from the
+clock tree on. Wires are estimated up to global route and extracted with
+the platform's rules after the detailed route. Overflow is in tracks over
+the global router's adjusted capacity, DRC counts the router's markers, and
+area is the core's. From r03 on the runs are made from the working tree
+after commit c04fe66, and r05 is routed from the overflowing global route
+of r04 as a trial. The record of each run stands beside this table under
 its name.
 
 .. table:: Run table
 
-   ========================  =======  ==========  ========  ========  =========  ========  =====  ==========
-   Run                       Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (mm2)
-   ========================  =======  ==========  ========  ========  =========  ========  =====  ==========
-   r01_trial_synthesis       b7be2e1  synthesis   met       0         none       none      none   none
-   r02_placement             5d26fec  placement   +0.929    0         none       none      none   6.757
-   ========================  =======  ==========  ========  ========  =========  ========  =====  ==========
+   ========================  ==========================  ============  ========  ========  =========  ========  =====  ==========
+   Run                       Commit                      Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (mm2)
+   ========================  ==========================  ============  ========  ========  =========  ========  =====  ==========
+   r01_trial_synthesis       b7be2e1                     synthesis     met       0         none       none      none   none
+   r02_placement             5d26fec                     placement     +0.929    0         none       none      none   6.757
+   r03_clock_tree            c04fe66 + 00101e7           clock tree    +1.187    0         +0.100     none      none   6.757
+   r04_global_route          c04fe66 + 00101e7           global route  +0.879    0         +0.105     3         none   6.757
+   r05_route                 c04fe66 + 00101e7           routed        +0.920    0         +0.103     3         0      6.757
+   ========================  ==========================  ============  ========  ========  =========  ========  =====  ==========
