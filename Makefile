@@ -184,7 +184,7 @@ $(EQUIV_DIR)/passed: $(FLOW_DIR)/placed.odb $(STAMP_DIR)/equiv.hash
 	$(RUN_EQUIV)
 	touch $@
 
-early: $(FLOW_DIR)/placed.odb
+early: $(FLOW_DIR)/placed.odb $(SRAM_ANTENNA_LEF)
 	$(SIGNOFF) run signoff/carme_lsa.toml --early $(FLOW_DIR)/placed.def --out $(BUILD_DIR)/signoff-early
 
 # Placed cells, placement density and estimated congestion (RUDY)

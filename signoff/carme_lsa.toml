@@ -1,11 +1,12 @@
 # carme_lsa sign-off configuration, following the implementation
-include = "signoff/carme_lsa.limits.toml"
+include = ["signoff/carme_lsa.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[mode]]
 name = "func"
@@ -40,7 +41,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 [files]
 synth = "build/flow/synth/synth.v"
-def = "build/flow/placed.def"
+def = "build/flow/routed.def"
+gds = "build/flow/carme_lsa.gds"
 
 
 # Crossings, functional mode
