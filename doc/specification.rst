@@ -434,6 +434,12 @@ N-char: bits [7:0] hold a 2-bit type for each N-char (N-char i in [2i+1:2i];
 the first in [15:8], unused bytes zero. A word holds a packet end if any of
 its types is EOP or EEP.
 
+The side bits of each macro stand in a flip-flop array beside it, sized to
+the slots of the VCs that the macro holds and clock-gated a frame slot at a
+time. The gated flip-flops take their word index and bit from two latches
+that close on the rising edge, as the clock gate holds its enable, so that
+data launched by the same edge cannot reach them in zero-delay simulation.
+
 On the model side, a word is four N-chars of 9 bits, N-char i in bits
 [9i+8:9i] with bit 9i+8 set for a control N-char. Control N-char values are
 00 EOP, 01 EEP and 02 FILL; any other value is taken as EEP.
