@@ -108,3 +108,8 @@ scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func"]
 reason = "raw ring reset: its own synchronizer and the core end's peer-in-reset flag (specification, section 2.2)"
+
+[[allow]]
+what = "latch"
+names = ["*_side.hold_index*", "*_side.hold_bit*"]
+reason = "each side array holds its word index and bit in latches that close on the rising edge, as its clock gates hold their enables (specification, section 9.1)"
