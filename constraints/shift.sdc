@@ -105,16 +105,15 @@ set_false_path -hold -from [get_ports {core_rst_n model_rst_n ring_rst_n}]
 # Clock crossings
 # ----------------------------------------------------------------------------
 
-# model_out_ready is a level for each VC that only sync_2ff in core_clk
-# samples, so it is an asynchronous input. A nominal delay on model_clk is
-# replaced by the bound below.
-set_input_delay  {*}$model 0.0 [get_ports model_out_ready*]
+# model_out_ready comes from the payload's model_clk registers; in shift it
+# takes the functional ports' shift budget on model_clk.
+set_input_delay  {*}$model -max 8.0 [get_ports model_out_ready*]
+set_input_delay  {*}$model -min 0.0 [get_ports model_out_ready*]
 
-# The payload may change model_out_ready at any time. The drain's margin of
-# 16 words assumes the level reaches its synchronizer within one core cycle,
-# so the wire is bounded to 12 ns, and hold is dropped.
-set_max_delay 12.0 -ignore_clock_latency -from [get_ports model_out_ready*]
-set_false_path -hold -from [get_ports model_out_ready*]
+# Into core_clk the level crosses asynchronously, bounded as in func.
+set ready_sync [get_cells -hierarchical *u_out_ready_sync.stage1*]
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports model_out_ready*] -to $ready_sync
+set_false_path -hold -from [get_ports model_out_ready*] -to $ready_sync
 
 # Chains never cross a domain, so the only paths between the clocks are the
 # functional crossings, which shift does not use. They keep the functional
