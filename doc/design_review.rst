@@ -22,83 +22,120 @@ case, its severity, the fix now in the design or the reason for none, and
 the test or run that covers it. The bench runs are named as in the bench's
 plusargs, and their state is given in section 2.
 
-.. table:: Review findings
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 8 30 30 27
 
-   ====  ========  ==================================================  ====================================================  ==================================
-   No.   Severity  Failing case                                        Fix or reason                                         Test or run
-   ====  ========  ==================================================  ====================================================  ==================================
-   R1    serious   With traffic both ways, ACKs and FCTs take about    The throughput figures count every word that is not   bench workload: FIGURE
-                   18 lane slots a kcycle, so 937 frame words a         IDLE, over a 1024-cycle burst from full transmit      tx_lane_words_per_kcycle,
-                   kcycle is out of reach; a sustained run cannot       slots and full initial credits. The bench asserts     rx_lane_words_per_kcycle, with
-                   keep every VC full from a model that refills at      that lane_out is never IDLE while a frame is          frame and token counts
-                   0.24 words a cycle.                                  eligible.
-   R2    serious   A single model_in ready: VC 5 without credit         model_in_ready is a registered vector, one bit a VC,  bench qos: VC 5's credit
-                   stalls the FIFO head and VC 0 sends nothing; a       high only while the VC has transmit space reserved.   withheld while VC 0 keeps its
-                   ready that depends on model_in_vc cannot meet the                                                          rate
-                   two 25 ns budgets in one 50 ns period.
-   R3    serious   The macros' met3 control pins on the side faces      Orientations chosen so that control faces point at    floorplan check (macro faces and
-                   opened into the passing-bus corridor, and 145 bus    their drivers, a 30 um pin-access margin at every     orientations), global-route
-                   pins had 0.76 um each.                               side face, a 150 um corridor with pins alternating    overflow at corridor and margins
-                                                                        on met2 and met4.
-   R4    serious   With the replay buffer on one port, a replay that    Writes on port 0, replay reads on port 1.             bench retry: NACK timed so the
-                   follows a first-transmission EOF back to back                                                              replay follows an EOF back to
-                   needs a read in the cycle of the last write.                                                               back, every word compared
-   R5    serious   A one-way synchronized reset flag misses a 5 ns      Peer-in-reset flags in both halves of every           bench reset_core, reset_model:
-                   core reset 42% of the time; pointers then            crossing, set by the other domain's raw reset and     short pulses at many phases, no
-                   disagree and words are read twice.                   released by the own synchronizer; pointers held       transfer in reset, no repeated
-                                                                        until both halves are out of reset.                   word
-   R6    serious   A model reset in mid-packet lets the next packet     A packet cut by a reset of one domain ends with an    bench reset runs: packet
-                   merge with the cut one at the far end.               EEP where its consumer sees it.                       boundaries and end markers
-                                                                                                                              scored
-   R7    serious   The ECO's EEP on link reset can take a slot that     Credits restart on both ends after a link reset; an   base: bench reset_link checks
-                   the far end holds credit for, or find no slot;       FCT goes only for a free slot; a slot holding an      that FCT counts equal free
-                   soft blockages kept for the ECO get filled.          EEP is not free; the ECO space is a hard blockage.    slots; ECO revision runs later
-   R8    minor     A frame that waits for its schedule slot misses      The 8-cycle bound applies when the token is the last  bench qos: restrictive schedule,
-                   the 8-cycle bound through no fault of the loop.      condition; a wait for a slot counts from its start.   tokens at slot edges
-   R9    minor     The outline from macros and cells at 45% leaves      Outline = (macros + 1.1 x cells + taps) / 0.45.       floorplan check: utilization at
-                   out taps and growth from scan, tree and repair.                                                            placement
-   R10   serious   A link reset or core reset that the far end never    INIT request and acknowledge handshake (specification bench reset_link and reset_core:
-                   sees leaves it with stale credits and sequence       section 5); both ends clear credits, sequence         far end restarts, credits equal
-                   numbers, so frames overrun or replay forever.        numbers and replay state before RUN.                  free slots, no endless replay;
-                                                                                                                              Murphi link_init
-   R11   serious   A corrupted FCT is never sent again, so each lost    FCTs carry a cumulative count and every VC gets a     bench retry: corrupted FCTs of
-                   FCT costs a credit for good and four of them hang    refresh FCT in turn every 256 cycles (specification   one VC, VC keeps moving; Murphi
-                   a VC.                                                section 7).                                           retry_credit with FCT loss
-   R12   serious   After a reset cuts a packet, its remainder can be    The side still receiving discards that VC's words     bench reset_model and reset_core:
-                   delivered as a complete good packet.                 up to and including the original packet end           no headless packet delivered
-                                                                        (specification section 2.2).
-   R13   serious   A reset of one domain changes the other domain's     The peer flag closes the port only through its        bench reset runs: model port
-                   port signals between its clock edges.                synchronized copy, on the running domain's edge; the  signals change only after
-                                                                        resetting half clears pointers after that.            model_clk edges
-   R14   serious   One stalled VC at model_out blocks all received      model_out_ready is a vector, one bit a VC, meaning    bench qos: one VC's ready held
-                   traffic and can deadlock the payload.                room for 16 words; the drain sends a VC's words       low while the others keep moving
-                                                                        only while its bit is high.
-   R15   serious   A model reset sets the drain discarding to the      Link initialisation clears the drain's discard and    bench reset_model: model reset
-                   cut packet's end; a link initialisation then         open-packet records (specification section 2.2).      in mid-packet, then a link reset,
-                   removes that end, and the next good packet is                                                              then a whole packet expected
-                   discarded whole.
-   R16   serious   In this revision a link initialisation that cuts    None in this revision: the requirements keep the      bench reset_link: merge accepted
-                   a partly drained packet leaves it open at the        discard on link reset, and the ECO adds the EEP.      only after a link initialisation;
-                   model, so the next packet merges with it.            The specification states the limit.                   ECO revision runs
-   R17   serious   The synchronized close lets two or three model      The FIFO is the logic behind the port and stays out   bench reset_core: pulses at many
-                   words transfer after core_rst_n falls, against       of reset until the port has closed; such words        phases with model_in_valid high
-                   the rule that no port accepts a transfer while the   belong to the cut packet and are discarded with it
-                   logic behind it is in reset.                         (specification section 2.2).
-   R18   minor     The far end enters RUN and sends its first FCT      Neither end sends a frame or FCT in its first 16      bench reset_link: FCT right after
-                   while this block still waits to send its last        cycles of RUN (specification section 5).              the far end's last acknowledge
-                   acknowledge, so the FCT is dropped and the credit
-                   waits 2,560 cycles for the refresh.
-   R19   minor     The EEPs sent after a core reset ignore             The EEPs wait for the VC's readiness bit              bench reset_core: payload room at
-                   model_out_ready, so a payload with exactly 16        (specification section 10.2).                         the bound when a bit falls
-                   words of room can get one word too many.
-   R20   minor     Side-array flops that no write can reach: half of   Each side array is sized to the VCs that its macro    trial synthesis at 9 and 10, side
-                   TX2's at NUM_VC = 10, which also moves the size      holds, and the trial is repeated.                     flops a macro counted
-                   comparison between 9 and 10 VCs.
-   R21   serious   The drain's FIFO room, its round robin and          The room count is registered in the drain, one more   placed timing at ss on these paths
-                   rx_slot_free form one path from the west strip to    in-flight word counted within the bound of section
-                   the receive write logic beside RX2, about 2.3 mm,    10.2.
-                   with 0.01 ns of slack at synthesis.
-   ====  ========  ==================================================  ====================================================  ==================================
+   * - No.
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Test or run
+   * - R1
+     - serious
+     - With traffic both ways, ACKs and FCTs take about 18 lane slots a kcycle, so 937 frame words a kcycle is out of reach; a sustained run cannot keep every VC full from a model that refills at 0.24 words a cycle.
+     - The throughput figures count every word that is not IDLE, over a 1024-cycle burst from full transmit slots and full initial credits. The bench asserts that lane_out is never IDLE while a frame is eligible.
+     - bench workload: FIGURE tx_lane_words_per_kcycle, rx_lane_words_per_kcycle, with frame and token counts
+   * - R2
+     - serious
+     - A single model_in ready: VC 5 without credit stalls the FIFO head and VC 0 sends nothing; a ready that depends on model_in_vc cannot meet the two 25 ns budgets in one 50 ns period.
+     - model_in_ready is a registered vector, one bit a VC, high only while the VC has transmit space reserved.
+     - bench qos: VC 5's credit withheld while VC 0 keeps its rate
+   * - R3
+     - serious
+     - The macros' met3 control pins on the side faces opened into the passing-bus corridor, and 145 bus pins had 0.76 um each.
+     - Orientations chosen so that control faces point at their drivers, a 30 um pin-access margin at every side face, a 150 um corridor with pins alternating on met2 and met4.
+     - floorplan check (macro faces and orientations), global-route overflow at corridor and margins
+   * - R4
+     - serious
+     - With the replay buffer on one port, a replay that follows a first-transmission EOF back to back needs a read in the cycle of the last write.
+     - Writes on port 0, replay reads on port 1.
+     - bench retry: NACK timed so the replay follows an EOF back to back, every word compared
+   * - R5
+     - serious
+     - A one-way synchronized reset flag misses a 5 ns core reset 42% of the time; pointers then disagree and words are read twice.
+     - Peer-in-reset flags in both halves of every crossing, set by the other domain's raw reset and released by the own synchronizer; pointers held until both halves are out of reset.
+     - bench reset_core, reset_model: short pulses at many phases, no transfer in reset, no repeated word
+   * - R6
+     - serious
+     - A model reset in mid-packet lets the next packet merge with the cut one at the far end.
+     - A packet cut by a reset of one domain ends with an EEP where its consumer sees it.
+     - bench reset runs: packet boundaries and end markers scored
+   * - R7
+     - serious
+     - The ECO's EEP on link reset can take a slot that the far end holds credit for, or find no slot; soft blockages kept for the ECO get filled.
+     - Credits restart on both ends after a link reset; an FCT goes only for a free slot; a slot holding an EEP is not free; the ECO space is a hard blockage.
+     - base: bench reset_link checks that FCT counts equal free slots; ECO revision runs later
+   * - R8
+     - minor
+     - A frame that waits for its schedule slot misses the 8-cycle bound through no fault of the loop.
+     - The 8-cycle bound applies when the token is the last condition; a wait for a slot counts from its start.
+     - bench qos: restrictive schedule, tokens at slot edges
+   * - R9
+     - minor
+     - The outline from macros and cells at 45% leaves out taps and growth from scan, tree and repair.
+     - Outline = (macros + 1.1 x cells + taps) / 0.45.
+     - floorplan check: utilization at placement
+   * - R10
+     - serious
+     - A link reset or core reset that the far end never sees leaves it with stale credits and sequence numbers, so frames overrun or replay forever.
+     - INIT request and acknowledge handshake (specification section 5); both ends clear credits, sequence numbers and replay state before RUN.
+     - bench reset_link and reset_core: far end restarts, credits equal free slots, no endless replay; Murphi link_init
+   * - R11
+     - serious
+     - A corrupted FCT is never sent again, so each lost FCT costs a credit for good and four of them hang a VC.
+     - FCTs carry a cumulative count and every VC gets a refresh FCT in turn every 256 cycles (specification section 7).
+     - bench retry: corrupted FCTs of one VC, VC keeps moving; Murphi retry_credit with FCT loss
+   * - R12
+     - serious
+     - After a reset cuts a packet, its remainder can be delivered as a complete good packet.
+     - The side still receiving discards that VC's words up to and including the original packet end (specification section 2.2).
+     - bench reset_model and reset_core: no headless packet delivered
+   * - R13
+     - serious
+     - A reset of one domain changes the other domain's port signals between its clock edges.
+     - The peer flag closes the port only through its synchronized copy, on the running domain's edge; the resetting half clears pointers after that.
+     - bench reset runs: model port signals change only after model_clk edges
+   * - R14
+     - serious
+     - One stalled VC at model_out blocks all received traffic and can deadlock the payload.
+     - model_out_ready is a vector, one bit a VC, meaning room for 16 words; the drain sends a VC's words only while its bit is high.
+     - bench qos: one VC's ready held low while the others keep moving
+   * - R15
+     - serious
+     - A model reset sets the drain discarding to the cut packet's end; a link initialisation then removes that end, and the next good packet is discarded whole.
+     - Link initialisation clears the drain's discard and open-packet records (specification section 2.2).
+     - bench reset_model: model reset in mid-packet, then a link reset, then a whole packet expected
+   * - R16
+     - serious
+     - In this revision a link initialisation that cuts a partly drained packet leaves it open at the model, so the next packet merges with it.
+     - None in this revision: the requirements keep the discard on link reset, and the ECO adds the EEP. The specification states the limit.
+     - bench reset_link: merge accepted only after a link initialisation; ECO revision runs
+   * - R17
+     - serious
+     - The synchronized close lets two or three model words transfer after core_rst_n falls, against the rule that no port accepts a transfer while the logic behind it is in reset.
+     - The FIFO is the logic behind the port and stays out of reset until the port has closed; such words belong to the cut packet and are discarded with it (specification section 2.2).
+     - bench reset_core: pulses at many phases with model_in_valid high
+   * - R18
+     - minor
+     - The far end enters RUN and sends its first FCT while this block still waits to send its last acknowledge, so the FCT is dropped and the credit waits 2,560 cycles for the refresh.
+     - Neither end sends a frame or FCT in its first 16 cycles of RUN (specification section 5).
+     - bench reset_link: FCT right after the far end's last acknowledge
+   * - R19
+     - minor
+     - The EEPs sent after a core reset ignore model_out_ready, so a payload with exactly 16 words of room can get one word too many.
+     - The EEPs wait for the VC's readiness bit (specification section 10.2).
+     - bench reset_core: payload room at the bound when a bit falls
+   * - R20
+     - minor
+     - Side-array flops that no write can reach: half of TX2's at NUM_VC = 10, which also moves the size comparison between 9 and 10 VCs.
+     - Each side array is sized to the VCs that its macro holds, and the trial is repeated.
+     - trial synthesis at 9 and 10, side flops a macro counted
+   * - R21
+     - serious
+     - The drain's FIFO room, its round robin and rx_slot_free form one path from the west strip to the receive write logic beside RX2, about 2.3 mm, with 0.01 ns of slack at synthesis.
+     - The room count is registered in the drain, one more in-flight word counted within the bound of section 10.2.
+     - placed timing at ss on these paths
 
 That review also recomputed the outline (3,075 x 2,198 um by the formula),
 the street capacity (about 345 met3 tracks a street against under 100 nets

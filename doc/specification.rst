@@ -3,9 +3,9 @@
    specification.rst : carme-lsa design specification
    ==========================================================================
 
-=============================
+==============================
 carme-lsa design specification
-=============================
+==============================
 
 1. The design
 =============
@@ -206,17 +206,17 @@ token error. IDLE and EOF carry no check.
 
 .. table:: Ordered sets
 
-   ======  ========  ===================  ===================  ===============
-   Name    Byte 0    Byte 1               Byte 2               Byte 3
-   ======  ========  ===================  ===================  ===============
-   IDLE    BC (K28.5)  00                 00                   00
-   SOF     FB (K27.7)  VC, continuation   sequence number      check
-   EOF     FD (K29.7)  CRC[7:0]           CRC[15:8]            00
-   FCT     F7 (K23.7)  VC number          count                check
-   ACK     7C (K28.3)  sequence number    00                   check
-   NACK    9C (K28.4)  sequence number    00                   check
-   INIT    3C (K28.1)  01 request, 02 acknowledge  00          check
-   ======  ========  ===================  ===================  ===============
+   ======  ============  =============================  ===============  =====
+   Name    Byte 0        Byte 1                         Byte 2           Byte 3
+   ======  ============  =============================  ===============  =====
+   IDLE    BC (K28.5)    00                             00               00
+   SOF     FB (K27.7)    VC, continuation               sequence number  check
+   EOF     FD (K29.7)    CRC[7:0]                       CRC[15:8]        00
+   FCT     F7 (K23.7)    VC number                      count            check
+   ACK     7C (K28.3)    sequence number                00               check
+   NACK    9C (K28.4)    sequence number                00               check
+   INIT    3C (K28.1)    01 request, 02 acknowledge     00               check
+   ======  ============  =============================  ===============  =====
 
 SOF byte 1 holds the VC number in bits [3:0] and the continuation flag of
 section 5.1 in bit 7. Inside a frame, a data word may hold control N-chars as K characters in any
