@@ -29,5 +29,5 @@ its name.
    r03_clock_tree            c04fe66 + 00101e7           clock tree    +1.187    0         +0.100     none      none   6.757
    r04_global_route          c04fe66 + 00101e7           global route  +0.879    0         +0.105     3         none   6.757
    r05_route                 c04fe66 + 00101e7           routed        +0.920    0         +0.103     3         0      6.757
-   r06_first_signoff         c04fe66 + 00101e7           sign-off      -4.891    -324.8    +0.076     3         open   6.757
+   r06_first_signoff         c04fe66 + 00101e7           sign-off      -4.891    -324.8    +0.076     3         0      6.745
    ========================  ==========================  ============  ========  ========  =========  ========  =====  ==========

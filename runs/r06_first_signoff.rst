@@ -14,7 +14,9 @@ The whole sign-off command ran once, with no --only, on the routed trial of
 r05 (RTL of commit c04fe66, flow of 00101e7), with the configuration of
 commit e409638 except that the latch allowance of that commit came after
 the run had read it. It ran in both modes at ss 1.60 V 100 C, tt 25 C and
-ff -40 C.
+ff -40 C, and took 70 minutes, 4,205 s of it in the DRC deck. Its figures
+include 37,628 synthesized cells, a core of 6.745 mm2, 0.482 mm2 of cells,
+2.90 m of signal wire and 166.9 mW from the workload run.
 
 .. table:: Result of each check
 
@@ -29,7 +31,11 @@ ff -40 C.
    power, ir                                     pass: static drop 0.54% on VDD and 0.52% on VSS
                                                  with the feed points at both ends of every met5
                                                  strap (limit 2%)
-   lvs                                           pass, the SRAMs as black boxes
+   lvs, drc                                      pass, the SRAMs as black boxes; density was not
+                                                 checked
+   goals                                         pass: 937, 937 and 6 against the limits
+   record                                        error: runs/signoff.csv holds no recorded row
+                                                 yet
    structure                                     fail: 63 latches not listed; they are the side
                                                  arrays' hold latches, listed since
    crossings                                     fail: 969 crossings unlisted, in two groups (the
@@ -38,8 +44,6 @@ ff -40 C.
    electrical                                    fail: 53 ports meet logic with no buffer
    slack                                         fail in mode shift only: recovery -4.891 ns and
                                                  setup -4.587 ns at ss, both from core_rst_n
-   drc                                           still running in KLayout when this record was
-                                                 written; no result is recorded here
    ============================================  ===================================================
 
 2. Diagnosis
@@ -64,5 +68,5 @@ overflow of r04 as a project row.
 3. Not run or not judged
 ========================
 
-DRC had not finished. Timing on the SRAMs rests on their typical-only view
+DRC density was not checked. Timing on the SRAMs rests on their typical-only view
 with a 10% derate, and their insides are not checked by LVS.
