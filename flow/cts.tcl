@@ -6,6 +6,7 @@ set stage_in placed
 source flow/read_corners.tcl
 
 set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -right $cell_padding
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock met3-$signal_max_layer
 

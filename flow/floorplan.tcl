@@ -185,6 +185,18 @@ foreach row {A B C} {
   [odb::dbBlockage_create $block [um $x0] [um $y0] [um [dict get $column_x east]] [um [expr {$y0 + $macro_height}]]] setSoft
 }
 
+# Soft strips along the north and south face of every macro, where the
+# met4 data and address pins leave upward or downward and turn into the
+# street. Cells placed against a face take the tracks those turns need,
+# while repair may still put buffers there.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set box [$inst getBBox]
+  set strip [um $face_strip_height]
+  [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $strip}]] setSoft
+  [odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $strip}] [$box xMax] [$box yMin]] setSoft
+}
+
 # ECO space in street A/B, below the east face of RX2 and above that of
 # REPLAY: hard, and removed by the ECO script, which tells them from the
 # soft ones.

@@ -25,9 +25,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # met1 rails, met4 vertical and met5 horizontal straps. The met5 straps end
 # on the east and west edges as block pins, where the chip's straps join.
+# A met4 strap and its via stacks to met1 take about a quarter of the
+# vertical tracks of its gcell. At a pair every 27.14 um the static drop was
+# 0.54% (run record r06) while the global route ran single tracks short
+# beside the straps, so the met4 pairs stand 54.28 um apart.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -pitch 5.44  -offset 0 -followpins
-add_pdn_stripe -grid core -layer met4 -width 1.60 -pitch 27.14 -offset 13.57
+add_pdn_stripe -grid core -layer met4 -width 1.60 -pitch 54.28 -offset 27.14
 add_pdn_stripe -grid core -layer met5 -width 1.60 -pitch 27.20 -offset 13.60
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}

@@ -6,19 +6,75 @@ set stage_in pdn
 source flow/read_design.tcl
 
 set_routing_layers -signal $signal_min_layer-$signal_max_layer
+set_placement_padding -global -right $cell_padding
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+# Read registers
+# ----------------------------------------------------------------------------
+
+# Each read port is captured right at its dout pins, with no logic in front,
+# because the data arrive half a cycle late. The capture registers are put
+# just outside the face strip, one beside each pin, and held while the
+# global placer arranges the logic around them.
+set block [ord::get_db_block]
+set read_offset [expr {round(($face_strip_height + 1.0) * [$block getDbUnitsPerMicron])}]
+set read_registers {}
+set macros 0
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getType] ne "BLOCK"} continue
+  incr macros
+  set face [$macro getBBox]
+  foreach pin [$macro getITerms] {
+    set net [$pin getNet]
+    if {![string match dout1* [[$pin getMTerm] getName]] || $net eq "NULL"} continue
+    set pin_box [$pin getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    foreach load [$net getITerms] {
+      set register [$load getInst]
+      if {$register eq $macro || ![[$register getMaster] isSequential]} continue
+      if {[$pin_box yMax] > ([$face yMin] + [$face yMax]) / 2} {
+        set y [expr {[$face yMax] + $read_offset}]
+      } else {
+        set y [expr {[$face yMin] - $read_offset - [[$register getMaster] getHeight]}]
+      }
+      $register setLocation [expr {$x - [[$register getMaster] getWidth] / 2}] $y
+      $register setPlacementStatus FIRM
+      lappend read_registers $register
+    }
+  }
+}
+puts "place: [llength $read_registers] read registers held at their pins"
+if {[llength $read_registers] != 32 * $macros} {
+  error "place: [llength $read_registers] read registers found, [expr {32 * $macros}] expected"
+}
 
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -density $place_density
+foreach register $read_registers {
+  $register setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
 source flow/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every port meets one buffer beside its pin, so that the integrator sees a
+# known load and drive. buffer_ports leaves out ports under case analysis:
+# scan_en gets its tree from repair_design, and scan_mode a buffer here.
+buffer_ports -inputs -outputs
+set scan_mode_net [[[ord::get_db_block] findBTerm scan_mode] getNet]
+insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$scan_mode_net getName] \
+  -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
 # scan_en is held by case analysis in both modes, so its net needs
 # -case_ports to get a buffer tree.

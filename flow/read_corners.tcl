@@ -15,6 +15,13 @@ set corner_libs [dict create \
   fast    $lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib]
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
 
+# The kit's extraction rules by corner, the ones that sign-off reads
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set corner_rc_rules [dict create \
+  slow    $rc_rules_dir/rules.openrcx.sky130A.max.calibre \
+  typical $rc_rules_dir/rules.openrcx.sky130A.nom.calibre \
+  fast    $rc_rules_dir/rules.openrcx.sky130A.min.calibre]
+
 define_corners {*}$corners
 
 # The SRAM has a typical view only, which serves every corner under the

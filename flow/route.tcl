@@ -9,6 +9,7 @@ source flow/read_corners.tcl
 
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -right $cell_padding
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock met3-$signal_max_layer
 
@@ -43,6 +44,54 @@ if {$gate_areas == 0} {
 }
 puts "route: antenna gate area on $gate_areas SRAM input pins"
 
+# ----------------------------------------------------------------------------
+# Congestion
+# ----------------------------------------------------------------------------
+
+# The router's report lists each gcell edge over its adjusted capacity, with
+# its direction and the tracks missing. The sums by direction and the worst
+# gcells go to the log, and the run stops on any overflow after the database
+# is written for inspection. ALLOW_OVERFLOW=1 carries a run on, for a trial
+# of the detailed router.
+proc check_congestion {flow_dir report pass} {
+  set spots {}
+  set direction ""
+  set overflow 0
+  # The router writes no report when nothing overflows
+  if {![file exists $report]} {
+    puts "congestion $pass: 0 gcell edges overflow"
+    return
+  }
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    regexp {violation type: (\S+)} $line -> direction
+    regexp {congestion:\s*(\d+)} $line -> overflow
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend spots [list $direction $overflow $x0 $y0 $x1 $y1]
+    }
+  }
+  close $file
+  set totals {}
+  foreach spot $spots {
+    dict incr totals [lindex $spot 0] [lindex $spot 1]
+  }
+  puts "congestion $pass: [llength $spots] gcell edges overflow"
+  dict for {direction total} $totals {
+    puts [format "congestion $pass: %-10s %d tracks short" $direction $total]
+  }
+  foreach spot [lrange [lsort -integer -decreasing -index 1 $spots] 0 19] {
+    puts [format "congestion $pass: hot spot %-10s %2d tracks at (%.0f, %.0f) - (%.0f, %.0f)" {*}$spot]
+  }
+  if {[llength $spots]} {
+    if {![info exists ::env(ALLOW_OVERFLOW)] || $::env(ALLOW_OVERFLOW) ne "1"} {
+      write_db  $flow_dir/groute_overflow.odb
+      write_def $flow_dir/groute_overflow.def
+      error "route: global route overflows on [llength $spots] gcell edges after $pass"
+    }
+    puts "route: carried on with overflow on [llength $spots] gcell edges"
+  }
+}
+
 if {$stage eq "global"} {
 
   # --------------------------------------------------------------------------
@@ -51,59 +100,20 @@ if {$stage eq "global"} {
 
   # Capacity held back per layer for pin access and the detailed router.
   # met1 keeps the stock 0.20: at 0.45, street B/C beside the read ports of
-  # TX1 and RX4 overflowed by 313 horizontal tracks, all of them free.
+  # TX1 and RX4 overflowed by 313 horizontal tracks, all of them free. met2
+  # holds back 0.25: at 0.35 single vertical tracks ran short at the macro
+  # corners, where no cell pins need them (run record r07).
   set_global_routing_layer_adjustment met1 0.20
-  set_global_routing_layer_adjustment met2 0.35
+  set_global_routing_layer_adjustment met2 0.25
   set_global_routing_layer_adjustment met3 0.10
   set_global_routing_layer_adjustment met4 0.10
 
-  file delete -force $flow_dir/groute_congestion.rpt
-  global_route -guide_file $flow_dir/groute.guide \
-    -congestion_report_file $flow_dir/groute_congestion.rpt \
+  set congestion_report $flow_dir/groute_congestion.rpt
+  file delete -force $congestion_report
+  global_route -congestion_report_file $congestion_report \
     -congestion_iterations 100 -allow_congestion -verbose
 
-  # --------------------------------------------------------------------------
-  # Congestion
-  # --------------------------------------------------------------------------
-
-  # The report lists each gcell edge that overflows, with its direction and
-  # the tracks missing. The tool's own table above gives the layers; the
-  # sums by direction and the worst gcells go to the log, and the run stops
-  # on any overflow, after the database is written for inspection.
-  set overflow_spots {}
-  if {[file exists $flow_dir/groute_congestion.rpt]} {
-    set report [open $flow_dir/groute_congestion.rpt]
-    set direction ""
-    set overflow 0
-    while {[gets $report line] >= 0} {
-      regexp {violation type: (\S+)} $line -> direction
-      regexp {congestion:\s*(\d+)} $line -> overflow
-      if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-        lappend overflow_spots [list $direction $overflow $x0 $y0 $x1 $y1]
-      }
-    }
-    close $report
-  }
-  set direction_overflow {}
-  foreach spot $overflow_spots {
-    dict incr direction_overflow [lindex $spot 0] [lindex $spot 1]
-  }
-  puts "congestion: [llength $overflow_spots] gcell edges overflow"
-  dict for {direction total} $direction_overflow {
-    puts [format "congestion: %-10s %d tracks short" $direction $total]
-  }
-  foreach spot [lrange [lsort -integer -decreasing -index 1 $overflow_spots] 0 19] {
-    puts [format "congestion: hot spot %-10s %2d tracks at (%.0f, %.0f) - (%.0f, %.0f)" {*}$spot]
-  }
-  # ALLOW_OVERFLOW=1 carries a run on, for a trial of the detailed router
-  if {[llength $overflow_spots]} {
-    if {![info exists ::env(ALLOW_OVERFLOW)] || $::env(ALLOW_OVERFLOW) ne "1"} {
-      write_db  $flow_dir/groute_overflow.odb
-      write_def $flow_dir/groute_overflow.def
-      error "route: global route overflows on [llength $overflow_spots] gcell edges"
-    }
-    puts "route: carried on with overflow on [llength $overflow_spots] gcell edges"
-  }
+  check_congestion $flow_dir $congestion_report "first route"
 
   estimate_parasitics -global_routing
   puts "global route before repair"
@@ -121,10 +131,26 @@ if {$stage eq "global"} {
   global_route -end_incremental
 
   # --------------------------------------------------------------------------
+  # Final global route
+  # --------------------------------------------------------------------------
+
+  # The incremental pass routes the repaired nets around the rest without
+  # rip-up, and left a few gcell edges over. A whole route of the repaired
+  # netlist gives the guides that the detailed router reads.
+  file delete -force $congestion_report
+  global_route -congestion_report_file $congestion_report \
+    -congestion_iterations 100 -allow_congestion -verbose
+  check_congestion $flow_dir $congestion_report "repair"
+
+  # --------------------------------------------------------------------------
   # Antennas
   # --------------------------------------------------------------------------
 
+  file delete -force $congestion_report
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  if {[file exists $congestion_report]} {
+    check_congestion $flow_dir $congestion_report "antenna repair"
+  }
   check_antennas -report_file $flow_dir/groute_antenna.rpt
   check_placement -verbose
 
@@ -148,6 +174,7 @@ if {$stage eq "global"} {
   global_connect
 
   # The tie cells' padding keeps logic away from them, and fill may abut
+  set_placement_padding -global -right 0
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   check_placement -verbose
 
@@ -172,8 +199,10 @@ if {$stage eq "global"} {
   # The router's antenna cure can hang 20 diodes and more on a long
   # passing-bus net, which took its buffer over the slew limit whatever
   # margin repair kept before. Limits and timing are repaired on extracted
-  # wires wherever they are broken.
-  repair_routed_timing -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+  # wires wherever they are broken, with the kit's slow-corner rules: the
+  # platform's rules gave less capacitance, and a passing-bus input passed
+  # here while sign-off found it over its slew and load limits.
+  repair_routed_timing -extract_args [list -ext_model_file [dict get $corner_rc_rules slow]] \
     -hold_margin 0.05 -route_args [list -droute_time_limit 1800]
 
   # --------------------------------------------------------------------------
@@ -195,7 +224,7 @@ if {$stage eq "global"} {
   write_def $flow_dir/routed.def
   write_verilog $flow_dir/routed.v
 
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  extract_parasitics -ext_model_file [dict get $corner_rc_rules slow] -for_timing
   set report_name routed
 }
 

@@ -97,6 +97,9 @@ set pin_sides {
 # ECO script
 set eco_blockage_size  {40.0 40.0}
 
+# Soft strip along the north and south face of each macro
+set face_strip_height  7.0
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -109,7 +112,11 @@ set supply_top_layer  met5
 # Placement and scan
 # ----------------------------------------------------------------------------
 
-set place_density     0.55
+set place_density     0.35
+
+# One free site right of every cell, through the repair of global route.
+# Without it the streets overflowed by single tracks at the macro corners.
+set cell_padding      1
 set scan_chain_count  16
 set scan_chain_clocks {
   core_clk   {0 1 2 3 4 5 6 7 8 9 10 11 12 13}
