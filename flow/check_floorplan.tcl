@@ -149,8 +149,28 @@ proc box_centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
+# Repeaters on a control net lie on its way to the driver, which may cross
+# the corridor within a street: the logic behind them is what counts.
+proc logic_behind {inst} {
+  for {set step 0} {$step < 20} {incr step} {
+    if {![regexp {__(buf|clkbuf|inv|clkinv|dlygate)} [[$inst getMaster] getName]]} break
+    set driver ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach source [[$iterm getNet] getITerms] {
+          if {[$source isOutputSignal]} { set driver [$source getInst] }
+        }
+      }
+    }
+    if {$driver eq ""} break
+    set inst $driver
+  }
+  return $inst
+}
+
 set control_pins 0
 set opened 0
+set misfaced 0
 foreach {slot column row orientation} $macro_slots {
   if {![dict exists $placed_slots $slot]} continue
   set inst [dict get $placed_slots $slot]
@@ -159,6 +179,8 @@ foreach {slot column row orientation} $macro_slots {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
     if {![regexp {^[a-z]+([01])} [[$iterm getMTerm] getName] -> port]} continue
+    # A clock pin's net is the tree, which is built after placement
+    if {[string match clk* [[$iterm getMTerm] getName]]} continue
     lassign [box_centre [$iterm getBBox]] x y
     set face [face_of $box $x $y]
     if {$face ni {east west}} continue
@@ -174,7 +196,9 @@ foreach {slot column row orientation} $macro_slots {
         set distance [expr {(abs($ox - $x) + abs($oy - $y)) / $dbu}]
         if {$distance < $best} {
           set best $distance
-          set nearest [list [[$other getInst] getName] [expr {$ox / $dbu}] [expr {$oy / $dbu}]]
+          set logic [logic_behind [$other getInst]]
+          lassign [box_centre [$logic getBBox]] ox oy
+          set nearest [list [$logic getName] [expr {$ox / $dbu}] [expr {$oy / $dbu}]]
         }
       }
     }
@@ -188,6 +212,7 @@ foreach {slot column row orientation} $macro_slots {
     set planned [dict get [dict get $control_faces $kind] $port]
     if {$face ne $planned} {
       fail "$slot [[$iterm getMTerm] getName] (port $port) on the $face face, planned $planned"
+      incr misfaced
     }
     if {[llength $corridor] == 2 && $lx > [lindex $corridor 0] && $lx < [lindex $corridor 1]} {
       fail "$slot [[$iterm getMTerm] getName] on the $face face opens into the corridor at $logic"
@@ -197,8 +222,55 @@ foreach {slot column row orientation} $macro_slots {
 }
 if {$control_pins == 0} {
   fail "no side-face control pins found on the macros"
-} elseif {$opened == 0} {
+} elseif {$opened == 0 && $misfaced == 0} {
   pass "$control_pins side-face control pins face their planned side, none into the corridor"
+}
+
+# ----------------------------------------------------------------------------
+# Read registers
+# ----------------------------------------------------------------------------
+
+# Every dout1 pin drives its capture register with no logic between, within
+# about 50 um, since the read data come half a cycle late.
+set read_limit 50.0
+set read_pins 0
+set far 0
+set worst 0.0
+dict for {slot inst} $placed_slots {
+  set slot_far 0
+  foreach iterm [$inst getITerms] {
+    if {![string match dout1* [[$iterm getMTerm] getName]]} continue
+    incr read_pins
+    lassign [box_centre [$iterm getBBox]] x y
+    set distance ""
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        set load [$other getInst]
+        if {$load eq $inst || ![[$load getMaster] isSequential]} continue
+        lassign [box_centre [$load getBBox]] lx ly
+        set distance [expr {(abs($lx - $x) + abs($ly - $y)) / $dbu}]
+      }
+    }
+    if {$distance eq ""} {
+      fail "$slot [[$iterm getMTerm] getName] drives no register directly"
+      incr far
+      continue
+    }
+    set worst [expr {max($worst, $distance)}]
+    if {$distance > $read_limit} {
+      if {$slot_far < 3} {
+        fail [format "%s %s: capture register %.0f um from its pin" $slot [[$iterm getMTerm] getName] $distance]
+      }
+      incr slot_far
+      incr far
+    }
+  }
+}
+if {$read_pins == 0} {
+  fail "no dout1 pins found on the macros"
+} elseif {$far == 0} {
+  pass [format "%d read registers within %.0f um of their pins (worst %.0f um)" $read_pins $read_limit $worst]
 }
 
 # ----------------------------------------------------------------------------
@@ -261,17 +333,26 @@ if {[lsearch $signal_layers $signal_max_layer] > $top_index} {
 } else {
   pass "signals routed on $signal_min_layer to $signal_max_layer"
 }
+set wired 0
+set high 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[lsearch $signal_layers [[$shape getTechLayer] getName]] > $top_index} {
-      fail "net [$net getName] has wire on [[$shape getTechLayer] getName]"
+  incr wired
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [[$decoder getLayer] getName]
+    if {[lsearch $signal_layers $layer] > $top_index} {
+      if {$high < 10} { fail "net [$net getName] has wire on $layer" }
+      incr high
       break
     }
   }
+}
+if {$wired > 0 && $high == 0} {
+  pass "$wired routed signal nets, none above $signal_max_layer"
 }
 
 # ----------------------------------------------------------------------------
@@ -283,24 +364,36 @@ proc is_buffer {inst} {
   expr {[$inst findITerm A] ne "NULL" && [$inst findITerm X] ne "NULL" && [llength [$master getMTerms]] <= 6}
 }
 
+proc is_inverter {inst} {
+  set master [$inst getMaster]
+  expr {[$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL" && [llength [$master getMTerms]] <= 6}
+}
+
 # The next scan input or the chain's output behind a net, searched through
-# buffer trees, since repair may buffer a scan wire
+# buffer trees, since repair may buffer a scan wire, string delay cells on
+# it, or split it through a pair of inverters. A link reached through an odd
+# number of inverters is not taken.
 proc next_in_chain {net chain} {
-  set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
-    set buffered {}
-    foreach net $nets {
+  set paths [list [list $net 0]]
+  for {set depth 0} {$depth < 32 && [llength $paths]} {incr depth} {
+    set further {}
+    foreach path $paths {
+      lassign $path net inverted
       foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$chain\]"} { return END }
+        if {[$bterm getName] eq "scan_out\[$chain\]" && !$inverted} { return END }
       }
       foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
-        if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
-          lappend buffered [[[$iterm getInst] findITerm X] getNet]
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD" && !$inverted} { return $inst }
+        if {![$iterm isInputSignal]} continue
+        if {[is_buffer $inst]} {
+          lappend further [list [[$inst findITerm X] getNet] $inverted]
+        } elseif {[is_inverter $inst]} {
+          lappend further [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
         }
       }
     }
-    set nets $buffered
+    set paths $further
   }
   return NULL
 }
