@@ -89,17 +89,24 @@ set_output_delay {*}$ring  -min 0.0 [get_ports {ring_out_data* ring_out_frame}]
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
-# Each reset carries a nominal delay on its own clock, which the bound below
-# replaces.
-set_input_delay  {*}$core  0.0 [get_ports core_rst_n]
-set_input_delay  {*}$model 0.0 [get_ports model_rst_n]
-set_input_delay  {*}$ring  0.0 [get_ports ring_rst_n]
-
 # With scan_mode high the raw resets clear every register of their domain
-# directly. The tester changes them only with the clocks stopped, so the
-# paths are bounded to a quarter of the shift period and hold is dropped.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {core_rst_n model_rst_n ring_rst_n}]
+# directly and drive the other domains' peer-in-reset flags. The tester sets
+# them with the clocks stopped and holds them through the shift, so they take
+# the functional ports' shift budget on their own clock and recovery is
+# checked against the shift period. Removal (hold) is not checked.
+set_input_delay  {*}$core  -max 8.0 [get_ports core_rst_n]
+set_input_delay  {*}$core  -min 0.0 [get_ports core_rst_n]
+set_input_delay  {*}$model -max 8.0 [get_ports model_rst_n]
+set_input_delay  {*}$model -min 0.0 [get_ports model_rst_n]
+set_input_delay  {*}$ring  -max 8.0 [get_ports ring_rst_n]
+set_input_delay  {*}$ring  -min 0.0 [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n model_rst_n ring_rst_n}]
+
+# Into the other domains the held level has the shift period less that
+# budget, in place of the 12 ns bound between the clocks below.
+set_max_delay 32.0 -ignore_clock_latency -from [get_ports core_rst_n]  -to [get_clocks {model_clk ring_clk}]
+set_max_delay 32.0 -ignore_clock_latency -from [get_ports model_rst_n] -to [get_clocks core_clk]
+set_max_delay 32.0 -ignore_clock_latency -from [get_ports ring_rst_n]  -to [get_clocks core_clk]
 
 # ----------------------------------------------------------------------------
 # Clock crossings
