@@ -198,12 +198,16 @@ doc-picture: picture
 floorplan-check: $(FLOW_DIR)/placed.odb
 	openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 
-# The same check on a copy of the placed design with one macro turned and
-# signals allowed on met5 must fail.
+# The same check on a copy of the placed design with the north-row macros
+# turned, one read register moved away and signals allowed on met5 must
+# fail on each.
 floorplan-check-bad: $(FLOW_DIR)/placed.odb
 	sed -f tests/cases/floorplan_bad.sed $(FLOW_DIR)/placed.def > $(FLOW_DIR)/placed_bad.def
 	! PLACED_DEF=$(FLOW_DIR)/placed_bad.def CHECK_SETTINGS=tests/cases/floorplan_bad_settings.tcl \
-	  openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+	  openroad -no_init -no_splash -exit flow/check_floorplan.tcl > $(FLOW_DIR)/floorplan_bad.log 2>&1
+	grep 'orientation R0, planned MY' $(FLOW_DIR)/floorplan_bad.log
+	grep 'TX2 dout1\[5\]: capture register' $(FLOW_DIR)/floorplan_bad.log
+	grep 'allowed up to met5' $(FLOW_DIR)/floorplan_bad.log
 
 # Touched files redo no stage, and a changed one redoes the stages after
 # it. The second half runs on a copy of the stamps, with a changed copy of
@@ -274,6 +278,133 @@ four-state-bad:
 	grep -m1 'lane_out_valid is unknown' $(FOUR_STATE_DIR)/bad/sim.log
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+.PHONY: views views-check-bad
+
+VIEWS_DIR ?= $(BUILD_DIR)/views
+VIEW_BASE := $(VIEWS_DIR)/$(DESIGN_TOP)
+ROUTED_DB := $(FLOW_DIR)/routed.odb
+
+# Flow corner and file name of each timing view
+VIEW_CORNERS := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
+VIEW_SUFFIXES := $(foreach pair,$(VIEW_CORNERS),$(lastword $(subst :, ,$(pair))))
+view_corner = $(firstword $(subst :, ,$(filter %:$(1),$(VIEW_CORNERS))))
+
+VIEW_FILES := $(VIEW_BASE).gds $(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_BASE).pg.v \
+              $(foreach suffix,$(VIEW_SUFFIXES),$(VIEW_BASE)_$(suffix).lib $(VIEW_BASE)_$(suffix).spef) \
+              $(VIEW_BASE)_func.sdc $(VIEW_BASE)_shift.sdc
+
+VIEW_SCRIPTS := flow/views.tcl $(CORNER_SCRIPTS)
+
+# Every view must hold data, and a timing view a cell with timing groups
+define view_check
+for file in $(1); do \
+  test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; \
+  case $$file in \
+    *.lib) grep -q '^ *cell *(' $$file && grep -q '^ *timing *( *)' $$file \
+             || { echo "views: $$file has no cell or no timing groups"; exit 1; } ;; \
+  esac; \
+done
+endef
+
+views: $(VIEW_FILES)
+	@$(call view_check,$(VIEW_FILES))
+	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS_DIR)"
+
+$(VIEW_BASE).gds: $(FLOW_DIR)/$(DESIGN_TOP).gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_BASE).lef: $(ROUTED_DB) flow/views.tcl
+	mkdir -p $(@D)
+	VIEW=lef VIEW_BASE=$(VIEW_BASE) $(RUN_PNR) -log $(FLOW_DIR)/views_lef.log flow/views.tcl > /dev/null
+	$(CHECK_LOG) $(FLOW_DIR)/views_lef.log
+	$(call view_check,$@)
+	grep -q '^ *SIZE ' $@ && grep -q '^ *PIN ' $@
+
+$(VIEW_BASE).v $(VIEW_BASE).pg.v &: $(ROUTED_DB) flow/views.tcl
+	mkdir -p $(@D)
+	VIEW=netlist VIEW_BASE=$(VIEW_BASE) $(RUN_PNR) -log $(FLOW_DIR)/views_netlist.log flow/views.tcl > /dev/null
+	$(CHECK_LOG) $(FLOW_DIR)/views_netlist.log
+	$(call view_check,$(VIEW_BASE).v $(VIEW_BASE).pg.v)
+
+# The timing views are written from the functional SDC without its input
+# drivers and output loads, which the model would count into every arc.
+VIEW_SDC := $(FLOW_DIR)/func_model.sdc
+
+$(VIEW_SDC): constraints/func.sdc
+	mkdir -p $(@D)
+	grep -v -E '^[[:space:]]*(set_driving_cell|set_load)[[:space:]]' $< > $@
+	! grep -q -E 'set_driving_cell|set_load' $@
+
+# One session a corner, with only that corner's libraries loaded
+$(VIEW_BASE)_%.lib $(VIEW_BASE)_%.spef: $(ROUTED_DB) $(VIEW_SDC) $(SRAM_LIB) $(VIEW_SCRIPTS)
+	test -n '$(call view_corner,$*)' || { echo "views: no corner is named $*"; exit 1; }
+	mkdir -p $(@D)
+	VIEW=corner VIEW_BASE=$(VIEW_BASE)_$* CORNERS=$(call view_corner,$*) SDC_FILE=$(VIEW_SDC) \
+	  $(RUN_PNR) -log $(FLOW_DIR)/views_$*.log flow/views.tcl > /dev/null
+	$(CHECK_LOG) $(FLOW_DIR)/views_$*.log
+	$(call view_check,$(VIEW_BASE)_$*.lib $(VIEW_BASE)_$*.spef)
+
+# Mode SDC by write_sdc from a session that read the routed design and the
+# mode's SDC, so that the port budgets stand as reference pins, not as calls
+# to the sign-off helper
+$(VIEW_BASE)_%.sdc: constraints/%.sdc $(ROUTED_DB) $(SRAM_LIB) $(VIEW_SCRIPTS)
+	mkdir -p $(@D)
+	VIEW=sdc VIEW_BASE=$(VIEW_BASE)_$* SDC_FILE=$< \
+	  $(RUN_PNR) -log $(FLOW_DIR)/views_$*_sdc.log flow/views.tcl > /dev/null
+	$(CHECK_LOG) $(FLOW_DIR)/views_$*_sdc.log
+	$(call view_check,$@)
+	! grep -q -E '^[[:space:]]*source|at_mean_arrival' $@
+
+# The check must refuse an empty Liberty, one without timing groups and a
+# missing file
+VIEWS_BAD_DIR := $(FLOW_DIR)/views-bad
+
+views-check-bad:
+	mkdir -p $(VIEWS_BAD_DIR)
+	: > $(VIEWS_BAD_DIR)/empty.lib
+	printf 'library (bad) {\n  cell (%s) {\n  }\n}\n' $(DESIGN_TOP) > $(VIEWS_BAD_DIR)/untimed.lib
+	! ( $(call view_check,$(VIEWS_BAD_DIR)/empty.lib) )
+	! ( $(call view_check,$(VIEWS_BAD_DIR)/untimed.lib) )
+	! ( $(call view_check,$(VIEWS_BAD_DIR)/missing.spef) )
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The block from this checkout to GDS and the hand-off views, the sign-off
+# command, then the project's own checks on the routed design. Every step
+# runs after a failed one, and the summary line counts them. RECORD=1 adds
+# the sign-off figures to runs/signoff.csv.
+SIGNOFF_DIR   ?= $(BUILD_DIR)/signoff
+SIGNOFF_FLAGS := $(if $(filter 1,$(RECORD)),--record)
+SIGNOFF_STEPS := gds views signoff-run scan-check-routed four-state clock-report floorplan-check-routed
+
+.PHONY: signoff signoff-run scan-check-routed floorplan-check-routed
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step BUILD_DIR=$(BUILD_DIR); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run: $(FLOW_DIR)/$(DESIGN_TOP).gds $(SRAM_ANTENNA_LEF)
+	$(SIGNOFF) run signoff/carme_lsa.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
+
+scan-check-routed: $(FLOW_DIR)/routed.odb
+	$(SCAN_CHECK) $(FLOW_DIR)/routed.v $(SCAN_DIR)/routed
+
+floorplan-check-routed: $(FLOW_DIR)/routed.odb
+	PLACED_DEF=$(FLOW_DIR)/routed.def openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -291,7 +422,7 @@ ci:
 	test $$failed -eq 0
 
 signoff-ci:
-	$(SIGNOFF) run signoff/carme_lsa.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff-ci
+	$(SIGNOFF) run signoff/carme_lsa.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci
 
 -include murphi/model.mk
 
