@@ -18,6 +18,7 @@ save_image -width 2000 {*}$supplies_off -display_option {{Heat Maps/Placement De
 save_image -width 2000 {*}$supplies_off -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
   $::env(FLOW_DIR)/congestion.png
 
-# small copy for the README
+# small copy for the README, with the density map, since single cells do
+# not show at this size
 save_image -width 640 {*}$supplies_off -display_option {Misc/Instances/Names false} \
-  $::env(FLOW_DIR)/placed_small.png
+  -display_option {{Heat Maps/Placement Density} true} $::env(FLOW_DIR)/placed_small.png
