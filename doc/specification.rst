@@ -601,6 +601,35 @@ the trial synthesis gave 27,466 cells at NUM_VC = 6, 30,283 at 8, 35,311 at
 ten VCs and nine macros. The counts are recorded with the trial synthesis in
 the run records.
 
+A synthesis repeated after the review fixes gave 35,148 cells at NUM_VC = 9
+and 37,637 at 10, so that 9 would now come nearer the estimate. The block
+keeps the ten VCs that the first synthesis set: both counts are estimates
+well inside the cell bound, and the macro count, floorplan and lane rate
+are the same for both.
+
+12.4 RTL freeze
+---------------
+
+The RTL is frozen at commit 8359e56, the last change to rtl/. A later change
+needs a reason from a report, a review or a failing test. The frozen RTL
+synthesizes at 12.0 ns to 37,729 cells, 9,461 of them registers, with
+0.369 mm2 of cell area. The outline that the formula of section 13.1 gives
+for this netlist is the one built, and is the one to hold as the goal on
+die area.
+
+.. table:: Outline of the frozen netlist
+
+   ===========================  =====================  ============================================
+   Item                         Value                  Derivation
+   ===========================  =====================  ============================================
+   Die                          3,093.04 x 2,216.80    core and about 10 um on each side
+                                um, 6,856,651 um2
+   Core                         3,072.80 x 2,195.04    (2.561 + 1.1 x 0.369 + 0.069) mm2 / 0.45,
+                                um, 6.745 mm2          on the site and row grid
+   Utilization with taps        45.0%                  macros, 1.1 x cells and taps over the core
+   Aspect                       1.40                   core width over height, east-west long
+   ===========================  =====================  ============================================
+
 13. Floorplan
 =============
 
@@ -614,21 +643,25 @@ sum is the routed one, so the outline is set from the first synthesis as
 row that is not covered by a macro (one 0.46 um tap every 28 um), so their
 area is solved together with the core.
 
-.. table:: Outline at NUM_VC = 10
+.. table:: Outline at NUM_VC = 10, first synthesis and frozen netlist
 
-   =============================  ===============  ==========================================
-   Item                           Value            Derivation
-   =============================  ===============  ==========================================
-   Macros                         2.561 mm2        9 x 683.1 x 416.54 um
-   Synthesized cells              0.372 mm2        36,663 cells, macros aside
-   Cells with growth              0.409 mm2        1.1 x synthesized cells
-   Taps                           0.069 mm2        1.6% of the core outside the macros
-   Core                           6.757 mm2        sum over 0.45
-   Core width x height            3,074.6 x        aspect 1.40, on the site and row grid
-                                  2,197.8 um
-   Die                            3,094.9 x        10 um margin on each side
-                                  2,219.5 um
-   =============================  ===============  ==========================================
+   =============================  ===============  ===============  ====================================
+   Item                           First synthesis  Frozen netlist   Derivation
+   =============================  ===============  ===============  ====================================
+   Macros                         2.561 mm2        2.561 mm2        9 x 683.1 x 416.54 um
+   Synthesized cells              0.372 mm2        0.369 mm2        macros aside
+   Cells with growth              0.409 mm2        0.405 mm2        1.1 x synthesized cells
+   Taps                           0.069 mm2        0.069 mm2        1.6% of the core outside the macros
+   Core                           6.757 mm2        6.745 mm2        sum over 0.45
+   Core width                     3,074.6 um       3,072.8 um       aspect 1.40, on the site and row
+                                                                    grid
+   Core height                    2,197.8 um       2,195.0 um
+   Die                            3,094.9 x        3,093.0 x        about 10 um margin on each side
+                                  2,219.5 um       2,216.8 um
+   =============================  ===============  ===============  ====================================
+
+The floorplan script computes the outline from the netlist it reads, so the
+layout follows the frozen netlist's column (section 12.4).
 
 13.2 Macro slots
 ----------------

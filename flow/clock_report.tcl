@@ -7,8 +7,16 @@ set ::clock_tree_built 1
 source flow/read_corners.tcl
 
 set_propagated_clock [all_clocks]
+# Routed wires are extracted with each corner's own rules of the kit, the
+# ones that sign-off reads, and each corner reads its own SPEF back.
 if {$stage_in eq "routed"} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  foreach corner $corners {
+    extract_parasitics -ext_model_file [dict get $corner_rc_rules $corner] -for_timing
+    write_spef $::env(FLOW_DIR)/clock_report_$corner.spef
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $::env(FLOW_DIR)/clock_report_$corner.spef
+  }
 } elseif {$stage_in eq "groute"} {
   estimate_parasitics -global_routing
 } else {
