@@ -102,11 +102,10 @@ set_input_delay  {*}$ring  -max 8.0 [get_ports ring_rst_n]
 set_input_delay  {*}$ring  -min 0.0 [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n model_rst_n ring_rst_n}]
 
-# Into the other domains the held level has the shift period less that
-# budget, in place of the 12 ns bound between the clocks below.
-set_max_delay 32.0 -ignore_clock_latency -from [get_ports core_rst_n]  -to [get_clocks {model_clk ring_clk}]
-set_max_delay 32.0 -ignore_clock_latency -from [get_ports model_rst_n] -to [get_clocks core_clk]
-set_max_delay 32.0 -ignore_clock_latency -from [get_ports ring_rst_n]  -to [get_clocks core_clk]
+# As asynchronous inputs they are bounded to the shift period less that
+# budget, into their own domain and into the others alike, in place of the
+# 12 ns bound between the clocks below.
+set_max_delay 32.0 -ignore_clock_latency -from [get_ports {core_rst_n model_rst_n ring_rst_n}]
 
 # ----------------------------------------------------------------------------
 # Clock crossings

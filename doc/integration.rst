@@ -1,0 +1,96 @@
+..
+   ==========================================================================
+   integration.rst : carme-lsa hand-off views and chip-level rules
+   ==========================================================================
+
+=============================
+carme-lsa integration notes
+=============================
+
+1. Hand-off views
+=================
+
+The block is delivered as one flat hard macro. ``make views`` writes the
+views below from the routed database into build/views/. They are rebuilt
+from this repository and are not kept in it.
+
+.. table:: Hand-off views
+
+   ============================  ==============================================================
+   File                          Content
+   ============================  ==============================================================
+   carme_lsa.gds                 layout, kit cells and SRAMs merged, pin shapes on the
+                                 drawing layers
+   carme_lsa.lef                 abstract: size, pins, and every layer in use blocked over the
+                                 whole block up to met4; VDD and VSS as met5 strap pins
+   carme_lsa.v, carme_lsa.pg.v   routed netlist without and with supply connections
+   carme_lsa_<corner>.lib        timing model of mode func at ss_100C_1v60, tt_025C_1v80 and
+                                 ff_n40C_1v95
+   carme_lsa_<corner>.spef       parasitics of the routed block at the same corners
+   carme_lsa_func.sdc,           constraints by mode as the timer holds them, the port budgets
+   carme_lsa_shift.sdc           resolved to the clock pins of the port registers
+   ============================  ==============================================================
+
+Each Liberty view and its SPEF are written in a session of their own, with
+only that corner's libraries and extraction rules loaded. With several
+corners in one session the fast view would take the slow clock-to-output
+and hide hold misses at the top. The kit's extraction rules are used at
+each corner (max, nom and min), the same that sign-off reads. The models
+are written from the functional SDC without its driving cells and loads,
+which the model would otherwise count into every arc.
+
+2. Outline and pins
+===================
+
+The die is 3,093.04 x 2,216.80 um. Pins stand on the edges given in the
+interface description, section 1: lane ports in the east half (lane_in
+north of lane_out), model, ring, scan ports and their clocks on the west
+edge, the passing bus entry on the south edge and its exit on the north
+edge, 1 um apart and alternating between met2 and met4. Other pins are on
+met3 (east and west edges) and met2 (north and south edges). Every pin
+except the clocks meets one buffer beside it inside the block. No signal or
+clock wire of the block lies above met4. Met5 carries the block's power
+straps only.
+
+3. Power
+========
+
+VDD and VSS are met5 straps, 1.6 um wide, in pairs every 27.2 um, that end
+on the east and west edges as block pins. The chip's met5 straps must join
+them there, on both edges. The static drop inside the block, fed from
+those ends with each SRAM taken as 10 mW, is given in the README with the
+run that measured it. The limit of 2% per rail is the block's alone; the
+chip's own drop down to the block's edges adds to it.
+
+4. Clocks and timing
+====================
+
+core_clk, model_clk and ring_clk are asynchronous to each other. The
+block's own trees start at the clock pins, and their insertion delay is in
+the timing models. The project's clock report gives the insertion delay and
+skew of each tree at every corner from the routed block.
+
+Sign-off's timing reads the block flat, as it is laid out, so for this
+block its figures are the flat timing. The timing models stand in for it
+at the chip top, with these limits:
+
+- The models drop path exceptions with -to or -through. The 37 ns bound
+  and the cut hold check from model_out_ready into its synchronizer
+  therefore appear in the models as ordinary setup and hold checks against
+  core_clk. model_out_ready is asynchronous to core_clk, and those checks
+  must be waived at the top.
+- The models carry no derate. Early and late tables are nearly equal, and
+  the top applies its own OCV derate once.
+- The scan inputs feed the first flop of each chain through their port
+  buffer alone. Without a driving cell a few of them show a hold
+  requirement at the pin of up to about 0.1 ns, which the top must meet.
+
+5. Test
+=======
+
+The block has 16 scan chains, each in one clock domain: chains 0 to 13 on
+core_clk, chain 14 on model_clk and chain 15 on ring_clk. In shift all three
+clocks run at 40 ns, scan_en and scan_mode are 1, and scan_mode bypasses
+the reset synchronizers. The tester sets the resets with the clocks stopped
+and holds them through the shift. The chains are traced and shifted on the
+routed netlist by ``make scan-check-routed``.
