@@ -34,7 +34,7 @@ export DESIGN_TOP RTL_FILES SDC_FILE SLOW_LIB SRAM_LIB TECH_LEF CELL_LEF DONT_US
 export SYNTH_DIR FLOW_DIR
 export SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 
-FLOW_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/netlist.tcl
+FLOW_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/netlist.tcl flow/corridor.tcl
 STAMP_DIR    ?= $(FLOW_DIR)/stamps
 
 .PHONY: synth floorplan pdn place ci-flow equiv early floorplan-check floorplan-check-bad stamp-check picture doc-picture ci signoff-ci clean-flow FORCE

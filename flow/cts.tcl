@@ -41,13 +41,18 @@ puts "cts: [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins taken off"
 # The tree builder spends skew on timing unless bounded. Sign-off holds
 # registers on port paths to 300 ps from the mean, so 200 ps leaves room.
 # Its default slew aim let a routed leaf of four flops reach 187 ps at tt,
-# against sign-off's 150 ps, so leaves aim at 150 ps at ss.
+# against sign-off's 150 ps, so leaves aim at 150 ps at ss. Leaf clusters
+# span at most 60 um: the rows of 32 read registers along a macro face made
+# leaves of about 400 um, which the kit's slow extraction rules put 0.33 ns
+# behind the tree's mean.
 set max_skew 0.20
 set max_slew 0.15
+set max_cluster_span 60
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew -buf_list $clock_buffers
+clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew -buf_list $clock_buffers \
+  -sink_clustering_max_diameter $max_cluster_span
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins at the register leaves
@@ -150,6 +155,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup_margin 0.05 -hold_margin 0.10
+source flow/corridor.tcl
+clear_corridor "clock tree"
 
 # ----------------------------------------------------------------------------
 # Detailed placement

@@ -85,6 +85,8 @@ repair_design -case_ports
 # Detailed placement
 # ----------------------------------------------------------------------------
 
+source flow/corridor.tcl
+clear_corridor placement
 detailed_placement
 check_placement -verbose
 

@@ -127,6 +127,8 @@ if {$stage eq "global"} {
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup_margin 0.05 -hold_margin 0.10
+  source flow/corridor.tcl
+  clear_corridor "global route"
   detailed_placement
   global_route -end_incremental
 
