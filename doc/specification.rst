@@ -755,7 +755,12 @@ through the pin-access margins, and no control net may have its nearest
 logic inside the corridor.
 
 Soft placement blockages cover the corridor outside the two stage bands and
-the 60 um channels between the middle and east columns. Two hard blockages
+the 60 um channels between the middle and east columns. Legalization and
+repair still leave some cells of other nets in the corridor, so after
+placement, after the clock tree's repair and after the repair on global
+routes the flow moves each of them past the nearer corridor edge. Cells at
+the edges can be set back up to 5 um into the corridor when the margin
+beside it is full. Two hard blockages
 of 40 x 40 um in street A/B, 30 um east of the east column, reserve the ECO
 space beside the receive write logic (below RX2) and the FCT logic (above
 REPLAY).
@@ -795,7 +800,9 @@ static drop limit is 2% of each rail.
 
 Each clock gets a balanced tree. The SRAM clock pins are taken off the macro
 tree and hung on the register tree, with the SRAMs allowed to lead their
-capture registers slightly. The project's own scripts measure skew and
+capture registers slightly. Leaf clusters span at most 60 um, so that the
+rows of read registers along the macro faces are split over several
+leaves. The project's own scripts measure skew and
 insertion delay at every corner.
 
 15. ECO readiness
