@@ -14,9 +14,11 @@ ff -40 C 1.95 V. Clocks are ideal up to placement and propagated from the
 clock tree on. Wires are estimated up to global route and extracted with
 the platform's rules after the detailed route. Overflow is in tracks over
 the global router's adjusted capacity, DRC counts the router's markers, and
-area is the core's. From r03 on the runs are made from the working tree
+area is the core's. From r03 to r06 the runs are made from the working tree
 after commit c04fe66, and r05 is routed from the overflowing global route
-of r04 as a trial. The record of each run stands beside this table under
+of r04 as a trial. From r07 on every run is made from its commit, r08 and
+r09 from clean clones by ``make signoff``; r07 slacks are the router's on
+the kit's slow extraction rules, r08 stopped before DRC. The record of each run stands beside this table under
 its name.
 
 .. table:: Run table
@@ -30,4 +32,6 @@ its name.
    r04_global_route          c04fe66 + 00101e7           global route  +0.879    0         +0.105     3         none   6.757
    r05_route                 c04fe66 + 00101e7           routed        +0.920    0         +0.103     3         0      6.757
    r06_first_signoff         c04fe66 + 00101e7           sign-off      -4.891    -324.8    +0.076     3         0      6.745
+   r07_global_route          d1860da                     routed        +1.093    0         +0.092     0         0      6.745
+   r08_clean_signoff         c62fdd3                     sign-off      +1.458    0         +0.075     0         none   6.745
    ========================  ==========================  ============  ========  ========  =========  ========  =====  ==========

@@ -104,24 +104,26 @@ that makes it:
 
 The table below compares the trial of r04 and r05 with the flow of this
 record on the current netlist, both at 8 threads. Slacks are the router's,
-on its own extraction, setup at ss and hold at ff.
+setup at ss and hold at ff, on the platform's extraction rules for r05 and
+on the kit's slow rules for r07. The clock figures are the clock report's,
+on the platform's rules in both.
 
 .. table:: Route before and after
 
-   ==================================  ==============  ==============
-   Figure                              r04 and r05     r07
-   ==================================  ==============  ==============
-   Overflow, first route               3 tracks        0
-   Overflow, route after repair        not checked     0
-   Detailed route markers              0               0
-   Antenna violations                  0               0
-   Setup WNS, routed                   +0.920 ns       +1.256 ns
-   Hold WNS, routed                    +0.103 ns       +0.087 ns
-   Read registers fed by their pin     few, most       all 288, within
-                                       through buffers 14 um
-   core_clk insertion at ss, mean      4.18 ns         5.24 ns
-   core_clk skew at ss                 0.224 ns        0.258 ns
-   ==================================  ==============  ==============
+   ==================================  ================  ================
+   Figure                              r04 and r05       r07
+   ==================================  ================  ================
+   Overflow, first route               3 tracks          0
+   Overflow, route after repair        not checked       0
+   Detailed route markers              0                 0
+   Antenna violations                  0                 0
+   Setup WNS, routed                   +0.920 ns         +1.093 ns
+   Hold WNS, routed                    +0.103 ns         +0.092 ns
+   Read registers fed by their pin     few, the others   all 288, within
+                                       through buffers   14 um
+   core_clk insertion at ss, mean      4.18 ns           5.24 ns
+   core_clk skew at ss                 0.224 ns          0.258 ns
+   ==================================  ================  ================
 
 The spread placement lengthens the core_clk tree by about 1 ns at ss. The
 port budgets count from the mean arrival at the port registers, so this
@@ -138,4 +140,4 @@ stand in the passing-bus corridor outside its stage bands, where the
 specification allows only the bus's own registers and repeaters. The
 floorplan check follows each control net through its repeaters and finds
 no control net that opens into the corridor, but it does not count the
-other cells there.
+other cells there. Commit c57ac54 moves them out (record r08).
