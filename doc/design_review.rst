@@ -149,8 +149,9 @@ cumulative FCT acceptance and the continuation flag, and found them sound.
 2. State of the tests
 =====================
 
-The table below gives the result of each row's test or run at commit
-5d26fec, from the sign-off bench run and the CI flow of that commit.
+The table below gives the result of each row's test or run, from the
+sign-off run of ``make signoff`` on commit aadd147 (run record r09) unless
+the row says otherwise.
 
 .. table:: Test results
 
@@ -159,15 +160,15 @@ The table below gives the result of each row's test or run at commit
    ====  ===========================================================================
    R1    pass: 937 words a kcycle each way, no IDLE while a frame is eligible
    R2    pass
-   R3    floorplan check passes with every side-face control pin listed; global-route
-         overflow not yet measured
+   R3    floorplan check passes on the placed and routed design with every
+         side-face control pin listed; global route ends with no overflow (r07)
    R4    pass: every replayed word compared; the same-port read and write cannot occur
          by construction and is not asserted, since the bench does not reach inside
    R5    pass: short pulses at many phases
    R6    pass
    R7    base form passes (FCT counts equal free slots); ECO runs not yet written
    R8    pass: waits counted from the slot start, 6 to 8 cycles
-   R9    pass: 45.7% at placement
+   R9    pass: 45.0% by the formula for the frozen netlist, 46.5% routed
    R10   pass in the bench; the Murphi link model passes with both fixes
    R11   pass in the bench; the Murphi retry model passes with FCT loss
    R12   pass
@@ -180,6 +181,7 @@ The table below gives the result of each row's test or run at commit
    R18   pass: first FCT 16 cycles after the last acknowledge
    R19   pass
    R20   side arrays sized; the repeated trial gives 35,148 cells at 9 VCs and 37,637
-         at 10, so 9 is now the nearer; NUM_VC stays 10 (run record r01)
+         at 10, so 9 is now the nearer; NUM_VC stays 10, frozen with the RTL
+         (specification, section 12.4)
    R21   pass: the path is gone from the placed worst paths
    ====  ===========================================================================

@@ -57,18 +57,34 @@ straps only.
 
 VDD and VSS are met5 straps, 1.6 um wide, in pairs every 27.2 um, that end
 on the east and west edges as block pins. The chip's met5 straps must join
-them there, on both edges. The static drop inside the block, fed from
-those ends with each SRAM taken as 10 mW, is given in the README with the
-run that measured it. The limit of 2% per rail is the block's alone; the
-chip's own drop down to the block's edges adds to it.
+them there, on both edges. Fed from those ends, with each SRAM taken as
+10 mW, the block's static drop is 0.57% on VDD and 0.55% on VSS, and the
+workload draws 171.7 mW (run record r09). The drop of the chip's own grid
+down to the block's edges adds to the block's, and the two must share the
+2% of each rail.
 
 4. Clocks and timing
 ====================
 
 core_clk, model_clk and ring_clk are asynchronous to each other. The
 block's own trees start at the clock pins, and their insertion delay is in
-the timing models. The project's clock report gives the insertion delay and
-skew of each tree at every corner from the routed block.
+the timing models. The table below gives the mean insertion delay at the
+registers, from the project's clock report on the routed block (run record
+r09).
+
+.. table:: Mean clock insertion delay (ns)
+
+   =========  ======  ======  ======
+   Clock      ss      tt      ff
+   =========  ======  ======  ======
+   core_clk   4.576   2.531   1.694
+   model_clk  1.721   0.961   0.649
+   ring_clk   1.643   0.920   0.619
+   =========  ======  ======  ======
+
+As an example of the models, lane_out_valid rises 5.58 ns (ss), 3.02 ns
+(tt) and 1.99 ns (ff) after core_clk at the pin, at the smallest load of
+the tables.
 
 Sign-off's timing reads the block flat, as it is laid out, so for this
 block its figures are the flat timing. The timing models stand in for it

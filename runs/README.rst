@@ -34,4 +34,5 @@ its name.
    r06_first_signoff         c04fe66 + 00101e7           sign-off      -4.891    -324.8    +0.076     3         0      6.745
    r07_global_route          d1860da                     routed        +1.093    0         +0.092     0         0      6.745
    r08_clean_signoff         c62fdd3                     sign-off      +1.458    0         +0.075     0         none   6.745
+   r09_signoff_pass          aadd147                     sign-off      +1.054    0         +0.108     0         0      6.745
    ========================  ==========================  ============  ========  ========  =========  ========  =====  ==========
