@@ -103,7 +103,13 @@ register counted.
    Global route overflow           3 tracks                   0
    Static drop, VDD                0.54%                      0.57%
    Power                           166.9 mW                   171.7 mW
+   Clock power                     13.4 mW                    17.0 mW
+   core_clk tree buffers           895                        3,697
    ==============================  =========================  ============
+
+The leaves of at most 60 um cost the tree four times the buffers and
+3.6 mW, and buy 0.22 ns less skew at ss on the kit's rules and a clean
+clock slew check.
 
 5. Not checked
 ==============
