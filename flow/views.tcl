@@ -7,7 +7,7 @@ set out_base $::env(VIEW_BASE)
 set top      $::env(DESIGN_TOP)
 set stage_in routed
 
-# The sign-off helper that the SDC sources sets each port budget against
+# The sign-off procedure that the SDC sources sets each port budget against
 # the registers' mean clock arrival once the tree is built
 set ::clock_tree_built 1
 
@@ -39,8 +39,8 @@ if {$view eq "netlist"} {
 source flow/read_corners.tcl
 set_propagated_clock [all_clocks]
 
-# The mode's SDC as the timer holds it, with the helper's budgets resolved
-# to reference pins
+# The mode's SDC as the timer holds it, with the budgets of the sign-off
+# procedure resolved to reference pins
 if {$view eq "sdc"} {
   write_sdc $out_base.sdc
   exit
