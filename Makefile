@@ -350,7 +350,7 @@ $(VIEW_BASE)_%.lib $(VIEW_BASE)_%.spef: $(ROUTED_DB) $(VIEW_SDC) $(SRAM_LIB) $(V
 
 # Mode SDC by write_sdc from a session that read the routed design and the
 # mode's SDC, so that the port budgets stand as reference pins, not as calls
-# to the sign-off helper
+# to the sign-off procedure
 $(VIEW_BASE)_%.sdc: constraints/%.sdc $(ROUTED_DB) $(SRAM_LIB) $(VIEW_SCRIPTS)
 	mkdir -p $(@D)
 	VIEW=sdc VIEW_BASE=$(VIEW_BASE)_$* SDC_FILE=$< \
