@@ -40,19 +40,128 @@ puts "cts: [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins taken off"
 
 # The tree builder spends skew on timing unless bounded. Sign-off holds
 # registers on port paths to 300 ps from the mean, so 200 ps leaves room.
-# Its default slew aim let a routed leaf of four flops reach 187 ps at tt,
-# against sign-off's 150 ps, so leaves aim at 150 ps at ss. Leaf clusters
-# span at most 60 um: the rows of 32 read registers along a macro face made
-# leaves of about 400 um, which the kit's slow extraction rules put 0.33 ns
-# behind the tree's mean.
 set max_skew 0.20
-set max_slew 0.15
-set max_cluster_span 60
+
+# Sign-off limits the slew at register clock pins to 150 ps at the typical
+# corner, and the tree is built at the slow one. The aim keeps 20% of the
+# limit in reserve for routing and for the ECO's flops (120 ps at tt), and
+# the clock buffers' Liberty gives 2.35 times that edge at ss near this
+# load, so the aim is 0.28 ns at ss.
+set max_slew 0.28
+
+# Leaves of at most 20 registers. A leaf may later take up to 4 more, which
+# the slew reserve above covers: the ECO's flops join existing leaves.
+set leaf_size 20
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew -buf_list $clock_buffers \
-  -sink_clustering_max_diameter $max_cluster_span
+  -sink_clustering_size $leaf_size
+
+# ----------------------------------------------------------------------------
+# Read-capture leaves
+# ----------------------------------------------------------------------------
+
+# The 32 read registers of a port stand in a row of about 400 um along the
+# macro face. Clustered by count alone, a row became one leaf whose far
+# registers saw 408 ps of slew at tt and 0.33 ns of extra latency with the
+# kit's slow extraction rules. A leaf that holds read registers and spans
+# more than 100 um is cut along its long side. Each further piece gets a
+# copy of the leaf buffer at its centre, fed from the same net, so all
+# pieces keep the leaf's depth in the tree.
+set read_leaf_span [expr {100 * $dbu}]
+
+set read_registers [dict create]
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getType] ne "BLOCK"} continue
+  foreach pin [$macro getITerms] {
+    set net [$pin getNet]
+    if {![string match dout1* [[$pin getMTerm] getName]] || $net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      set register [$load getInst]
+      if {$register ne $macro && [[$register getMaster] isSequential]} {
+        dict set read_registers [$register getName] 1
+      }
+    }
+  }
+}
+
+set read_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [[$driver getInst] getMaster] eq "NULL"} continue
+  if {![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} continue
+  set sinks {}
+  set has_read 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isSequential]} { set sinks {}; break }
+    if {[dict exists $read_registers [$inst getName]]} { set has_read 1 }
+    lappend sinks [list $iterm {*}[$inst getLocation]]
+  }
+  if {$has_read && [llength $sinks] > 1} { lappend read_leaves [list $net $driver $sinks] }
+}
+
+set leaf_pieces 0
+foreach leaf $read_leaves {
+  lassign $leaf net driver sinks
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($span_x, $span_y) <= $read_leaf_span} continue
+
+  set axis [expr {$span_x >= $span_y ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set pieces {}
+  set piece {}
+  foreach sink $sinks {
+    if {[llength $piece] > 0 && [lindex $sink $axis] - [lindex $piece 0 $axis] > $read_leaf_span} {
+      lappend pieces $piece
+      set piece {}
+    }
+    lappend piece $sink
+  }
+  lappend pieces $piece
+
+  # The piece nearest the leaf buffer stays on it
+  set leaf_buffer [$driver getInst]
+  lassign [$leaf_buffer getLocation] bx by
+  set keep 0
+  set keep_distance 1e30
+  for {set i 0} {$i < [llength $pieces]} {incr i} {
+    set first [lindex $pieces $i 0]
+    set distance [expr {abs([lindex $first $axis] - ($axis == 1 ? $bx : $by))}]
+    if {$distance < $keep_distance} { set keep $i; set keep_distance $distance }
+  }
+  set feed [[$leaf_buffer findITerm A] getNet]
+  for {set i 0} {$i < [llength $pieces]} {incr i} {
+    if {$i == $keep} continue
+    set piece [lindex $pieces $i]
+    incr leaf_pieces
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_read_$leaf_pieces]
+    set piece_net [odb::dbNet_create $block clknet_read_$leaf_pieces]
+    $piece_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $piece_net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $piece {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $piece_net
+      set sum_x [expr {$sum_x + [lindex $sink 1]}]
+      set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    $buffer setLocation [expr {$sum_x / [llength $piece]}] [expr {$sum_y / [llength $piece]}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts [format "cts: leaf %s of %d registers over %.0f um cut into %d" [$net getName] \
+    [llength $sinks] [expr {max($span_x, $span_y) / double($dbu)}] [llength $pieces]]
+}
+puts "cts: [llength $read_leaves] leaves hold read registers, $leaf_pieces buffers added"
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins at the register leaves
