@@ -163,7 +163,7 @@ CLOCK_STAGE ?= routed
 clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	CORNERS='slow typical fast' CLOCK_STAGE=$(CLOCK_STAGE) $(RUN_PNR) -log $(FLOW_DIR)/clock_report_$(CLOCK_STAGE).log \
 	  flow/clock_report.tcl > /dev/null
-	sed -n '/^Clock  *Corner/,/^$$/p; /^clock report/p' $(FLOW_DIR)/clock_report_$(CLOCK_STAGE).log
+	sed -n '/^Clock  *Corner/,/^$$/p; /^Clock  *Buffers/,/^$$/p; /^SRAM pin/,/^$$/p; /^clock report/p' $(FLOW_DIR)/clock_report_$(CLOCK_STAGE).log
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -29,9 +29,11 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # The SRAM Liberty limits address and mask pins to 0.04 ns, which no cell
-# meets. The flow reads a copy without that limit, so this design limit is
-# the one that holds at those pins.
-set_max_transition 1.5 [current_design]
+# meets, and its other inputs to 0.5 ns by default. The flow reads a copy
+# without the 0.04 ns limit, so this design limit is the one that holds at
+# the address and mask pins. The timer takes a transition limit on the
+# design, not on pins, so the SRAM's 0.5 ns holds for every net.
+set_max_transition 0.5 [current_design]
 
 # ----------------------------------------------------------------------------
 # Derates

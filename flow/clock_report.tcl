@@ -141,6 +141,75 @@ foreach row $rows {
 }
 puts ""
 
+# ----------------------------------------------------------------------------
+# Tree size and edges
+# ----------------------------------------------------------------------------
+
+source flow/netlist.tcl
+
+# The slowest edge at a set of pins at one corner, rising or falling
+proc worst_slew {pins corner} {
+  set worst 0.0
+  foreach pin $pins {
+    with_output_to_variable text [list report_slews -scenes $corner -digits 4 $pin]
+    foreach {edge range} [lrange [split [string trim $text]] end-3 end] {
+      set worst [expr {max($worst, [lindex [split $range :] 1])}]
+    }
+  }
+  return $worst
+}
+
+proc dict_value {values key} {
+  expr {[dict exists $values $key] ? [dict get $values $key] : 0}
+}
+
+# Buffers and wire of each tree, found from the clock port behind each cell
+# that drives a clock net
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set tree_cells [dict create]
+set tree_wire  [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  set clock ""
+  if {$driver ne "NULL"} {
+    set input [[$driver getInst] findITerm A]
+    if {$input ne "NULL"} { set clock [clock_source $input] }
+  } else {
+    foreach bterm [$net getBTerms] { set clock [$bterm getName] }
+  }
+  if {$clock eq ""} continue
+  if {$driver ne "NULL" && [string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
+    dict incr tree_cells $clock
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    dict set tree_wire $clock [expr {[dict_value $tree_wire $clock] + [$wire getLength]}]
+  }
+}
+
+puts ""
+puts [format "%-10s %8s %9s  %s" Clock Buffers "Wire(mm)" "Worst register clock-pin slew (ns) by corner"]
+foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+  set pins [all_registers -clock $clock -clock_pins]
+  set slews [lmap corner $corners { format "%s %.3f" $corner [worst_slew $pins $corner] }]
+  puts [format "%-10s %8d %9.1f  %s" $clock [dict_value $tree_cells $clock] \
+    [expr {[dict_value $tree_wire $clock] / double($dbu) / 1000.0}] [join $slews ", "]]
+}
+
+# SRAM inputs by class. The macro's Liberty allows 0.5 ns at every input by
+# default and 0.04 ns at address and mask pins, which no cell meets.
+set classes {addr {addr0* addr1*} wmask {wmask0*} din {din0*} csb {csb0 csb1} web {web0} clk {clk0 clk1}}
+puts ""
+puts [format "%-8s %6s  %s" "SRAM pin" Pins "Worst transition (ns) by corner"]
+foreach {class patterns} $classes {
+  set pins [get_pins [lmap pattern $patterns { string cat "*u_macro/" $pattern }]]
+  set slews [lmap corner $corners { format "%s %.3f" $corner [worst_slew $pins $corner] }]
+  puts [format "%-8s %6d  %s" $class [llength $pins] [join $slews ", "]]
+}
+puts ""
+
 # The timer's own figures, between registers joined by a path
 foreach corner $corners {
   puts "corner $corner"

@@ -43,15 +43,16 @@ puts "cts: [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins taken off"
 set max_skew 0.20
 
 # Sign-off limits the slew at register clock pins to 150 ps at the typical
-# corner, and the tree is built at the slow one. The aim keeps 20% of the
-# limit in reserve for routing and for the ECO's flops (120 ps at tt), and
-# the clock buffers' Liberty gives 2.35 times that edge at ss near this
-# load, so the aim is 0.28 ns at ss.
-set max_slew 0.28
+# corner, and the tree is built at the slow one. The aim keeps 20 ps of the
+# limit in reserve for the ECO's flops on existing leaves (130 ps at tt).
+# Routed and extracted with the kit's rules, the pins' slews came out 1.63
+# times as slow at ss as at tt (0.291 against 0.178 ns in run record r10),
+# so the aim is 0.22 ns at ss.
+set max_slew 0.22
 
-# Leaves of at most 20 registers. A leaf may later take up to 4 more, which
+# Leaves of at most 32 registers. A leaf may later take up to 4 more, which
 # the slew reserve above covers: the ECO's flops join existing leaves.
-set leaf_size 20
+set leaf_size 32
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 estimate_parasitics -placement
@@ -261,8 +262,13 @@ set_propagated_clock [all_clocks]
 # Timing repair, slow and fast
 # ----------------------------------------------------------------------------
 
+# The test ports' case is lifted for the repair of their trees, as after
+# global route
 estimate_parasitics -placement
+set test_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_ports
 repair_design
+set_case_analysis 0 $test_ports
 repair_timing -setup_margin 0.05 -hold_margin 0.10
 source flow/corridor.tcl
 clear_corridor "clock tree"

@@ -42,8 +42,18 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width  [expr {[$site getWidth] / double($dbu)}]
 set row_height  [expr {[$site getHeight] / double($dbu)}]
-set core_width  [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+set formula_width  [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
+set formula_height [expr {round($core_area / $formula_width / $row_height) * $row_height}]
+puts [format "outline: the formula gives a core of %.2f x %.2f um" $formula_width $formula_height]
+
+lassign $frozen_core_size core_width core_height
+if {abs(round($core_width / $site_width) * $site_width - $core_width) > 1e-6
+    || abs(round($core_height / $row_height) * $row_height - $core_height) > 1e-6} {
+  error "outline: the frozen core $core_width x $core_height is off the site grid"
+}
+set utilization [expr {($macro_area + $cell_growth * $cell_area + $tap_share * ($core_width * $core_height - $macro_area))
+                       / ($core_width * $core_height)}]
+puts [format "outline: frozen core %.2f x %.2f um, %.1f%% by the formula" $core_width $core_height [expr {100 * $utilization}]]
 set margin_x    [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y    [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
@@ -197,13 +207,16 @@ foreach inst [$block getInsts] {
   [odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $strip}] [$box xMax] [$box yMin]] setSoft
 }
 
-# ECO space in street A/B, below the east face of RX2 and above that of
-# REPLAY: hard, and removed by the ECO script, which tells them from the
-# soft ones.
+# ECO space in street A/B, where the receive write, frame-count and FCT
+# registers settle: around the channel between the middle and east
+# columns, one box below and one above the street's middle line. The
+# blockages are hard, and removed by the ECO script, which tells them from
+# the soft ones. At the east end of the street (r09) they lay 700 um and
+# more from that logic.
 lassign $eco_blockage_size eco_width eco_height
-set eco_x [expr {[dict get $column_x east] + $macro_width + $pin_margin}]
-foreach y [list [expr {[dict get $row_y A] - $pin_margin - $eco_height}] \
-                [expr {[dict get $row_y B] + $macro_height + $pin_margin}]] {
+set eco_x [expr {[dict get $column_x east] - $channel_width / 2.0 - $eco_width / 2.0}]
+set street_middle [expr {([dict get $row_y A] + [dict get $row_y B] + $macro_height) / 2.0}]
+foreach y [list [expr {$street_middle - $eco_gap / 2.0 - $eco_height}] [expr {$street_middle + $eco_gap / 2.0}]] {
   odb::dbBlockage_create $block [um $eco_x] [um $y] [um [expr {$eco_x + $eco_width}]] [um [expr {$y + $eco_height}]]
 }
 

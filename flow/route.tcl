@@ -53,7 +53,18 @@ puts "route: antenna gate area on $gate_areas SRAM input pins"
 # gcells go to the log, and the run stops on any overflow after the database
 # is written for inspection. ALLOW_OVERFLOW=1 carries a run on, for a trial
 # of the detailed router.
-proc check_congestion {flow_dir report pass} {
+# The router keeps its congestion markers in the database and writes them
+# again to the report of a later route that stores none, so a clean route
+# read back an earlier overflow (run record r10). Both go before each route.
+proc clear_congestion {report} {
+  file delete -force $report
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
+
+proc check_congestion {flow_dir report pass {gate 1}} {
   set spots {}
   set direction ""
   set overflow 0
@@ -82,7 +93,9 @@ proc check_congestion {flow_dir report pass} {
   foreach spot [lrange [lsort -integer -decreasing -index 1 $spots] 0 19] {
     puts [format "congestion $pass: hot spot %-10s %2d tracks at (%.0f, %.0f) - (%.0f, %.0f)" {*}$spot]
   }
-  if {[llength $spots]} {
+  if {[llength $spots] && !$gate} {
+    puts "congestion $pass: reported, not a stop"
+  } elseif {[llength $spots]} {
     if {![info exists ::env(ALLOW_OVERFLOW)] || $::env(ALLOW_OVERFLOW) ne "1"} {
       write_db  $flow_dir/groute_overflow.odb
       write_def $flow_dir/groute_overflow.def
@@ -109,11 +122,15 @@ if {$stage eq "global"} {
   set_global_routing_layer_adjustment met4 0.10
 
   set congestion_report $flow_dir/groute_congestion.rpt
-  file delete -force $congestion_report
+  clear_congestion $congestion_report
   global_route -congestion_report_file $congestion_report \
     -congestion_iterations 100 -allow_congestion -verbose
 
-  check_congestion $flow_dir $congestion_report "first route"
+  # This route shows the placement's own congestion and is reported. The
+  # stops are the routes after repair, whose guides the detailed router
+  # reads: in r10 one track over at the corner of RX3 and the corridor was
+  # gone once repair had moved and sized cells there.
+  check_congestion $flow_dir $congestion_report "first route" 0
 
   estimate_parasitics -global_routing
   puts "global route before repair"
@@ -125,7 +142,15 @@ if {$stage eq "global"} {
   # --------------------------------------------------------------------------
 
   global_route -start_incremental
+  # scan_en and scan_mode are constant in both modes, and the timer gives a
+  # constant net no edges, so repair passed over their trees while sign-off
+  # measured up to 0.93 ns at the side arrays' clock gates and 0.68 ns at
+  # the reset bypass muxes (run record r10). Their case is lifted while the
+  # nets are repaired and set again as func.sdc has it.
+  set test_ports [get_ports {scan_en scan_mode}]
+  unset_case_analysis $test_ports
   repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 $test_ports
   repair_timing -setup_margin 0.05 -hold_margin 0.10
   source flow/corridor.tcl
   clear_corridor "global route"
@@ -139,7 +164,7 @@ if {$stage eq "global"} {
   # The incremental pass routes the repaired nets around the rest without
   # rip-up, and left a few gcell edges over. A whole route of the repaired
   # netlist gives the guides that the detailed router reads.
-  file delete -force $congestion_report
+  clear_congestion $congestion_report
   global_route -congestion_report_file $congestion_report \
     -congestion_iterations 100 -allow_congestion -verbose
   check_congestion $flow_dir $congestion_report "repair"
@@ -148,7 +173,7 @@ if {$stage eq "global"} {
   # Antennas
   # --------------------------------------------------------------------------
 
-  file delete -force $congestion_report
+  clear_congestion $congestion_report
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
   if {[file exists $congestion_report]} {
     check_congestion $flow_dir $congestion_report "antenna repair"
@@ -206,6 +231,18 @@ if {$stage eq "global"} {
   # here while sign-off found it over its slew and load limits.
   repair_routed_timing -extract_args [list -ext_model_file [dict get $corner_rc_rules slow]] \
     -hold_margin 0.05 -route_args [list -droute_time_limit 1800]
+
+  # The test ports' nets are constant in both modes, so the rounds above saw
+  # no edges on them, and the scan_en net of the passing-bus registers left
+  # the corridor at 0.54 ns (run record r10). They get rounds of their own
+  # with the case lifted, for slew and load alone: with the case lifted the
+  # timer also times paths that no mode has, so setup repair is held off by
+  # a margin far below any slack, and hold is left out.
+  set test_ports [get_ports {scan_en scan_mode}]
+  unset_case_analysis $test_ports
+  repair_routed_timing -extract_args [list -ext_model_file [dict get $corner_rc_rules slow]] \
+    -setup_margin -100 -skip_hold -route_args [list -droute_time_limit 1800]
+  set_case_analysis 0 $test_ports
 
   # --------------------------------------------------------------------------
   # Checks

@@ -26,6 +26,11 @@ set utilization_band    {0.40 0.50}
 set cell_growth         1.1
 set aspect_ratio        1.4
 set core_margin         10.0
+
+# The outline was frozen with the RTL (specification, section 12.4) and is
+# a limit since. The formula of section 13.1 is still worked out and
+# printed, so that the utilization it gives for this netlist is seen.
+set frozen_core_size    {3072.80 2195.04}
 set macro_grid_pitch    6.9
 set macro_grid_offset   0.8
 
@@ -92,10 +97,11 @@ set pin_sides {
 # Blockages
 # ----------------------------------------------------------------------------
 
-# ECO reservation in street A/B beside the receive write logic (by the east
-# face of RX2) and the FCT logic (by the east face of REPLAY), removed by the
-# ECO script
-set eco_blockage_size  {40.0 40.0}
+# ECO reservation in street A/B beside the receive write, frame-count and
+# FCT logic, removed by the ECO script: two boxes 20 um apart, 5,000 um2
+# for a patch of about 1,600 um2 of cells
+set eco_blockage_size  {50.0 50.0}
+set eco_gap            20.0
 
 # Soft strip along the north and south face of each macro
 set face_strip_height  7.0
