@@ -614,8 +614,13 @@ The RTL is frozen at commit 8359e56, the last change to rtl/. A later change
 needs a reason from a report, a review or a failing test. The frozen RTL
 synthesizes at 12.0 ns to 37,729 cells, 9,461 of them registers, with
 0.369 mm2 of cell area. The outline that the formula of section 13.1 gives
-for this netlist is the one built, and is the one to hold as the goal on
-die area.
+for this netlist is the one built, and is held since as the goal on die
+area in the sign-off limits. The flow's settings carry the frozen core size
+instead of recomputing it.
+
+The design-wide transition limit of 0.5 ns (section 14.1) that came later
+makes synthesis buffer more: the same RTL then gives 38,808 cells and
+0.379 mm2, 45.2% by the formula inside the frozen outline.
 
 .. table:: Outline of the frozen netlist
 
@@ -660,8 +665,8 @@ area is solved together with the core.
                                   2,219.5 um       2,216.8 um
    =============================  ===============  ===============  ====================================
 
-The floorplan script computes the outline from the netlist it reads, so the
-layout follows the frozen netlist's column (section 12.4).
+The floorplan script still works out the formula for the netlist it reads
+and prints it, but builds the frozen outline of section 12.4.
 
 13.2 Macro slots
 ----------------
@@ -760,10 +765,12 @@ repair still leave some cells of other nets in the corridor, so after
 placement, after the clock tree's repair and after the repair on global
 routes the flow moves each of them past the nearer corridor edge. Cells at
 the edges can be set back up to 5 um into the corridor when the margin
-beside it is full. Two hard blockages
-of 40 x 40 um in street A/B, 30 um east of the east column, reserve the ECO
-space beside the receive write logic (below RX2) and the FCT logic (above
-REPLAY).
+beside it is full. Two hard blockages of 50 x 50 um reserve the ECO space
+in street A/B, centred on the channel between the middle and east columns,
+one 10 um below and one 10 um above the street's middle line. The receive
+manager's write, frame-count, free-count and FCT registers settle around
+them (x from about 1,650 to 2,000 um). At first they stood 30 um east of
+the east column, 700 um and more from that logic.
 
 13.5 Placement
 --------------
@@ -800,10 +807,32 @@ static drop limit is 2% of each rail.
 
 Each clock gets a balanced tree. The SRAM clock pins are taken off the macro
 tree and hung on the register tree, with the SRAMs allowed to lead their
-capture registers slightly. Leaf clusters span at most 60 um, so that the
-rows of read registers along the macro faces are split over several
-leaves. The project's own scripts measure skew and
+capture registers slightly. The project's own scripts measure skew and
 insertion delay at every corner.
+
+Sign-off limits the slew at register clock pins to 150 ps at the typical
+corner. The tree is built at the slow corner, where the routed pins' edges
+come out 1.63 times as slow as at the typical one, so it aims at 0.22 ns at
+ss, about 135 ps at tt. The 15 ps left to the limit is the reserve for
+routing and for the ECO's flops. Leaves take at most 32 registers and
+follow their registers, with no bound on their span, except where a leaf
+holds read-capture registers. The 32 read registers of a port stand in a
+row of about 400 um along the macro face, and a leaf over such a row is
+cut into pieces of at most 100 um, each driven by a copy of the leaf
+buffer fed from the same net, so that every piece keeps the leaf's depth.
+A bound of 60 um on every leaf served the same purpose at four times the
+buffers and 3.6 mW more clock power (run records r09 and r10).
+
+14.1 Transition limits
+----------------------
+
+Both modes limit every transition to 0.5 ns, the default of the SRAM's own
+Liberty for its inputs. The SRAM's address and mask pins carry 0.04 ns in
+that Liberty, which no cell meets, so the design limit holds there. The
+timer takes a transition limit on the design, not on pins, so the SRAM's
+0.5 ns applies to every net. scan_en and scan_mode are constant in both
+modes and the timer gives their nets no edges, so the flow lifts their
+case while it repairs limits.
 
 15. ECO readiness
 =================

@@ -64,6 +64,34 @@ proc clear_congestion {report} {
   }
 }
 
+# Nets that the case analysis of the named ports holds constant: from each
+# port through any cell whose output the timer gives no edge
+proc constant_nets {block ports} {
+  set todo [lmap port $ports { [$block findBTerm $port] getNet }]
+  set found [dict create]
+  while {[llength $todo]} {
+    set net [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    if {[dict exists $found [$net getName]]} continue
+    dict set found [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+        with_output_to_variable text [list report_slews -digits 4 $pin]
+        set slews [regexp -all -inline {[0-9.]+:([0-9.]+)} $text]
+        set edge 0.0
+        foreach {whole late} $slews { set edge [expr {max($edge, $late)}] }
+        if {$edge < 0.005} { lappend todo [$output getNet] }
+      }
+    }
+  }
+  return $found
+}
+
 proc check_congestion {flow_dir report pass {gate 1}} {
   set spots {}
   set direction ""
@@ -142,15 +170,31 @@ if {$stage eq "global"} {
   # --------------------------------------------------------------------------
 
   global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
+
   # scan_en and scan_mode are constant in both modes, and the timer gives a
   # constant net no edges, so repair passed over their trees while sign-off
   # measured up to 0.93 ns at the side arrays' clock gates and 0.68 ns at
-  # the reset bypass muxes (run record r10). Their case is lifted while the
-  # nets are repaired and set again as func.sdc has it.
+  # the reset bypass muxes (run record r10). Their constant nets get a
+  # repair of their own, with the case lifted and every other net held, and
+  # with 40% in hand, since the routed wires of these die-wide trees came
+  # out up to 40% slower than this estimate.
   set test_ports [get_ports {scan_en scan_mode}]
+  set test_nets [constant_nets [ord::get_db_block] {scan_en scan_mode}]
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![dict exists $test_nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
   unset_case_analysis $test_ports
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 40 -cap_margin 20
   set_case_analysis 0 $test_ports
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  puts "route: [dict size $test_nets] constant nets of the test ports repaired alone"
   repair_timing -setup_margin 0.05 -hold_margin 0.10
   source flow/corridor.tcl
   clear_corridor "global route"
@@ -231,18 +275,6 @@ if {$stage eq "global"} {
   # here while sign-off found it over its slew and load limits.
   repair_routed_timing -extract_args [list -ext_model_file [dict get $corner_rc_rules slow]] \
     -hold_margin 0.05 -route_args [list -droute_time_limit 1800]
-
-  # The test ports' nets are constant in both modes, so the rounds above saw
-  # no edges on them, and the scan_en net of the passing-bus registers left
-  # the corridor at 0.54 ns (run record r10). They get rounds of their own
-  # with the case lifted, for slew and load alone: with the case lifted the
-  # timer also times paths that no mode has, so setup repair is held off by
-  # a margin far below any slack, and hold is left out.
-  set test_ports [get_ports {scan_en scan_mode}]
-  unset_case_analysis $test_ports
-  repair_routed_timing -extract_args [list -ext_model_file [dict get $corner_rc_rules slow]] \
-    -setup_margin -100 -skip_hold -route_args [list -droute_time_limit 1800]
-  set_case_analysis 0 $test_ports
 
   # --------------------------------------------------------------------------
   # Checks
