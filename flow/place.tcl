@@ -50,6 +50,41 @@ if {[llength $read_registers] != 32 * $macros} {
 }
 
 # ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+
+# Synthesis hangs the constant inputs on one tie cell a value, with buffers
+# behind it. The layout's timer takes a buffered constant for a constant
+# and never repairs its edges, which sign-off times: such a tree reached
+# 0.77 ns at ss (run record r10). The buffers go, and every tied pin gets a
+# tie cell of its own 2 um away, which repair then leaves whole.
+set tie_buffers {}
+set todo {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend todo [$iterm getNet] }
+  }
+}
+while {[llength $todo]} {
+  set net [lindex $todo end]
+  set todo [lrange $todo 0 end-1]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} continue
+    lappend tie_buffers [$inst getName]
+    lappend todo [[$inst findITerm X] getNet]
+  }
+}
+if {[llength $tie_buffers]} {
+  remove_buffers [get_cells $tie_buffers]
+}
+set tie_library [get_name [get_property [lindex [get_lib_cells sky130_fd_sc_hd__conb_1] 0] library]]
+repair_tie_fanout -separation 2 $tie_library/sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 2 $tie_library/sky130_fd_sc_hd__conb_1/HI
+puts "place: [llength $tie_buffers] buffers on constants removed"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
