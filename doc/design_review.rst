@@ -17,7 +17,8 @@ review and rows R10 to R14 from a second one. Rows R15 to R21 come from the
 review of the changes made since: ten VCs on nine macros in three rows of
 three, the per-VC model readiness, link initialisation with its hold-off and
 continuation flag, cumulative FCTs, and the synchronized close of the model
-ports. Each row gives the failing
+ports. Rows R22 to R24 come from a reading of the signed-off layout's
+reports. Each row gives the failing
 case, its severity, the fix now in the design or the reason for none, and
 the test or run that covers it. The bench runs are named as in the bench's
 plusargs, and their state is given in section 2.
@@ -136,6 +137,16 @@ plusargs, and their state is given in section 2.
      - The drain's FIFO room, its round robin and rx_slot_free form one path from the west strip to the receive write logic beside RX2, about 2.3 mm, with 0.01 ns of slack at synthesis.
      - The room count is registered in the drain, one more in-flight word counted within the bound of section 10.2.
      - placed timing at ss on these paths
+   * - R22
+     - minor
+     - The clock tree was built for one leaf's fault: every leaf bounded to 60 um and an aim of 150 ps at ss against a limit of 150 ps at tt gave 3,697 buffers for 8,919 sinks, 313 mm of clock wire, 3.6 mW more clock power and 0.40 ns less setup at ss than r08.
+     - Only leaves over read-capture rows are cut, at 100 um; other leaves take up to 32 registers and follow them; the aim of 0.22 ns at ss is derived from the typical-corner limit with 15 ps in reserve (specification section 14).
+     - run record r10: clock report and sign-off clocks check
+   * - R23
+     - serious
+     - The SRAM address and mask pins were held to the design-wide 1.5 ns, three times the 0.5 ns that the macro's Liberty gives its other inputs, and far past its tables (0.04 ns).
+     - Both SDCs hold every net to 0.5 ns; the constant nets of scan_en and scan_mode are repaired with their case lifted, and tied pins get tie cells of their own (specification section 14.1).
+     - run record r10: sign-off electrical check at every corner, SRAM input table of the clock report
 
 That review also recomputed the outline (3,075 x 2,198 um by the formula),
 the street capacity (about 345 met3 tracks a street against under 100 nets
@@ -184,4 +195,8 @@ the row says otherwise.
          at 10, so 9 is now the nearer; NUM_VC stays 10, frozen with the RTL
          (specification, section 12.4)
    R21   pass: the path is gone from the placed worst paths
+   R22   pass (r10): 1,139 core_clk buffers, 284 mm of wire, 13.5 mW of clock power,
+         +1.811 ns setup at ss, clock slew 125 ps at tt
+   R23   pass (r10): electrical check clean at ss, tt and ff; worst SRAM input
+         0.427 ns at ss
    ====  ===========================================================================

@@ -18,7 +18,8 @@ area is the core's. From r03 to r06 the runs are made from the working tree
 after commit c04fe66, and r05 is routed from the overflowing global route
 of r04 as a trial. From r07 on every run is made from its commit, r08 and
 r09 from clean clones by ``make signoff``; r07 slacks are the router's on
-the kit's slow extraction rules, r08 stopped before DRC. The record of each run stands beside this table under
+the kit's slow extraction rules, r08 stopped before DRC, and r10 slacks
+are sign-off's from a run of its timing checks alone. The record of each run stands beside this table under
 its name.
 
 .. table:: Run table
@@ -35,4 +36,5 @@ its name.
    r07_global_route          d1860da                     routed        +1.093    0         +0.092     0         0      6.745
    r08_clean_signoff         c62fdd3                     sign-off      +1.458    0         +0.075     0         none   6.745
    r09_signoff_pass          aadd147                     sign-off      +1.054    0         +0.108     0         0      6.745
+   r10_clock_tree_and_slew   c61c804                     routed        +1.811    0         +0.103     0         0      6.745
    ========================  ==========================  ============  ========  ========  =========  ========  =====  ==========
