@@ -37,4 +37,5 @@ its name.
    r08_clean_signoff         c62fdd3                     sign-off      +1.458    0         +0.075     0         none   6.745
    r09_signoff_pass          aadd147                     sign-off      +1.054    0         +0.108     0         0      6.745
    r10_clock_tree_and_slew   c61c804                     routed        +1.811    0         +0.103     0         0      6.745
+   r11_base_signoff          c61c804                     sign-off      +1.811    0         +0.103     0         0      6.745
    ========================  ==========================  ============  ========  ========  =========  ========  =====  ==========
