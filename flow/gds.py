@@ -31,16 +31,21 @@ def main():
     top = os.environ["DESIGN_TOP"]
     platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "sky130hd")
     sram_name = os.environ["SRAM_NAME"]
-    kit_dir = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref", "sky130_sram_macros")
+    kit_dir = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref")
 
     lef_files = [
         os.path.join(platform_dir, "lef", "sky130_fd_sc_hd.tlef"),
         os.path.join(platform_dir, "lef", "sky130_fd_sc_hd_merged.lef"),
-        os.path.join(kit_dir, "lef", sram_name + ".lef"),
+        os.path.join(kit_dir, "sky130_sram_macros", "lef", sram_name + ".lef"),
     ]
+
+    # Cell layouts from the kit
+    # The platform's copy of the cell GDS differs from the kit's in six cells,
+    # and its buf_16 breaks licon.8a in Magic's full rules, so the kit's copy
+    # is streamed instead.
     cell_gds = [
-        os.path.join(platform_dir, "gds", "sky130_fd_sc_hd.gds"),
-        os.path.join(kit_dir, "gds", sram_name + ".gds"),
+        os.path.join(kit_dir, "sky130_fd_sc_hd", "gds", "sky130_fd_sc_hd.gds"),
+        os.path.join(kit_dir, "sky130_sram_macros", "gds", sram_name + ".gds"),
     ]
     def_file = os.path.join(flow_dir, "routed.def")
     out_file = os.path.join(flow_dir, top + ".gds")
