@@ -38,7 +38,7 @@ FLOW_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/netlist.tcl flow/cor
 STAMP_DIR    ?= $(FLOW_DIR)/stamps
 
 .PHONY: synth floorplan pdn place ci-flow equiv early floorplan-check floorplan-check-bad stamp-check picture doc-picture ci signoff-ci clean-flow FORCE
-.PHONY: scan-check scan-check-bad four-state four-state-bad
+.PHONY: scan-check scan-check-bad four-state four-state-bad magic-drc magic-drc-bad
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -208,6 +208,23 @@ floorplan-check-bad: $(FLOW_DIR)/placed.odb
 	grep 'orientation R0, planned MY' $(FLOW_DIR)/floorplan_bad.log
 	grep 'TX2 dout1\[5\]: capture register' $(FLOW_DIR)/floorplan_bad.log
 	grep 'allowed up to met5' $(FLOW_DIR)/floorplan_bad.log
+
+# Magic's full rules in flat tiles of the GDS, SRAMs as black boxes
+MAGIC_DRC_DIR ?= $(BUILD_DIR)/magic_drc
+DRC_JOBS      ?= 4
+
+magic-drc: $(FLOW_DIR)/$(DESIGN_TOP).gds
+	$(PYTHON_EXE) flow/magic_drc.py --jobs $(DRC_JOBS) $< $(DESIGN_TOP) $(MAGIC_DRC_DIR)
+
+# The same check on a copy with a met2 sliver above an SRAM and a met4
+# square inside its outline must fail on both, over the tiles that hold them.
+magic-drc-bad: $(FLOW_DIR)/$(DESIGN_TOP).gds
+	mkdir -p $(MAGIC_DRC_DIR)-bad
+	$(PYTHON_EXE) tests/cases/drc_bad.py $< $(DESIGN_TOP) $(MAGIC_DRC_DIR)-bad/bad.gds > $(MAGIC_DRC_DIR)-bad/faults.log
+	! $(PYTHON_EXE) flow/magic_drc.py --jobs $(DRC_JOBS) --window $$(sed -n 's/^drc_bad: window //p' $(MAGIC_DRC_DIR)-bad/faults.log) \
+	  $(MAGIC_DRC_DIR)-bad/bad.gds $(DESIGN_TOP) $(MAGIC_DRC_DIR)-bad > $(MAGIC_DRC_DIR)-bad/check.log
+	grep '^magic_drc: met2.1:' $(MAGIC_DRC_DIR)-bad/check.log
+	grep '^magic_drc: met4.1:' $(MAGIC_DRC_DIR)-bad/check.log
 
 # Touched files redo no stage, and a changed one redoes the stages after
 # it. The second half runs on a copy of the stamps, with a changed copy of
@@ -381,7 +398,7 @@ views-check-bad:
 # the sign-off figures to runs/signoff.csv.
 SIGNOFF_DIR   ?= $(BUILD_DIR)/signoff
 SIGNOFF_FLAGS := $(if $(filter 1,$(RECORD)),--record)
-SIGNOFF_STEPS := gds views signoff-run scan-check-routed four-state clock-report floorplan-check-routed
+SIGNOFF_STEPS := gds views signoff-run magic-drc scan-check-routed four-state clock-report floorplan-check-routed
 
 .PHONY: signoff signoff-run scan-check-routed floorplan-check-routed
 
