@@ -147,6 +147,11 @@ plusargs, and their state is given in section 2.
      - The SRAM address and mask pins were held to the design-wide 1.5 ns, three times the 0.5 ns that the macro's Liberty gives its other inputs, and far past its tables (0.04 ns).
      - Both SDCs hold every net to 0.5 ns; the constant nets of scan_en and scan_mode are repaired with their case lifted, and tied pins get tie cells of their own (specification section 14.1).
      - run record r10: sign-off electrical check at every corner, SRAM input table of the clock report
+   * - R24
+     - minor
+     - DRC ran the kit's KLayout deck alone: the kit's density rules and Magic's full rules were never run on the filled block.
+     - Both are on in the sign-off configuration, and the GDS streams the kit's own cell layouts, since the flow's copy of some cells breaks Magic's licon rules. Magic's full rules do not finish on the flat 1.6 GB layout within the sign-off command's time-out (signoff/pending, 'tool:'); the same rules run in 100 um tiles as the project's own check.
+     - run record r13: sign-off's drc with density and lvs on the frozen layout, make magic-drc and its bad input
 
 That review also recomputed the outline (3,075 x 2,198 um by the formula),
 the street capacity (about 345 met3 tracks a street against under 100 nets
@@ -199,4 +204,6 @@ the row says otherwise.
          +1.811 ns setup at ss, clock slew 125 ps at tt
    R23   pass (r10): electrical check clean at ss, tt and ff; worst SRAM input
          0.427 ns at ss
+   R24   density and the KLayout deck clean, Magic's rules clean in 713 tiles
+         (r13); Magic's whole-layout run does not finish (pending, tool)
    ====  ===========================================================================

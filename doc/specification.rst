@@ -622,6 +622,15 @@ The design-wide transition limit of 0.5 ns (section 14.1) that came later
 makes synthesis buffer more: the same RTL then gives 38,808 cells and
 0.379 mm2, 45.2% by the formula inside the frozen outline.
 
+12.5 Base freeze
+----------------
+
+The base revision, its RTL, constraints and layout scripts, is frozen at
+commit d854f5a, after the closure of run records r10 and r11. The ECO
+revision is built on the routed database that make rebuilds from that
+commit, so a later change to the base needs a reason from a report, a
+review or a failing test, and a new build of the ECO.
+
 .. table:: Outline of the frozen netlist
 
    ===========================  =====================  ============================================

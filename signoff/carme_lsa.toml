@@ -44,6 +44,10 @@ synth = "build/flow/synth/synth.v"
 def = "build/flow/routed.def"
 gds = "build/flow/carme_lsa.gds"
 
+[decks]
+density = true
+magic   = true
+
 
 # Crossings, functional mode
 [[crossing]]
