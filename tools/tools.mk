@@ -20,6 +20,10 @@ RUN_REFERENCE = gatesyn ref --top $(DESIGN_TOP) --lib $(SLOW_LIB) --lib $(SRAM_L
 
 RUN_PNR = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
 
+# The ECO stage runs at its own thread count, with the router's own repair
+# settings in a hook
+RUN_ECO_PNR = ECO_REPAIR_HOOK=tools/eco_repair.tcl laypnr -no_init -no_splash -exit -threads $(ECO_THREADS)
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
