@@ -405,6 +405,143 @@ floorplan-check-routed: $(FLOW_DIR)/routed.odb
 	PLACED_DEF=$(FLOW_DIR)/routed.def openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------------
+
+# The ECO starts from the base's routed database in $(FLOW_DIR) and writes
+# its own stages to $(ECO_DIR). The RTL change is a patch against rtl/,
+# applied to a copy, and ECO_PATCH may name another for a trial.
+ECO_DIR       ?= $(BUILD_DIR)/eco
+ECO_PATCH     ?= eco/rtl.patch
+ECO_RTL_DIR   := $(ECO_DIR)/rtl
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_DESIGN    := $(ECO_DIR)/design.json
+
+.PHONY: eco eco-rtl eco-synth eco-route eco-gds eco-report
+
+eco:       $(ECO_DIR)/$(DESIGN_TOP).gds $(ECO_DIR)/report.txt
+eco-rtl:   $(ECO_DESIGN)
+eco-synth: $(ECO_SYNTH_DIR)/synth.v
+eco-route: $(ECO_DIR)/routed.odb
+eco-gds:   $(ECO_DIR)/$(DESIGN_TOP).gds
+
+# The patched copy of rtl/ and a design description that names it, with
+# any file that the patch adds placed ahead of the top
+$(ECO_DESIGN): $(RTL_FILES) $(ECO_PATCH) design.json
+	rm -rf $(ECO_RTL_DIR)
+	mkdir -p $(ECO_RTL_DIR)
+	cp $(RTL_FILES) $(ECO_RTL_DIR)/
+	patch -p1 --forward --batch --no-backup-if-mismatch -d $(ECO_DIR) < $(ECO_PATCH)
+	python3 flow/eco_design.py design.json $(ECO_RTL_DIR) > $@
+
+# The file list is read when the recipe runs, after the patch
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+
+$(ECO_SYNTH_DIR)/synth.v: SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO_SYNTH_DIR)/synth.v: $(ECO_DESIGN) $(SDC_FILE) $(SRAM_LIB) $(SLOW_LIB) $(SYNTH_SCRIPT)
+	mkdir -p $(ECO_SYNTH_DIR)
+	RTL_FILES='$(ECO_RTL_FILES)' $(RUN_SYNTH) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(ECO_SYNTH_DIR)/synth.log
+
+# The edit: changed register cones of the patched netlist against the
+# base's routed netlist, written as Tcl lists for the ECO stage
+SRAM_KIT_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM_NAME).lef
+
+$(ECO_DIR)/cones.tcl: $(ECO_SYNTH_DIR)/synth.v $(FLOW_DIR)/routed.odb flow/eco_cones.py
+	python3 flow/eco_cones.py --patched $(ECO_SYNTH_DIR)/synth.v --routed $(FLOW_DIR)/routed.v \
+	  --lef $(CELL_LEF) --lef $(SRAM_KIT_LEF) --liberty $(SLOW_LIB) --out $@ > $(ECO_DIR)/cones.log
+	grep -v '^eco_cones: changed' $(ECO_DIR)/cones.log
+
+# The ECO stage reads the base's routed database and writes its own
+ECO_THREADS ?= 4
+export ECO_DIR
+
+$(ECO_DIR)/routed.odb: $(ECO_DIR)/cones.tcl $(FLOW_DIR)/routed.odb $(SRAM_ANTENNA_LEF) flow/eco.tcl flow/eco_settings.tcl $(CORNER_SCRIPTS)
+	$(RUN_ECO_PNR) -log $(ECO_DIR)/eco.log flow/eco.tcl > /dev/null
+	$(CHECK_LOG) $(ECO_DIR)/eco.log
+
+$(ECO_DIR)/$(DESIGN_TOP).gds: $(ECO_DIR)/routed.odb flow/gds.py
+	FLOW_DIR=$(ECO_DIR) $(PYTHON_EXE) flow/gds.py
+
+# Setup and hold of the base and of the ECO at every corner, each on its own
+# extraction rules, then cells, nets and timing against the base
+ECO_CORNERS    := slow typical fast
+ECO_TIMING_DIR := $(ECO_DIR)/timing
+
+$(ECO_TIMING_DIR)/base_%.txt: $(FLOW_DIR)/routed.odb flow/timing_report.tcl $(CORNER_SCRIPTS)
+	mkdir -p $(@D)
+	CORNERS=$* TIMING_OUT=$@ $(RUN_ECO_PNR) -log $(@:.txt=.log) flow/timing_report.tcl > /dev/null
+
+$(ECO_TIMING_DIR)/eco_%.txt: $(ECO_DIR)/routed.odb flow/timing_report.tcl $(CORNER_SCRIPTS)
+	mkdir -p $(@D)
+	FLOW_DIR=$(ECO_DIR) CORNERS=$* TIMING_OUT=$@ $(RUN_ECO_PNR) -log $(@:.txt=.log) flow/timing_report.tcl > /dev/null
+
+eco-report: $(ECO_DIR)/report.txt
+	cat $<
+
+$(ECO_DIR)/report.txt: $(ECO_DIR)/routed.odb flow/eco_report.py \
+    $(foreach corner,$(ECO_CORNERS),$(ECO_TIMING_DIR)/base_$(corner).txt $(ECO_TIMING_DIR)/eco_$(corner).txt)
+	python3 flow/eco_report.py --base $(FLOW_DIR)/routed.def --eco $(ECO_DIR)/routed.def \
+	  --timing $(ECO_TIMING_DIR) --corners '$(ECO_CORNERS)' > $@.new || { cat $@.new; exit 1; }
+	{ cat $@.new; sed -n 's/^eco_cones: //p' $(ECO_DIR)/cones.log | grep -v '^changed'; \
+	  grep -E '^eco: ' $(ECO_DIR)/eco.log; } > $@
+	rm $@.new
+
+# ----------------------------------------------------------------------------
+# ECO checks
+# ----------------------------------------------------------------------------
+
+# The project's own checks on the ECO revision. Every step runs after a
+# failed one, and the summary line counts them.
+ECO_CHECKS := eco-scan-check eco-four-state eco-clock-report eco-floorplan-check eco-frozen-check \
+              eco-frozen-check-bad
+
+.PHONY: eco-checks $(ECO_CHECKS)
+
+eco-checks:
+	@passed=0; failed=0; \
+	for step in $(ECO_CHECKS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step BUILD_DIR=$(BUILD_DIR) ECO_PATCH=$(ECO_PATCH); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "eco-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Every chain of the ECO's routed netlist, traced and shifted
+eco-scan-check: $(ECO_DIR)/routed.odb
+	$(SCAN_CHECK) $(ECO_DIR)/routed.v $(SCAN_DIR)/eco
+
+# The patched RTL from reset with idle inputs
+eco-four-state: $(ECO_DESIGN)
+	mkdir -p $(ECO_DIR)/four_state
+	$(RUN_FOUR_STATE_SIM) $(SRAM_MODEL) $(ECO_RTL_FILES) tests/four_state/four_state_tb.sv \
+	  > $(ECO_DIR)/four_state/sim.log 2>&1; status=$$?; \
+	grep '^four_state' $(ECO_DIR)/four_state/sim.log; \
+	test $$status -eq 0 && grep -q '^four_state: PASS' $(ECO_DIR)/four_state/sim.log
+
+eco-clock-report: $(ECO_DIR)/routed.odb
+	FLOW_DIR=$(ECO_DIR) CORNERS='slow typical fast' CLOCK_STAGE=routed \
+	  $(RUN_ECO_PNR) -log $(ECO_DIR)/clock_report_routed.log flow/clock_report.tcl > /dev/null
+	sed -n '/^Clock  *Corner/,/^$$/p; /^clock report/p' $(ECO_DIR)/clock_report_routed.log
+
+eco-floorplan-check: $(ECO_DIR)/routed.odb
+	PLACED_DEF=$(ECO_DIR)/routed.def CHECK_SETTINGS=flow/eco_floorplan_settings.tcl \
+	  openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+
+# Macro placement and the power grid's shapes as in the base
+eco-frozen-check: $(ECO_DIR)/routed.odb
+	python3 flow/eco_frozen.py $(FLOW_DIR)/routed.def $(ECO_DIR)/routed.def
+
+# The same on a copy of the ECO layout with one macro moved and one strap
+# segment gone must fail on each
+eco-frozen-check-bad: $(ECO_DIR)/routed.odb
+	sed -f tests/cases/eco_frozen_bad.sed $(ECO_DIR)/routed.def > $(ECO_DIR)/routed_bad.def
+	! python3 flow/eco_frozen.py $(FLOW_DIR)/routed.def $(ECO_DIR)/routed_bad.def > $(ECO_DIR)/frozen_bad.log
+	grep 'FAIL macro .*u_rx_ram' $(ECO_DIR)/frozen_bad.log
+	grep 'FAIL VDD shape missing' $(ECO_DIR)/frozen_bad.log
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

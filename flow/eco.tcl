@@ -1,0 +1,629 @@
+# ============================================================================
+# eco.tcl : functional ECO on the routed base database
+# ============================================================================
+
+set stage_in routed
+set ::clock_tree_built 1
+source flow/read_corners.tcl
+
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock met3-$signal_max_layer
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set eco_dir $::env(ECO_DIR)
+
+source flow/netlist.tcl
+source flow/eco_settings.tcl
+source $eco_dir/cones.tcl
+
+set started [clock seconds]
+
+# ----------------------------------------------------------------------------
+# Base state
+# ----------------------------------------------------------------------------
+
+# Placement and master of every cell at the start, to count what moved
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_masters && ![$inst isFixed]} continue
+  dict set base_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+# Cells of the base stay locked through the edit, its repair and the
+# legalization of new cells, so that only new cells move. They are placed
+# again before the database is written.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $base_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
+}
+
+proc escaped {name} { string map {[ \\[ ] \\]} $name }
+proc unescaped {name} { string map {\\[ [ \\] ]} $name }
+
+# Registers, clock gates and macros by their RTL name
+set state_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    dict set state_cells [lindex [split [unescaped [$inst getName]] "$"] 0] $inst
+  }
+}
+
+# ----------------------------------------------------------------------------
+# SRAM antenna areas
+# ----------------------------------------------------------------------------
+
+# As in the base route: the run-time LEF copy gives the SRAM inputs a gate
+# area, which the kit LEF in the database lacks.
+set sram [[ord::get_db] findMaster $sram_master]
+set pin ""
+set lef [open $::env(SRAM_ANTENNA_LEF)]
+while {[gets $lef line] >= 0} {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+    set pin $name
+  } elseif {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area] && $pin ne ""} {
+    set mterm [$sram findMTerm $pin]
+    if {![$mterm hasDefaultAntennaModel]} {
+      [$mterm createDefaultAntennaModel] addGateAreaEntry $area
+    }
+  }
+}
+close $lef
+
+# ----------------------------------------------------------------------------
+# Fill out, reserved space freed
+# ----------------------------------------------------------------------------
+
+# Decap and fill come out everywhere and go back in after the edit, as the
+# base put them in ahead of its router. Endcaps and taps are fixed and stay.
+set removed_fill 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_masters && ![$inst isFixed]} {
+    odb::dbInst_destroy $inst
+    incr removed_fill
+  }
+}
+puts "eco: $removed_fill fill and decap cells taken out"
+
+# The hard blockages are the ECO reservation. Each row through them gets
+# back the taps that the floorplan took out, on the pitch of the taps to
+# either side in the same row.
+set reserved {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend reserved [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbBlockage_destroy $blockage
+}
+if {[llength $reserved] != $reserved_areas} {
+  error "eco: [llength $reserved] hard blockages found, $reserved_areas planned"
+}
+
+set tap [[ord::get_db] findMaster $tap_master]
+set taps_added 0
+foreach area $reserved {
+  lassign $area x0 y0 x1 y1
+  set row_taps [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tap} continue
+    lassign [$inst getLocation] x y
+    if {$y >= $y0 - [$tap getHeight] && $y < $y1} {
+      dict lappend row_taps $y [list $x [$inst getOrient]]
+    }
+  }
+  dict for {y row} $row_taps {
+    set row [lsort -integer -index 0 $row]
+    set xs [lmap entry $row { lindex $entry 0 }]
+    set pitch [tcl::mathfunc::min {*}[lmap a [lrange $xs 0 end-1] b [lrange $xs 1 end] { expr {$b - $a} }]]
+    set first [lindex $xs 0]
+    for {set x $first} {$x < $x1} {incr x $pitch} {
+      if {$x < $x0 || $x + [$tap getWidth] > $x1 || $x in $xs} continue
+      set inst [odb::dbInst_create $block $tap "ECO_TAP_$taps_added"]
+      $inst setOrient [lindex $row 0 1]
+      $inst setLocation $x $y
+      $inst setPlacementStatus LOCKED
+      incr taps_added
+    }
+  }
+}
+puts "eco: [llength $reserved] reserved areas freed, $taps_added taps put back"
+
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  expr {[$master isSequential] && ![$master isBlock] && ![string match *lclkp* [$master getName]]
+        && [[$iterm getMTerm] getSigType] eq "CLOCK"}
+}
+
+# The clock port or clock gate at the root of a clock net, through the
+# tree's buffers and inverters
+proc clock_root_of {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] { return [list port [$bterm getName]] }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return [list gate [lindex [split [unescaped [$inst getName]] "$"] 0]]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Leaves are tree nets with register clock pins as their only loads
+set leaves {}
+set largest_leaf 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} continue
+  set sinks 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[is_register_clock $iterm]} { incr sinks } else { incr others }
+  }
+  if {$sinks == 0 || $others > 0} continue
+  lappend leaves [list $net [$driver getInst] [clock_root_of $net]]
+  dict set leaf_sinks $net $sinks
+  set largest_leaf [expr {max($largest_leaf, $sinks)}]
+}
+puts "eco: [llength $leaves] clock leaves, the largest with $largest_leaf registers"
+
+# ----------------------------------------------------------------------------
+# Edit
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+
+set new_cells {}
+set changed_nets [dict create]
+proc touch {net} {
+  if {$net ne "NULL"} { dict set ::changed_nets [$net getName] 1 }
+}
+
+# Copied gates and their output nets
+set gate_nets [dict create]
+foreach gate $eco_gates {
+  lassign $gate index master_name out_pin pins
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "eco: no master $master_name" }
+  set inst [odb::dbInst_create $block $master "eco_gate_$index"]
+  set net  [odb::dbNet_create $block "eco_net_$index"]
+  [$inst findITerm $out_pin] connect $net
+  dict set gate_nets $index $net
+  lappend new_cells $inst
+  touch $net
+}
+
+# New registers, as scan twins, with outputs named as synthesis names them
+set register_nets [dict create]
+set new_registers {}
+foreach entry $eco_registers {
+  lassign $entry name master_name clock connections
+  if {![regexp {^sky130_fd_sc_hd__(df[a-z]+)_(\d+)$} $master_name -> kind drive]} {
+    error "eco: new register $name is a $master_name, which has no scan twin"
+  }
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__s${kind}_$drive]
+  set inst [odb::dbInst_create $block $master [escaped $name]]
+  set key [lindex [split $name "$"] 0]
+  set net [odb::dbNet_create $block [escaped $key]]
+  [$inst findITerm Q] connect $net
+  dict set register_nets $key $net
+  lappend new_cells $inst
+  lappend new_registers [list $inst $clock $connections]
+  touch $net
+}
+
+# The net behind a reference of the edit
+set tie_count 0
+proc reference_net {reference} {
+  global block
+  lassign $reference kind name pin
+  switch $kind {
+    new          { return [dict get $::gate_nets $name] }
+    new_register { return [dict get $::register_nets $name] }
+    register {
+      if {![dict exists $::state_cells $name]} { error "eco: register $name is not in the database" }
+      set iterm [[dict get $::state_cells $name] findITerm $pin]
+      if {[$iterm getNet] eq "NULL"} {
+        $iterm connect [odb::dbNet_create $block "[[$iterm getInst] getName]_$pin"]
+      }
+      return [$iterm getNet]
+    }
+    net {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "eco: net $name is not in the database" }
+      return $net
+    }
+    port {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} { error "eco: no port $name" }
+      return [$bterm getNet]
+    }
+    tie {
+      set tie [odb::dbInst_create $block [[ord::get_db] findMaster $::tie_master] "eco_tie_$::tie_count"]
+      set net [odb::dbNet_create $block "eco_tie_net_$::tie_count"]
+      incr ::tie_count
+      [$tie findITerm [expr {$name ? "HI" : "LO"}]] connect $net
+      lappend ::new_cells $tie
+      return $net
+    }
+  }
+  error "eco: unknown reference $reference"
+}
+
+proc connect_pin {inst pin reference} {
+  set net [reference_net $reference]
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "eco: [$inst getName] has no pin $pin" }
+  $iterm connect $net
+  touch $net
+}
+
+foreach gate $eco_gates {
+  lassign $gate index master_name out_pin pins
+  set inst [$block findInst "eco_gate_$index"]
+  foreach pair $pins { connect_pin $inst {*}$pair }
+}
+foreach entry $new_registers {
+  lassign $entry inst clock connections
+  foreach pair $connections { connect_pin $inst {*}$pair }
+}
+
+# Changed inputs take the new cones; the old cones are swept below
+set dead_nets {}
+foreach entry $eco_rewire {
+  lassign $entry target pin reference
+  if {$target eq "port"} {
+    # An output port keeps its port buffer, whose input moves
+    set driver [net_driver [[$block findBTerm $pin] getNet]]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      error "eco: output $pin has no port buffer"
+    }
+    set iterm [[$driver getInst] findITerm A]
+  } else {
+    set inst [$block findInst $target]
+    if {$inst eq "NULL"} { error "eco: no cell $target" }
+    set iterm [$inst findITerm $pin]
+  }
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [reference_net $reference]
+  touch [$iterm getNet]
+  touch $old
+  lappend dead_nets [$old getName]
+}
+
+# Removed registers leave their chain, which closes behind them
+set removed_registers 0
+foreach name $eco_removed {
+  set inst [$block findInst $name]
+  set output [[$inst findITerm Q] getNet]
+  set scan_in [[$inst findITerm SCD] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst && [[$iterm getMTerm] getName] eq "SCD"} {
+      $iterm disconnect
+      $iterm connect $scan_in
+      touch $scan_in
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      touch $net
+      lappend dead_nets [$net getName]
+    }
+  }
+  odb::dbInst_destroy $inst
+  incr removed_registers
+}
+
+# Sweep: a logic cell whose output drives nothing goes, and so do the
+# cells before it that it was the last load of
+set swept 0
+while {[llength $dead_nets]} {
+  set name [lindex $dead_nets end]
+  set dead_nets [lrange $dead_nets 0 end-1]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[llength [$net getBTerms]]} continue
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads} continue
+  set driver [net_driver $net]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || ![dict exists $base_cells [$inst getName]]} continue
+    if {[$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if {[$iterm isInputSignal] && $input ne "NULL" && [$input getSigType] eq "SIGNAL"} {
+        touch $input
+        lappend dead_nets [$input getName]
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr swept
+  }
+  dict unset changed_nets $name
+  odb::dbNet_destroy $net
+}
+puts "eco: [llength $eco_gates] gates and [llength $eco_registers] registers copied, $tie_count ties,\
+  [llength $eco_rewire] inputs rewired, $removed_registers registers removed, $swept dead cells swept"
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+# Each new cell starts at the mean of the cells and ports it connects to,
+# new ones at their last estimate, over a few rounds. Reset, scan enable
+# and other wide nets would pull every cell to their middle, so nets of more
+# than wide_net_pins pins do not count.
+set new_set [dict create]
+foreach inst $new_cells { dict set new_set $inst 1 }
+set anchors {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $wide_net_pins} continue
+    foreach other [$net getITerms] {
+      if {![dict exists $new_set [$other getInst]]} { lappend anchors [centre [$other getInst]] }
+    }
+  }
+}
+if {[llength $anchors] == 0} { error "eco: the new cells connect to nothing placed" }
+set start [list [expr {[tcl::mathop::+ {*}[lmap a $anchors { lindex $a 0 }]] / [llength $anchors]}] \
+                [expr {[tcl::mathop::+ {*}[lmap a $anchors { lindex $a 1 }]] / [llength $anchors]}]]
+set position [dict create]
+foreach inst $new_cells { dict set position $inst $start }
+
+for {set round 0} {$round < 30} {incr round} {
+  foreach inst $new_cells {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $wide_net_pins} continue
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell eq $inst} continue
+        lassign [expr {[dict exists $new_set $cell] ? [dict get $position $cell] : [centre $cell]}] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+      }
+    }
+    if {$count} { dict set position $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
+  }
+}
+foreach inst $new_cells {
+  lassign [dict get $position $inst] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+
+# A start inside a macro would send the legalizer half the macro away, so
+# such a cell starts just outside the nearest face instead
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+set strip [expr {round(($face_strip_height + 1.0) * $dbu)}]
+foreach inst $new_cells {
+  lassign [centre $inst] x y
+  foreach box $macro_boxes {
+    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] - $strip || $y >= [$box yMax] + $strip} continue
+    set exits [list \
+      [list [expr {[$box xMin] - 1}] $y] [list [expr {[$box xMax] + 1}] $y] \
+      [list $x [expr {[$box yMin] - $strip - [[$inst getMaster] getHeight]}]] [list $x [expr {[$box yMax] + $strip}]]]
+    set exit [lindex [lsort -real -index 0 [lmap point $exits {
+      list [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}] {*}$point }]] 0]
+    $inst setLocation [expr {round([lindex $exit 1] - [[$inst getMaster] getWidth] / 2.0)}] [expr {round([lindex $exit 2])}]
+  }
+}
+
+set_placement_padding -global -right $cell_padding
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Clock and scan of the new registers
+# ----------------------------------------------------------------------------
+
+set scan_enable_nets {}
+foreach entry $new_registers {
+  lassign $entry inst clock connections
+  lassign [centre $inst] x y
+
+  # Nearest leaf of the same root with room for one more register
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf net driver root
+    if {$root ne $clock || [dict get $leaf_sinks $net] >= $largest_leaf} continue
+    lassign [centre $driver] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "eco: no clock leaf of $clock has room for [$inst getName]" }
+  [$inst findITerm CLK] connect $best
+  dict incr leaf_sinks $best
+  touch $best
+
+  # Into the chain just ahead of the nearest scan flop of the same clock
+  set next ""
+  set best_distance 1e30
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![string match sky130_fd_sc_hd__sdf* [[$other getMaster] getName]]} continue
+    if {[dict exists $new_set $other]} continue
+    set other_clock [[$other findITerm CLK] getNet]
+    if {$other_clock eq "NULL" || [clock_root_of $other_clock] ne $clock} continue
+    lassign [centre $other] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$distance < $best_distance} {
+      set next $other
+      set best_distance $distance
+    }
+  }
+  if {$next eq ""} { error "eco: no scan flop of $clock for [$inst getName]" }
+  set link [[$next findITerm SCD] getNet]
+  [$next findITerm SCD] disconnect
+  [$next findITerm SCD] connect [[$inst findITerm Q] getNet]
+  [$inst findITerm SCD] connect $link
+  [$inst findITerm SCE] connect [[$next findITerm SCE] getNet]
+  touch $link
+  touch [[$next findITerm SCE] getNet]
+  puts [format "eco: %s on %s, in the chain ahead of %s (%.0f um)" [$inst getName] [$best getName] \
+    [$next getName] [expr {$best_distance / double($dbu)}]]
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Repair of the new logic
+# ----------------------------------------------------------------------------
+
+# Every other cell and net is held, so that repair sizes and buffers only
+# the new cells and the nets whose pins changed
+set held_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $new_set $inst]} {
+    $inst setDoNotTouch 1
+    incr held_cells
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $changed_nets $net] && [$net getSigType] eq "SIGNAL"} { $net setDoNotTouch 1 }
+}
+
+estimate_parasitics -placement
+puts "eco: before repair, by placement estimate"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+if {[info exists ::env(ECO_REPAIR_HOOK)]} {
+  source $::env(ECO_REPAIR_HOOK)
+}
+repair_design
+repair_timing -setup_margin 0.05 -hold_margin 0.10
+puts "eco: after repair, by placement estimate"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+
+# Nets of cells that repair added
+foreach inst [$block getInsts] {
+  if {![dict exists $base_cells [$inst getName]] && ![dict exists $new_set $inst]} {
+    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+  }
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Moves against the base
+# ----------------------------------------------------------------------------
+
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_cells $name]} continue
+  lassign [dict get $base_cells $name] location master
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+  }
+  if {$location ne [$inst getLocation]} {
+    incr moved
+    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+  }
+}
+puts "eco: $moved cells of the base moved, $resized resized, limit $move_limit moved"
+if {$moved > $move_limit} {
+  error "eco: $moved cells of the base moved, over the limit of $move_limit"
+}
+
+# ----------------------------------------------------------------------------
+# Incremental global route
+# ----------------------------------------------------------------------------
+
+# Wires of every net whose pins changed or moved go, and the global router
+# gives those nets new guides around the rest
+set rerouted 0
+dict for {name flag} $changed_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to reroute"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Fill and detailed route
+# ----------------------------------------------------------------------------
+
+filler_placement $fill_masters
+global_connect
+set_placement_padding -global -right 0
+check_placement -verbose
+
+detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter 64 \
+  -droute_time_limit 3600 -verbose 1
+
+# ----------------------------------------------------------------------------
+# Checks and outputs
+# ----------------------------------------------------------------------------
+
+set antennas [check_antennas -report_file $eco_dir/routed_antenna.rpt]
+set wiring   [check_wiring]
+detailed_route -check_only -output_drc $eco_dir/routed_drc.rpt
+set markers 0
+set report [open $eco_dir/routed_drc.rpt]
+while {[gets $report line] >= 0} {
+  if {[string match "*violation type*" $line]} { incr markers }
+}
+close $report
+puts "eco: $markers router markers, $antennas antenna violations, $wiring wiring faults"
+
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+}
+
+write_db      $eco_dir/routed.odb
+write_def     $eco_dir/routed.def
+write_verilog $eco_dir/routed.v
+
+puts [format "eco: stage took %d s" [expr {[clock seconds] - $started}]]
