@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
+set reserved_blockages 2
 if {[info exists ::env(CHECK_SETTINGS)]} {
   source $::env(CHECK_SETTINGS)
 }
@@ -283,7 +284,11 @@ foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} { incr soft } else { incr hard }
 }
 if {$soft < 6} { fail "$soft soft blockages at the street mouths, 6 planned" } else { pass "$soft soft blockages" }
-if {$hard < 2} { fail "$hard hard blockages reserve ECO space, 2 planned" } else { pass "$hard ECO blockages" }
+if {$hard != $reserved_blockages} {
+  fail "$hard hard blockages reserve ECO space, $reserved_blockages planned"
+} else {
+  pass "$hard ECO blockages"
+}
 
 # ----------------------------------------------------------------------------
 # Pins
