@@ -1,0 +1,148 @@
+# carme_lsa_eco sign-off configuration, the ECO revision on the routed base
+include = ["signoff/carme_lsa_eco.limits.toml", "signoff/power_sources.toml"]
+design = "build/eco/design.json"
+patience = 3
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan ports: a budget of a third of the 12 ns shift-capture path
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Functional ports in shift mode, where only the chains move
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM Liberty limits these pins to 0.04 ns of transition, which no cell meets; the flow reads a copy without that limit and the SDC's own limit holds them"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[files]
+synth = "build/eco/synth/synth.v"
+def = "build/eco/routed.def"
+gds = "build/eco/carme_lsa.gds"
+
+# The start is the base's routed layout as make rebuilds it
+[frozen]
+start = "build/flow/routed.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_vc_buffers.u_rx_buffers.*"]
+reason = "the link-reset EEP adds one register a receive VC in the receive slot manager, and each joins an existing clock leaf of core_clk with no new clock buffer"
+
+
+# Crossings, functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["model_out_ready"]
+to = ["u_vc_buffers.u_model_fifos.u_out_ready_sync.stage1"]
+reason = "per-VC readiness level of the payload, taken through sync_2ff into core_clk (specification, section 10.2)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_vc_buffers.u_model_fifos.u_up_fifo.wr_gray", "u_vc_buffers.u_model_fifos.u_up_fifo.rd_gray", "u_vc_buffers.u_model_fifos.u_down_fifo.wr_gray", "u_vc_buffers.u_model_fifos.u_down_fifo.rd_gray"]
+reason = "Gray pointers of the two model FIFOs, through two-flop synchronizers (specification, section 10)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_vc_buffers.u_model_fifos.u_core_half.closed", "u_vc_buffers.u_model_fifos.u_core_half.ready", "u_vc_buffers.u_model_fifos.u_model_half.closed", "u_vc_buffers.u_model_fifos.u_model_half.ready", "u_vc_buffers.u_tx_buffers.tx_space_ok"]
+reason = "static levels: port-closed flags of the FIFO halves and per-VC transmit readiness (specification, sections 2.2 and 10.1)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.access_req", "u_ring_node.u_core_end.access_ack"]
+reason = "four-phase request and acknowledge between ring_clk and core_clk (specification, section 2.1)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_vc_buffers.u_model_fifos.u_up_fifo.storage"]
+to = ["u_vc_buffers.u_tx_buffers.stage_vc", "u_vc_buffers.u_tx_buffers.stage_word"]
+reason = "model-to-link FIFO words, read only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_vc_buffers.u_model_fifos.u_down_fifo.storage"]
+to = ["u_vc_buffers.u_model_fifos.eep_pending", "u_vc_buffers.u_model_fifos.model_out_data", "u_vc_buffers.u_model_fifos.model_out_vc", "u_vc_buffers.u_model_fifos.out_open", "u_vc_buffers.u_model_fifos.model_out_valid", "u_vc_buffers.u_model_fifos.u_down_fifo.rd_bin", "u_vc_buffers.u_model_fifos.u_down_fifo.rd_gray"]
+reason = "link-to-model FIFO words, read only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.frame"]
+to = ["u_ring_node.u_core_end.reg_addr", "u_ring_node.u_core_end.reg_wdata", "u_ring_node.u_core_end.reg_write"]
+reason = "address, data and command held stable while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.answer_id", "u_reg_file.answer_low", "u_reg_file.reg_err"]
+to = ["u_ring_node.frame"]
+reason = "read answer held stable while the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "raw core reset: its own synchronizer and the peer-in-reset flags of the model and ring domains (specification, section 2.2)"
+
+[[crossing]]
+scheme = "reset"
+from = ["model_rst_n"]
+modes = ["func"]
+reason = "raw model reset: its own synchronizer and the core half's peer-in-reset flag (specification, section 2.2)"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "raw ring reset: its own synchronizer and the core end's peer-in-reset flag (specification, section 2.2)"
+
+[[allow]]
+what = "latch"
+names = ["*_side.hold_index*", "*_side.hold_bit*"]
+reason = "each side array holds its word index and bit in latches that close on the rising edge, as its clock gates hold their enables (specification, section 9.1)"
+
+# Coverage, places that the bench cannot reach in function mode
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["scan_mode ? rst_in_n"]
+reason = "scan_mode is 1 only in test modes, where the pin resets every register directly; function mode holds it at 0 (interface, section 1.5)"
+
+[[coverage.exclude]]
+module = "model_fifo_half"
+text = ["scan_mode ? !peer_rst_raw_n"]
+reason = "scan_mode is 1 only in test modes, where the raw peer reset closes the port directly; function mode holds it at 0 (interface, section 1.5)"
+
+[[coverage.exclude]]
+module = "qos_arbiter"
+text = ["(cfg_slot_len == 16'd0) ? 16'd1"]
+reason = "the register file already takes SLOT_LEN 0 as 1, so cfg_slot_len is never 0 here (specification, section 16)"
+
+[[coverage.exclude]]
+module = "ring_node"
+text = ["default: begin"]
+reason = "the three unused codes of the 3-bit node state are never assigned, so no state reaches the default"
+
+[[coverage.exclude]]
+module = "ring_node"
+text = ["else if (!access_ack_sync)"]
+reason = "a new access reaches NODE_ACCESS at least 17 ring cycles after the last one ended (8 bytes out, 8 in, one decision), and the acknowledge is low within 2 ring cycles of the request falling or of a core reset, so it is never still high there"
