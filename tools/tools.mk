@@ -14,6 +14,11 @@ RUN_REFERENCE = gatesyn ref --top $(DESIGN_TOP) --lib $(SLOW_LIB) --lib $(SRAM_L
                 --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt \
                 -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
 
+# The same for the patched RTL of the ECO
+RUN_ECO_REFERENCE = gatesyn ref --top $(DESIGN_TOP) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
+                    --remove-port scan_out --findings $(ECO_EQUIV_DIR)/in/findings.txt \
+                    -o $(ECO_EQUIV_DIR)/in/ref.v $(ECO_RTL_FILES)
+
 # ----------------------------------------------------------------------------
 # Place and route
 # ----------------------------------------------------------------------------
@@ -31,6 +36,7 @@ RUN_ECO_PNR = ECO_REPAIR_HOOK=tools/eco_repair.tcl laypnr -no_init -no_splash -e
 # The job runs in the real folder, with its inputs in in/ below it
 EQUIV_JOB := tools/equiv.yml
 RUN_EQUIV  = cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yml
+RUN_ECO_EQUIV = cd $$(realpath $(1)) && eqcheck --config job.yml
 
 # ----------------------------------------------------------------------------
 # Simulation
