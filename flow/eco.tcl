@@ -225,9 +225,41 @@ foreach entry $eco_registers {
   touch $net
 }
 
-# The net behind a reference of the edit
-set tie_count 0
+# A net of the base that new logic reads is read through one new buffer,
+# which stands beside the net's driver. The base net gains a single load
+# and a short stub, and repair can size and buffer the new side freely
+# while the base's own drivers are held.
+set branch_nets [dict create]
+set branch_buffers [dict create]
+proc branch {net} {
+  global block
+  if {[dict exists $::branch_nets $net]} { return [dict get $::branch_nets $net] }
+  set index [dict size $::branch_nets]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::branch_buffer] "eco_branch_$index"]
+  set output [odb::dbNet_create $block "eco_branch_net_$index"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  lappend ::new_cells $buffer
+  touch $net
+  touch $output
+  dict set ::branch_nets $net $output
+  dict set ::branch_buffers $buffer $net
+  return $output
+}
+
+# The net behind a reference of the edit, through a branch buffer where
+# it belongs to the base
 proc reference_net {reference} {
+  lassign $reference kind name pin
+  set net [base_net $reference]
+  if {$kind in {register net port} && $name ni $::held_ports} {
+    return [branch $net]
+  }
+  return $net
+}
+
+set tie_count 0
+proc base_net {reference} {
   global block
   lassign $reference kind name pin
   switch $kind {
@@ -395,8 +427,19 @@ set start [list [expr {[tcl::mathop::+ {*}[lmap a $anchors { lindex $a 0 }]] / [
 set position [dict create]
 foreach inst $new_cells { dict set position $inst $start }
 
+dict for {buffer net} $branch_buffers {
+  set driver [net_driver $net]
+  if {$driver ne "NULL"} {
+    dict set position $buffer [centre [$driver getInst]]
+  } elseif {[llength [$net getBTerms]]} {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    dict set position $buffer [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+}
+
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $new_cells {
+    if {[dict exists $branch_buffers $inst]} continue
     set sum_x 0.0
     set sum_y 0.0
     set count 0

@@ -15,11 +15,15 @@ set reserved_areas  2
 
 set wide_net_pins   16
 
+# Ports held by case analysis, whose nets are read without a branch buffer
+set held_ports      {scan_en scan_mode}
+
 # ----------------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------------
 
 set tie_master    sky130_fd_sc_hd__conb_1
+set branch_buffer sky130_fd_sc_hd__buf_2
 set fill_masters  {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
                    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2
                    sky130_fd_sc_hd__fill_1}
