@@ -487,14 +487,45 @@ $(ECO_DIR)/report.txt: $(ECO_DIR)/routed.odb flow/eco_report.py \
 	  grep -E '^eco: ' $(ECO_DIR)/eco.log; } > $@
 	rm $@.new
 
+# The ECO's routed netlist against the patched RTL, with the scan outputs
+# taken off and scan_en held at 0 as for the base. The marker is written
+# only when the check exits 0.
+ECO_EQUIV_DIR := $(ECO_DIR)/equiv
+
+.PHONY: eco-equiv eco-equiv-bad
+
+eco-equiv: $(ECO_EQUIV_DIR)/passed
+
+$(ECO_EQUIV_DIR)/passed: $(ECO_DIR)/routed.odb $(EQUIV_JOB)
+	rm -rf $(ECO_EQUIV_DIR)
+	mkdir -p $(ECO_EQUIV_DIR)/in
+	$(RUN_ECO_REFERENCE) > $(ECO_EQUIV_DIR)/reference.log 2>&1
+	perl -0pe 's/,\s*scan_out\)/)/; s/^\s*output \[15:0\] scan_out;\n//m; s/\.X\(scan_out\[\d+\]\)/.X()/g' \
+	  $(ECO_DIR)/routed.v > $(ECO_EQUIV_DIR)/in/placed.v
+	cp -r $(SYNTH_DIR)/stages $(ECO_EQUIV_DIR)/in/stages
+	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@SLOW_LIB@|$(SLOW_LIB)|g' -e 's|@SRAM_LIB@|$(abspath $(SRAM_LIB))|g' \
+	  $(EQUIV_JOB) > $(ECO_EQUIV_DIR)/job.yml
+	$(call RUN_ECO_EQUIV,$(ECO_EQUIV_DIR))
+	touch $@
+
+# The base's routed netlist against the patched RTL must fail the same job
+eco-equiv-bad: $(ECO_EQUIV_DIR)/passed
+	rm -rf $(ECO_DIR)/equiv_bad
+	mkdir -p $(ECO_DIR)/equiv_bad/in
+	cp -r $(ECO_EQUIV_DIR)/in/ref.v* $(ECO_EQUIV_DIR)/in/stages $(ECO_DIR)/equiv_bad/in/
+	cp $(ECO_EQUIV_DIR)/job.yml $(ECO_DIR)/equiv_bad/
+	perl -0pe 's/,\s*scan_out\)/)/; s/^\s*output \[15:0\] scan_out;\n//m; s/\.X\(scan_out\[\d+\]\)/.X()/g' \
+	  $(FLOW_DIR)/routed.v > $(ECO_DIR)/equiv_bad/in/placed.v
+	! $(call RUN_ECO_EQUIV,$(ECO_DIR)/equiv_bad) > $(ECO_DIR)/equiv_bad/check.log 2>&1
+
 # ----------------------------------------------------------------------------
 # ECO checks
 # ----------------------------------------------------------------------------
 
 # The project's own checks on the ECO revision. Every step runs after a
 # failed one, and the summary line counts them.
-ECO_CHECKS := eco-scan-check eco-four-state eco-clock-report eco-floorplan-check eco-frozen-check \
-              eco-frozen-check-bad
+ECO_CHECKS := eco-equiv eco-equiv-bad eco-scan-check eco-four-state eco-clock-report eco-floorplan-check \
+              eco-frozen-check eco-frozen-check-bad
 
 .PHONY: eco-checks $(ECO_CHECKS)
 
