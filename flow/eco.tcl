@@ -498,44 +498,55 @@ detailed_placement
 # Clock and scan of the new registers
 # ----------------------------------------------------------------------------
 
-set scan_enable_nets {}
+# Scan flops of the base by the root of their clock
+set root_of_net [dict create]
+set scan_flops {}
+foreach other [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdf* [[$other getMaster] getName]] || [dict exists $new_set $other]} continue
+  set clock_net [[$other findITerm CLK] getNet]
+  if {$clock_net eq "NULL"} continue
+  if {![dict exists $root_of_net $clock_net]} { dict set root_of_net $clock_net [clock_root_of $clock_net] }
+  lappend scan_flops [list $other {*}[centre $other] [dict get $root_of_net $clock_net]]
+}
+
+proc nearest {candidates x y} {
+  set best ""
+  set best_distance 1e30
+  foreach candidate $candidates {
+    lassign $candidate item cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best_distance} {
+      set best $item
+      set best_distance $distance
+    }
+  }
+  list $best [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 foreach entry $new_registers {
   lassign $entry inst clock connections
   lassign [centre $inst] x y
 
   # Nearest leaf of the same root with room for one more register
-  set best ""
-  set best_distance 1e30
+  set candidates {}
   foreach leaf $leaves {
     lassign $leaf net driver root
-    if {$root ne $clock || [dict get $leaf_sinks $net] >= $largest_leaf} continue
-    lassign [centre $driver] lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    if {$root eq $clock && [dict get $leaf_sinks $net] < $largest_leaf} {
+      lappend candidates [list $net {*}[centre $driver]]
     }
   }
-  if {$best eq ""} { error "eco: no clock leaf of $clock has room for [$inst getName]" }
-  [$inst findITerm CLK] connect $best
-  dict incr leaf_sinks $best
-  touch $best
+  lassign [nearest $candidates $x $y] leaf leaf_distance
+  if {$leaf eq ""} { error "eco: no clock leaf of $clock has room for [$inst getName]" }
+  [$inst findITerm CLK] connect $leaf
+  dict incr leaf_sinks $leaf
+  touch $leaf
 
   # Into the chain just ahead of the nearest scan flop of the same clock
-  set next ""
-  set best_distance 1e30
-  foreach other [$block getInsts] {
-    if {$other eq $inst || ![string match sky130_fd_sc_hd__sdf* [[$other getMaster] getName]]} continue
-    if {[dict exists $new_set $other]} continue
-    set other_clock [[$other findITerm CLK] getNet]
-    if {$other_clock eq "NULL" || [clock_root_of $other_clock] ne $clock} continue
-    lassign [centre $other] ox oy
-    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-    if {$distance < $best_distance} {
-      set next $other
-      set best_distance $distance
-    }
+  set candidates {}
+  foreach flop $scan_flops {
+    if {[lindex $flop 3] eq $clock} { lappend candidates [lrange $flop 0 2] }
   }
+  lassign [nearest $candidates $x $y] next next_distance
   if {$next eq ""} { error "eco: no scan flop of $clock for [$inst getName]" }
   set link [[$next findITerm SCD] getNet]
   [$next findITerm SCD] disconnect
@@ -544,8 +555,8 @@ foreach entry $new_registers {
   [$inst findITerm SCE] connect [[$next findITerm SCE] getNet]
   touch $link
   touch [[$next findITerm SCE] getNet]
-  puts [format "eco: %s on %s, in the chain ahead of %s (%.0f um)" [$inst getName] [$best getName] \
-    [$next getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "eco: %s on leaf %s (%.0f um), in the chain ahead of %s (%.0f um)" [$inst getName] \
+    [$leaf getName] $leaf_distance [$next getName] $next_distance]
 }
 global_connect
 
@@ -555,12 +566,8 @@ global_connect
 
 # Every other cell and net is held, so that repair sizes and buffers only
 # the new cells and the nets whose pins changed
-set held_cells 0
 foreach inst [$block getInsts] {
-  if {![dict exists $new_set $inst]} {
-    $inst setDoNotTouch 1
-    incr held_cells
-  }
+  if {![dict exists $new_set $inst]} { $inst setDoNotTouch 1 }
 }
 foreach net [$block getNets] {
   if {![dict exists $changed_nets $net] && [$net getSigType] eq "SIGNAL"} { $net setDoNotTouch 1 }
