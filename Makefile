@@ -463,6 +463,18 @@ $(ECO_DIR)/routed.odb: $(ECO_DIR)/cones.tcl $(FLOW_DIR)/routed.odb $(SRAM_ANTENN
 $(ECO_DIR)/$(DESIGN_TOP).gds: $(ECO_DIR)/routed.odb flow/gds.py
 	FLOW_DIR=$(ECO_DIR) $(PYTHON_EXE) flow/gds.py
 
+# Hand-off views of the ECO by the base's rules, on the ECO's routed
+# database, which the inner make must not rebuild from the base's stages.
+# The inner make gets a spare ECO_DIR, so that its base rules for the files
+# in the ECO folder meet no ECO rules for the same files.
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+
+.PHONY: eco-views
+
+eco-views: $(ECO_DIR)/$(DESIGN_TOP).gds
+	$(MAKE) --no-print-directory views FLOW_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR)/spare VIEWS_DIR=$(ECO_VIEWS_DIR) \
+	  PNR_THREADS=$(ECO_THREADS) -o $(ECO_DIR)/routed.odb -o $(ECO_DIR)/$(DESIGN_TOP).gds
+
 # Setup and hold of the base and of the ECO at every corner, each on its own
 # extraction rules, then cells, nets and timing against the base
 ECO_CORNERS    := slow typical fast
@@ -488,8 +500,9 @@ $(ECO_DIR)/report.txt: $(ECO_DIR)/routed.odb flow/eco_report.py \
 	rm $@.new
 
 # The ECO's routed netlist against the patched RTL, with the scan outputs
-# taken off and scan_en held at 0 as for the base. The marker is written
-# only when the check exits 0.
+# taken off and scan_en held at 0 as for the base. The hints are those of
+# the base's synthesis, which made all of the netlist but the copied cones.
+# The marker is written only when the check exits 0.
 ECO_EQUIV_DIR := $(ECO_DIR)/equiv
 
 .PHONY: eco-equiv eco-equiv-bad
@@ -516,7 +529,31 @@ eco-equiv-bad: $(ECO_EQUIV_DIR)/passed
 	cp $(ECO_EQUIV_DIR)/job.yml $(ECO_DIR)/equiv_bad/
 	perl -0pe 's/,\s*scan_out\)/)/; s/^\s*output \[15:0\] scan_out;\n//m; s/\.X\(scan_out\[\d+\]\)/.X()/g' \
 	  $(FLOW_DIR)/routed.v > $(ECO_DIR)/equiv_bad/in/placed.v
-	! $(call RUN_ECO_EQUIV,$(ECO_DIR)/equiv_bad) > $(ECO_DIR)/equiv_bad/check.log 2>&1
+	! ( $(call RUN_ECO_EQUIV,$(ECO_DIR)/equiv_bad) ) > $(ECO_DIR)/equiv_bad/check.log 2>&1
+
+# ----------------------------------------------------------------------------
+# ECO sign-off
+# ----------------------------------------------------------------------------
+
+# The ECO revision from the base's routed database to GDS and views, the
+# sign-off command on its own configuration, then the ECO's own checks.
+# Every step runs after a failed one, and the summary line counts them.
+ECO_SIGNOFF_STEPS := eco eco-views eco-signoff-run eco-checks
+
+.PHONY: eco-signoff eco-signoff-run
+
+eco-signoff:
+	@passed=0; failed=0; \
+	for step in $(ECO_SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step BUILD_DIR=$(BUILD_DIR) ECO_PATCH=$(ECO_PATCH); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "eco-signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+eco-signoff-run: $(ECO_DIR)/$(DESIGN_TOP).gds $(ECO_DESIGN) $(SRAM_ANTENNA_LEF)
+	$(SIGNOFF) run signoff/carme_lsa_eco.toml $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # ECO checks
