@@ -225,35 +225,14 @@ foreach entry $eco_registers {
   touch $net
 }
 
-# A net of the base that new logic reads is read through one new buffer,
-# which stands beside the net's driver. The base net gains a single load
-# and a short stub, and repair can size and buffer the new side freely
-# while the base's own drivers are held.
-set branch_nets [dict create]
-set branch_buffers [dict create]
-proc branch {net} {
-  global block
-  if {[dict exists $::branch_nets $net]} { return [dict get $::branch_nets $net] }
-  set index [dict size $::branch_nets]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::branch_buffer] "eco_branch_$index"]
-  set output [odb::dbNet_create $block "eco_branch_net_$index"]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  lappend ::new_cells $buffer
-  touch $net
-  touch $output
-  dict set ::branch_nets $net $output
-  dict set ::branch_buffers $buffer $net
-  return $output
-}
-
-# The net behind a reference of the edit, through a branch buffer where
-# it belongs to the base
+# The net behind a reference of the edit. Nets of the base that new logic
+# reads are noted, to be given branch buffers once the new cells are placed.
+set read_nets [dict create]
 proc reference_net {reference} {
   lassign $reference kind name pin
   set net [base_net $reference]
   if {$kind in {register net port} && $name ni $::held_ports} {
-    return [branch $net]
+    dict set ::read_nets [$net getName] 1
   }
   return $net
 }
@@ -427,19 +406,8 @@ set start [list [expr {[tcl::mathop::+ {*}[lmap a $anchors { lindex $a 0 }]] / [
 set position [dict create]
 foreach inst $new_cells { dict set position $inst $start }
 
-dict for {buffer net} $branch_buffers {
-  set driver [net_driver $net]
-  if {$driver ne "NULL"} {
-    dict set position $buffer [centre [$driver getInst]]
-  } elseif {[llength [$net getBTerms]]} {
-    set box [[lindex [$net getBTerms] 0] getBBox]
-    dict set position $buffer [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-  }
-}
-
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $new_cells {
-    if {[dict exists $branch_buffers $inst]} continue
     set sum_x 0.0
     set sum_y 0.0
     set count 0
@@ -464,6 +432,48 @@ for {set round 0} {$round < 30} {incr round} {
     if {$count} { dict set position $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
   }
 }
+# A base net that new logic reads through many pins, from far off, or as
+# one of its wide nets gets one new buffer beside its driver, which takes
+# all the new loads. The base net then gains a single load and a short
+# stub, and repair can size and buffer the new side freely while the
+# base's own drivers are held.
+proc net_source {net} {
+  set driver [net_driver $net]
+  if {$driver ne "NULL"} { return [centre [$driver getInst]] }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+set branches 0
+foreach name [dict keys $read_nets] {
+  set net [$block findNet $name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $new_set [$iterm getInst]]} { lappend loads $iterm }
+  }
+  if {[llength $loads] == 0} continue
+  lassign [net_source $net] sx sy
+  set lx [expr {[tcl::mathop::+ {*}[lmap iterm $loads { lindex [dict get $position [$iterm getInst]] 0 }]] / [llength $loads]}]
+  set ly [expr {[tcl::mathop::+ {*}[lmap iterm $loads { lindex [dict get $position [$iterm getInst]] 1 }]] / [llength $loads]}]
+  set reach [expr {(abs($lx - $sx) + abs($ly - $sy)) / $dbu}]
+  if {[llength $loads] <= $branch_loads && [llength [$net getITerms]] <= $wide_net_pins && $reach <= $branch_reach} continue
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_buffer] "eco_branch_$branches"]
+  set output [odb::dbNet_create $block "eco_branch_net_$branches"]
+  incr branches
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  touch $output
+  lappend new_cells $buffer
+  dict set new_set $buffer 1
+  dict set position $buffer [list $sx $sy]
+}
+puts "eco: [dict size $read_nets] nets of the base read by new logic, $branches through branch buffers"
+
 foreach inst $new_cells {
   lassign [dict get $position $inst] x y
   set master [$inst getMaster]
@@ -570,7 +580,7 @@ foreach inst [$block getInsts] {
   if {![dict exists $new_set $inst]} { $inst setDoNotTouch 1 }
 }
 foreach net [$block getNets] {
-  if {![dict exists $changed_nets $net] && [$net getSigType] eq "SIGNAL"} { $net setDoNotTouch 1 }
+  if {![dict exists $changed_nets [$net getName]] && [$net getSigType] eq "SIGNAL"} { $net setDoNotTouch 1 }
 }
 
 estimate_parasitics -placement
@@ -580,7 +590,7 @@ report_worst_slack -min -digits 3
 if {[info exists ::env(ECO_REPAIR_HOOK)]} {
   source $::env(ECO_REPAIR_HOOK)
 }
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup_margin 0.05 -hold_margin 0.10
 puts "eco: after repair, by placement estimate"
 report_worst_slack -max -digits 3

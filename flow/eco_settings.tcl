@@ -15,6 +15,11 @@ set reserved_areas  2
 
 set wide_net_pins   16
 
+# A base net read by more new pins than branch_loads, or from further than
+# branch_reach um, is read through a branch buffer
+set branch_loads    4
+set branch_reach    150.0
+
 # Ports held by case analysis, whose nets are read without a branch buffer
 set held_ports      {scan_en scan_mode}
 
