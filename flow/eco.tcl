@@ -116,6 +116,7 @@ foreach area $reserved {
     }
   }
   dict for {y row} $row_taps {
+    if {[llength $row] < 2} continue
     set row [lsort -integer -index 0 $row]
     set xs [lmap entry $row { lindex $entry 0 }]
     set pitch [tcl::mathfunc::min {*}[lmap a [lrange $xs 0 end-1] b [lrange $xs 1 end] { expr {$b - $a} }]]
