@@ -483,7 +483,22 @@ foreach inst $new_cells {
 }
 
 # A start inside a macro would send the legalizer half the macro away, so
-# such a cell starts just outside the nearest face instead
+# such a cell starts just outside the face that is nearest, in wire, to
+# the cells it connects to
+proc wire_to_neighbours {inst x y} {
+  set length 0.0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $::wide_net_pins} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      lassign [centre [$other getInst]] ox oy
+      set length [expr {$length + abs($ox - $x) + abs($oy - $y)}]
+    }
+  }
+  return $length
+}
+
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
@@ -493,12 +508,14 @@ foreach inst $new_cells {
   lassign [centre $inst] x y
   foreach box $macro_boxes {
     if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] - $strip || $y >= [$box yMax] + $strip} continue
+    set height [[$inst getMaster] getHeight]
     set exits [list \
       [list [expr {[$box xMin] - 1}] $y] [list [expr {[$box xMax] + 1}] $y] \
-      [list $x [expr {[$box yMin] - $strip - [[$inst getMaster] getHeight]}]] [list $x [expr {[$box yMax] + $strip}]]]
+      [list $x [expr {[$box yMin] - $strip - $height / 2.0}]] [list $x [expr {[$box yMax] + $strip + $height / 2.0}]]]
     set exit [lindex [lsort -real -index 0 [lmap point $exits {
-      list [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}] {*}$point }]] 0]
-    $inst setLocation [expr {round([lindex $exit 1] - [[$inst getMaster] getWidth] / 2.0)}] [expr {round([lindex $exit 2])}]
+      list [wire_to_neighbours $inst {*}$point] {*}$point }]] 0]
+    $inst setLocation [expr {round([lindex $exit 1] - [[$inst getMaster] getWidth] / 2.0)}] \
+      [expr {round([lindex $exit 2] - $height / 2.0)}]
   }
 }
 
@@ -572,96 +589,134 @@ foreach entry $new_registers {
 global_connect
 
 # ----------------------------------------------------------------------------
-# Repair of the new logic
+# Repair and route of the new logic
 # ----------------------------------------------------------------------------
 
-# Every other cell and net is held, so that repair sizes and buffers only
-# the new cells and the nets whose pins changed
-foreach inst [$block getInsts] {
-  if {![dict exists $new_set $inst]} { $inst setDoNotTouch 1 }
-}
-foreach net [$block getNets] {
-  if {![dict exists $changed_nets [$net getName]] && [$net getSigType] eq "SIGNAL"} { $net setDoNotTouch 1 }
+# Every cell of the base and every net that the edit left alone is held,
+# so that repair sizes and buffers only the new cells and the nets whose
+# pins changed
+proc hold_base {hold} {
+  set free [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::base_cells [$inst getName]]} {
+      $inst setDoNotTouch $hold
+    } else {
+      foreach iterm [$inst getITerms] { dict set free [$iterm getNet] 1 }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    if {!$hold || [dict exists $free $net] || [dict exists $::changed_nets [$net getName]]} {
+      $net setDoNotTouch 0
+    } else {
+      $net setDoNotTouch 1
+    }
+  }
 }
 
-estimate_parasitics -placement
-puts "eco: before repair, by placement estimate"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+proc repair {estimate setup_margin hold_margin} {
+  puts "eco: before repair, $estimate"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  hold_base 1
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+  hold_base 0
+  puts "eco: after repair, $estimate"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+
+  # Nets of every cell that the edit or repair made, and of cells of the
+  # base that changed
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::base_cells $name] || [lindex [dict get $::base_cells $name] 1] ne [[$inst getMaster] getName]} {
+      foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+    }
+  }
+  detailed_placement
+}
+
+# Cells of the base that moved or changed size, against the limit
+proc count_moves {} {
+  set moved 0
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::base_cells $name]} continue
+    lassign [dict get $::base_cells $name] location master
+    if {$master ne [[$inst getMaster] getName]} { incr resized }
+    if {$location ne [$inst getLocation]} { incr moved }
+  }
+  puts "eco: $moved cells of the base moved, $resized resized, limit $::move_limit moved"
+  if {$moved > $::move_limit} {
+    error "eco: $moved cells of the base moved, over the limit of $::move_limit"
+  }
+}
+
+# Wires of every net whose pins changed or moved go, the global router
+# gives those nets new guides around the rest, and the detailed router
+# routes them after fill has gone back in, as in the base
+proc route_changes {} {
+  set block [ord::get_db_block]
+  set rerouted 0
+  dict for {name flag} $::changed_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  puts "eco: $rerouted nets to reroute"
+  set ::changed_nets [dict create]
+  global_route -end_incremental
+
+  filler_placement $::fill_masters
+  global_connect
+  set_placement_padding -global -right 0
+  check_placement -verbose
+  detailed_route -output_drc $::eco_dir/route_drc.rpt -droute_end_iter 64 \
+    -droute_time_limit 3600 -verbose 1
+}
+
+# Setup and hold on wires extracted with the kit's slow-corner rules
+proc extracted_slack {} {
+  extract_parasitics -ext_model_file [dict get $::corner_rc_rules slow] -for_timing
+  write_spef $::eco_dir/routed_slow.spef
+  read_spef $::eco_dir/routed_slow.spef
+  foreach delay {max min} {
+    with_output_to_variable text [list report_worst_slack -$delay -digits 3]
+    regexp {(-?[0-9]+\.[0-9]+)} $text -> slack($delay)
+  }
+  puts "eco: extracted worst slack, setup $slack(max) ns, hold $slack(min) ns"
+  list $slack(max) $slack(min)
+}
+
 if {[info exists ::env(ECO_REPAIR_HOOK)]} {
   source $::env(ECO_REPAIR_HOOK)
 }
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup_margin 0.05 -hold_margin 0.10
-puts "eco: after repair, by placement estimate"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 
-foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
-foreach net [$block getNets] { $net setDoNotTouch 0 }
+# First round on placement estimates
+estimate_parasitics -placement
+repair "by placement estimate" 0.20 0.10
+count_moves
+route_changes
 
-# Nets of cells that repair added
-foreach inst [$block getInsts] {
-  if {![dict exists $base_cells [$inst getName]] && ![dict exists $new_set $inst]} {
-    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+# Further rounds on extracted wires, while the new logic misses
+for {set round 2} {$round <= $repair_rounds} {incr round} {
+  lassign [extracted_slack] setup hold
+  if {$setup >= 0.0 && $hold >= 0.0} break
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_masters && ![$inst isFixed]} { odb::dbInst_destroy $inst }
   }
+  set_placement_padding -global -right $cell_padding
+  global_route -start_incremental
+  repair "round $round, on extracted wires" 0.05 0.05
+  count_moves
+  route_changes
 }
-detailed_placement
-
-# ----------------------------------------------------------------------------
-# Moves against the base
-# ----------------------------------------------------------------------------
-
-set moved 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $base_cells $name]} continue
-  lassign [dict get $base_cells $name] location master
-  if {$master ne [[$inst getMaster] getName]} {
-    incr resized
-    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
-  }
-  if {$location ne [$inst getLocation]} {
-    incr moved
-    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
-  }
-}
-puts "eco: $moved cells of the base moved, $resized resized, limit $move_limit moved"
-if {$moved > $move_limit} {
-  error "eco: $moved cells of the base moved, over the limit of $move_limit"
-}
-
-# ----------------------------------------------------------------------------
-# Incremental global route
-# ----------------------------------------------------------------------------
-
-# Wires of every net whose pins changed or moved go, and the global router
-# gives those nets new guides around the rest
-set rerouted 0
-dict for {name flag} $changed_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-puts "eco: $rerouted nets to reroute"
-global_route -end_incremental
-
-# ----------------------------------------------------------------------------
-# Fill and detailed route
-# ----------------------------------------------------------------------------
-
-filler_placement $fill_masters
-global_connect
-set_placement_padding -global -right 0
-check_placement -verbose
-
-detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter 64 \
-  -droute_time_limit 3600 -verbose 1
 
 # ----------------------------------------------------------------------------
 # Checks and outputs

@@ -9,6 +9,10 @@
 set move_limit      300
 set reserved_areas  2
 
+# Rounds of repair, the first on placement estimates and any further one on
+# extracted wires while setup or hold misses
+set repair_rounds   3
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
