@@ -531,6 +531,22 @@ eco-equiv-bad: $(ECO_EQUIV_DIR)/passed
 	  $(FLOW_DIR)/routed.v > $(ECO_DIR)/equiv_bad/in/placed.v
 	! ( $(call RUN_ECO_EQUIV,$(ECO_DIR)/equiv_bad) ) > $(ECO_DIR)/equiv_bad/check.log 2>&1
 
+# The ECO's routed netlist against the patched synthesis by the same
+# simulation that found the edit, which must find nothing left to change,
+# and the base's netlist against it, which must not pass
+.PHONY: eco-match eco-match-bad
+
+ECO_MATCH = python3 flow/eco_cones.py --check --patched $(ECO_SYNTH_DIR)/synth.v \
+            --lef $(CELL_LEF) --lef $(SRAM_KIT_LEF) --liberty $(SLOW_LIB)
+
+eco-match: $(ECO_DIR)/routed.odb
+	$(ECO_MATCH) --routed $(ECO_DIR)/routed.v --out $(ECO_DIR)/match.tcl > $(ECO_DIR)/match.log
+	sed -n '1p; $$p' $(ECO_DIR)/match.log
+
+eco-match-bad: $(ECO_DIR)/routed.odb
+	! $(ECO_MATCH) --routed $(FLOW_DIR)/routed.v --out $(ECO_DIR)/match_bad.tcl > $(ECO_DIR)/match_bad.log
+	grep '^eco_cones: FAIL' $(ECO_DIR)/match_bad.log
+
 # ----------------------------------------------------------------------------
 # ECO sign-off
 # ----------------------------------------------------------------------------
@@ -561,8 +577,8 @@ eco-signoff-run: $(ECO_DIR)/$(DESIGN_TOP).gds $(ECO_DESIGN) $(SRAM_ANTENNA_LEF)
 
 # The project's own checks on the ECO revision. Every step runs after a
 # failed one, and the summary line counts them.
-ECO_CHECKS := eco-equiv eco-equiv-bad eco-scan-check eco-four-state eco-clock-report eco-floorplan-check \
-              eco-frozen-check eco-frozen-check-bad
+ECO_CHECKS := eco-match eco-match-bad eco-equiv eco-equiv-bad eco-scan-check eco-four-state eco-clock-report \
+              eco-floorplan-check eco-frozen-check eco-frozen-check-bad
 
 .PHONY: eco-checks $(ECO_CHECKS)
 

@@ -293,6 +293,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF, for pin directions")
     parser.add_argument("--liberty", required=True, help="cell Liberty, for cell functions")
     parser.add_argument("--out", required=True, help="Tcl file of the edit")
+    parser.add_argument("--check", action="store_true",
+                        help="fail unless the two netlists already match, as after the ECO")
     args = parser.parse_args()
 
     directions = read_directions(args.lef)
@@ -439,6 +441,11 @@ def main():
         print(f"eco_cones: added {key}")
     for key in removed:
         print(f"eco_cones: removed {key}")
+    if args.check:
+        differences = len(added) + len(removed) + len(changed)
+        print(f"eco_cones: {'FAIL' if differences else 'PASS'}, {differences} differences")
+        return 1 if differences else 0
+    return 0
 
 
 def clock_root(netlist, net):
@@ -460,6 +467,6 @@ def clock_root(netlist, net):
 
 if __name__ == "__main__":
     try:
-        main()
+        sys.exit(main())
     except EcoError as error:
         sys.exit(f"eco_cones: {error}")
