@@ -426,8 +426,13 @@ eco-route: $(ECO_DIR)/routed.odb
 eco-gds:   $(ECO_DIR)/$(DESIGN_TOP).gds
 
 # The patched copy of rtl/ and a design description that names it, with
-# any file that the patch adds placed ahead of the top
-$(ECO_DESIGN): $(RTL_FILES) $(ECO_PATCH) design.json
+# any file that the patch adds placed ahead of the top. The stamp holds the
+# patch's content and name, so that another patch redoes the copy even when
+# its file is older.
+$(ECO_DIR)/patch.hash: $(ECO_PATCH) FORCE
+	$(call content_stamp,$(ECO_PATCH))
+
+$(ECO_DESIGN): $(RTL_FILES) $(ECO_DIR)/patch.hash design.json
 	rm -rf $(ECO_RTL_DIR)
 	mkdir -p $(ECO_RTL_DIR)
 	cp $(RTL_FILES) $(ECO_RTL_DIR)/
