@@ -124,9 +124,10 @@ that the reset cuts, and is discarded with it.
    ring_rst_n    clears the ring node and its frame buffer            an access in progress is dropped; the core's
                                                                       registers keep their values
    link reset    (register bit, section 5) restarts link              the partial packet of each receive VC that is
-                 initialisation, clears sequence numbers, credits     still in the buffer is discarded; frames in the
-                 and replay state                                     replay buffer are dropped; the transmit buffers
-                                                                      keep their frames
+                 initialisation, clears sequence numbers, credits     still in the buffer is discarded (in the ECO
+                 and replay state                                     revision it is ended with an EEP, section 15);
+                                                                      frames in the replay buffer are dropped; the
+                                                                      transmit buffers keep their frames
    ============  ===================================================  =================================================
 
 A domain's reset ends when its synchronizer releases, on the second rising
@@ -150,14 +151,17 @@ the payload's words after a core reset, the drain discards the buffered
 words after a model reset, and the far end's transmitter marks its
 continuation after a link initialisation (section 5.1). No side waits for
 the end of a packet whose end may have been lost with a reset, and link
-initialisation clears the drain's discard and open-packet records.
+initialisation clears the drain's discard and open-packet records. In the
+ECO revision link initialisation keeps these records, because every cut
+packet then has an end in the buffer (section 15.3).
 
 In this revision a link initialisation ends no packet with an EEP: the
 receiver discards the buffered words of each open packet, and the words
 already passed to the model stay open, so that the next packet on the VC
 merges with them. This happens after a link reset, and after a far end's
-core reset, which reaches this block as link initialisation. The ECO
-revision ends such packets with an EEP in the receive buffer instead.
+core reset, which reaches this block as link initialisation. In the ECO
+revision such a packet is ended with an EEP in the receive buffer instead,
+so the merge does not occur (section 15).
 
 3. Units
 ========
@@ -271,7 +275,8 @@ The link has three states: REQUEST, ACKNOWLEDGE and RUN. It enters REQUEST
 when the core leaves reset, when the link-reset register bit is written, and
 when an INIT request arrives in RUN. Entering REQUEST clears sequence
 numbers, credits, FCT counts, replay state and the receive VCs' partial
-packets.
+packets. In the ECO revision it ends each receive VC's open packet with an
+EEP instead of clearing it (section 15.1).
 
 .. table:: Link states
 
@@ -326,6 +331,10 @@ and including its first word that holds a packet end, or all of them if
 there is none. The frame is otherwise handled as any other: it is
 acknowledged, it uses a credit and a slot, and a slot left with no word is
 freed as soon as it is committed.
+
+In the ECO revision the receiver has already ended the cut packet with an
+EEP when the flagged frames arrive, so the words that the flag discards are
+the rest of a packet that the model has seen ended (section 15.1).
 
 6. Retry
 ========
@@ -462,7 +471,9 @@ free when its last word has been read, which raises F for its VC.
 The receive manager records for each VC where its open packet starts (the
 first word after the last packet end committed). A link reset discards the
 words of each VC's open packet that are still in the buffer. Words of that
-packet that the drain has already passed to the model are not recalled.
+packet that the drain has already passed to the model are not recalled. In
+the ECO revision the words stay in the buffer and an EEP is written behind
+them (section 15.1).
 
 9.3 Transmit buffers
 --------------------
@@ -529,7 +540,9 @@ the transmit buffer. After a model reset, it writes an EEP word (an EEP
 followed by three FILLs) into each such VC's open slot, waiting for a free
 word where the slot is full, and it discards the link-to-model words of each
 VC whose packet was open at the model side, up to and including that
-packet's end.
+packet's end. In the ECO revision the drain keeps this discard through link
+initialisation, and the EEP that a link reset writes can be the end that it
+waits for (section 15.3).
 
 11. Control ring
 ================
@@ -805,22 +818,158 @@ rows of read registers along the macro faces are split over several
 leaves. The project's own scripts measure skew and
 insertion delay at every corner.
 
-15. ECO readiness
-=================
+15. ECO revision
+================
 
-The planned ECO writes an EEP into each receive VC's open packet on a link
-reset, where this revision discards the partial packet. It touches the
-receive write data, address and frame-count logic beside the receive macros,
-about 100 gates and one flop a VC. After a link reset both ends start their
-credits again and the receive manager sends counts for free slots only. A
-slot that holds a pending or written EEP is not free, so the EEP never takes
-a slot that the far end holds credit for, and when every slot of the VC is
-full the EEP waits for the drain to free one.
+The ECO revision changes one function of the block. A link reset ends the
+open packet of each receive VC with an EEP, which is written into the VC's
+receive buffer behind the packet's committed words, where the base
+revision discards those words (sections 2.2 and 9.2). The EEP reaches the
+model as the end of the cut packet, so the next packet on the VC no longer
+merges with it. The revision is a functional ECO on the frozen layout of
+the base revision and is signed off as level ``carme_lsa_eco``. Every
+other rule of this specification holds for both revisions.
 
-Register names survive synthesis, and a hard placement blockage reserves
-space beside the receive write logic and the FCT logic, which the ECO script
-removes. The clock leaves there have spare fanout, and the scan stitch can
-take new flops into existing chains.
+15.1 Packet end on link reset
+-----------------------------
+
+A receive VC has an open packet when at least one word has been committed
+to its buffer since its last committed packet end, as the start record of
+section 9.2 shows. Words of that packet that the drain has already passed
+to the model count, so an open packet can lie wholly at the model.
+
+In the cycle of a link reset, which is every entry into REQUEST (section
+5), the receive manager keeps the committed words of every VC and frees the
+slot of the frame being written. It marks each VC that has an open packet
+as owing an EEP. The EEP is a buffer word of its own, written at word 0 of
+the VC's next slot, and that slot is committed as a frame of one word. Its
+side bit is 1, and bits [7:0] hold the types EEP, FILL, FILL and FILL (FE
+hexadecimal, section 9.1). No N-char of the word is data, so bits [31:8]
+are not written and keep the value of the last word written on the port.
+The drain and the model side never use them.
+
+The drain takes the EEP's slot like any committed slot. It delivers the EEP
+in the VC's word order, after every word of the cut packet that was
+committed before the link reset and before the words of any later frame,
+and only while the VC's bit of model_out_ready is high. The model side
+turns it into a model word whose N-char 0 is EEP (01 with bit 8 set) and
+whose N-chars 1 to 3 are FILL. The payload therefore receives the cut
+packet as the words committed before the link reset, ended by that word.
+The words of the frame cut by the reset, and the rest of the packet that
+the far end marks with the continuation flag (section 5.1), are never
+delivered.
+
+No frame word is written outside RUN, so the EEPs of all VCs are written in
+the cycles right after the link reset, one VC a cycle in VC order, while
+the link is still in REQUEST. The cycles are given below for a link reset
+in cycle t.
+
+.. table:: EEPs after a link reset in cycle t
+
+   ===========  =============================================================
+   Cycle        Event
+   ===========  =============================================================
+   t            frame being written freed, open packets marked, FCT counts
+                cleared
+   t+1          lowest marked VC granted, port-0 registers loaded with the
+                EEP word and its address, slot committed with its last
+                index at 0
+   t+2          EEP written into the macro and the side array, next marked
+                VC granted, first read of the EEP possible
+   t+k          EEP of the k-th marked VC granted, k at most NUM_VC
+   t+512 on     RUN entered at the earliest (hold-off, section 5), F of each
+                VC loaded with its free slots
+   ===========  =============================================================
+
+15.2 Credits after the restart
+------------------------------
+
+A slot that holds an EEP is not free, and neither is a slot that the drain
+has freed for a waiting EEP. When the link enters RUN, F of each VC is its
+number of free slots (section 7), so the credits that the far end holds
+after the restart equal the free slots and never cover an EEP. From then
+on, each slot that the drain frees raises F by one, the EEP's own slot
+included, except the slot that a waiting EEP takes (section 15.3). Once the
+payload has taken every word, each VC is back at four free slots and the
+far end at four credits.
+
+The table below gives the count F of one VC at RUN for typical states at
+the link reset, when the drain frees no slot of the VC before RUN.
+
+.. table:: Credits of one VC after a link reset
+
+   ================================  ===========  ========  ===============================
+   State at the link reset           Committed    F at RUN  F as the drain frees slots
+                                     with EEP
+   ================================  ===========  ========  ===============================
+   no open packet, 2 slots           2            2         3, 4
+   committed
+   open packet wholly at the model,  1            3         4 once the EEP is drained
+   buffer empty
+   open packet in 2 committed slots  3            1         2, 3, 4
+   open packet, 4 slots committed    4, EEP       0         0 at the first freed slot,
+                                     waiting                which the EEP takes, then
+                                                            1, 2, 3, 4
+   ================================  ===========  ========  ===============================
+
+15.3 Special cases
+------------------
+
+The outcome of each case in which a link reset meets other activity on a
+receive VC is given below. A far end's core reset reaches the block as link
+initialisation and has the same outcomes. So does the return to REQUEST
+after 4096 cycles in ACKNOWLEDGE, which counts as a second link reset.
+
+.. table:: Link reset cases, ECO revision
+
+   ===============================  ==========================================================
+   Case                             Outcome
+   ===============================  ==========================================================
+   Open packet and a free slot      The EEP is written within NUM_VC cycles of the link reset
+   (normal case)                    (section 15.1). F at RUN leaves out its slot.
+   No open packet on the VC         No EEP is written, and the buffer and its counts are as in
+                                    the base revision. A frame cut by the reset that began a
+                                    packet is discarded, and the far end sends it again whole.
+   Every slot of the VC committed   The EEP waits for a slot. The next slot that the drain
+                                    frees goes to the EEP, so the free count and F stay as
+                                    they are and no FCT count is sent for it. From the next
+                                    cycle the drain holds the VC until the EEP is written,
+                                    in the first cycle in which port 0 carries no frame word
+                                    and no commit and no lower VC's EEP is ready. While the
+                                    payload takes no word of the VC, the EEP keeps waiting
+                                    and the far end holds no credit for the VC.
+   Link reset while a word of the   The word in the link-reset cycle is not written, and the
+   VC is being written              frame is discarded and its slot freed, as in the base
+                                    revision. If the frame continued an open packet, the EEP
+                                    is written at word 0 of that same slot, two clock edges
+                                    after the frame's last write at the earliest. The slot's
+                                    last index becomes 0, so the older words in it are never
+                                    read. If the frame began a packet, no EEP is written.
+   Link reset while the drain       The drain goes on and discards nothing. It holds the VC
+   reads the VC's open packet       from the cycle after the reset until the VC's EEP is
+                                    written, at most NUM_VC cycles, and then delivers the
+                                    rest of the packet and the EEP.
+   Two link resets in a row         A cut packet gets exactly one EEP. The first link reset
+                                    marks the VC and clears its open-packet record, so the
+                                    second finds no open packet. A mark that is still
+                                    waiting is kept and its EEP written once. No EEP is
+                                    granted in a link-reset cycle.
+   Link reset and core reset        A core reset clears the marks with the rest of the
+                                    buffer state, and the link restart at its end finds no
+                                    open packet. The EEPs that the model side sends after a
+                                    core reset end the packets open at model_out (section
+                                    10.3), so the payload receives one EEP for each cut
+                                    packet. A link-reset write is refused while the core is
+                                    in reset (section 11).
+   Link reset and model reset       The EEP is written whatever the state of the model side.
+                                    A model reset before or after the link reset sets the
+                                    drain discarding each packet that was open at the model
+                                    up to its end, which may now be the EEP. The payload
+                                    then receives no word of the cut packet after its reset,
+                                    and no EEP without an open packet. The drain's discard
+                                    and open-packet records are kept through link
+                                    initialisation for this reason (section 10.3).
+   ===============================  ==========================================================
 
 16. Verification
 ================
