@@ -153,7 +153,7 @@ continuation after a link initialisation (section 5.1). No side waits for
 the end of a packet whose end may have been lost with a reset, and link
 initialisation clears the drain's discard and open-packet records. In the
 ECO revision link initialisation keeps these records, because every cut
-packet then has an end in the buffer (section 15.3).
+packet then has an end in the buffer (section 15.4.3).
 
 In this revision a link initialisation ends no packet with an EEP: the
 receiver discards the buffered words of each open packet, and the words
@@ -970,6 +970,211 @@ after 4096 cycles in ACKNOWLEDGE, which counts as a second link reset.
                                     and open-packet records are kept through link
                                     initialisation for this reason (section 10.3).
    ===============================  ==========================================================
+
+15.4 Implementation
+-------------------
+
+The change lies in the receive manager (``rx_buffers``), with two small
+changes in the drain (``rx_drain``). The ports of both modules, of
+``vc_buffers`` and of the block stay as they are. The registers and signals
+that change are listed below, with u_vc_buffers.u_rx_buffers and
+u_vc_buffers.u_rx_drain as the instance paths.
+
+.. table:: Registers and signals of the ECO revision
+
+   ==========  ==========================  =====================================================
+   Module      Register or signal          Change
+   ==========  ==========================  =====================================================
+   rx_buffers  eep_pending[v], new         one flop a VC, reset to 0 by the core reset, set in a
+                                           link-reset cycle when start_at_write[v] is 0, cleared
+                                           when the VC's EEP is granted
+   rx_buffers  committed, last_index       no longer rewritten at a link reset, and the EEP
+                                           grant is a second commit source, with last index 0
+   rx_buffers  free_count                  counts drain_credit in place of drain_done, and one
+                                           less at an EEP grant that takes a free slot
+   rx_buffers  fct, fct_bump               count drain_credit in place of drain_done
+   rx_buffers  wr_en, wr_addr,             load the EEP word and its address at an EEP grant,
+               wr_data[32], wr_data[7:0]   while wr_data[31:8] still load on frame words only
+   rx_buffers  slot_ready                  low while the VC's EEP is ready
+   rx_buffers  drain_drop                  constant 0, since no word is discarded
+   rx_drain    discard, packet_open        no longer cleared at link initialisation
+   rx_drain    restart_q, restart_qq       removed, their scan links bridged
+   rx_drain    index                       loses the drop term
+   ==========  ==========================  =====================================================
+
+The new logic uses the signals below, all of them combinational within
+``rx_buffers``. word_event and commit_event are the base revision's frame
+word and commit of the write stream, both already low in a link-reset
+cycle.
+
+.. table:: Signals of the EEP logic
+
+   ==================  =================================================================
+   Signal              Definition
+   ==================  =================================================================
+   eep_waiting[v]      eep_pending[v] and committed[v] = 4 (committed[v][2])
+   eep_ready[v]        eep_pending[v] and committed[v] below 4
+   port_idle           no word_event, no commit_event and no link_restart
+   eep_grant[v]        port_idle and eep_ready[v], with no eep_ready below v
+   eep_write           port_idle and any eep_ready
+   eep_vc, eep_slot    the granted VC, and head_slot + committed[1:0] of that VC
+   drain_credit[v]     drain_done[v] and not eep_waiting[v]
+   ==================  =================================================================
+
+15.4.1 Counts
+~~~~~~~~~~~~~
+
+Each VC's counts change as given below. Events on different VCs in one
+cycle add up as in the base revision. An EEP grant never meets a drain of
+its own VC, which the hold keeps off. It never meets a frame of its own VC
+either, because no frame is accepted outside RUN, and a waiting or held
+EEP leaves its VC without a free slot.
+
+.. table:: Count updates of VC v
+
+   =============================  =========  ==========  ==========  ==============================
+   Event                          committed  free_count  F           Other
+   =============================  =========  ==========  ==========  ==============================
+   drain_done, not waiting        -1         +1          +1          head_slot +1, as before
+   drain_done, waiting            -1         unchanged   unchanged   head_slot +1, freed slot held
+                                                                     for the EEP
+   eep_grant, free_count above 0  +1         -1          unchanged   last_index of slot eep_slot
+                                                                     set to 0, eep_pending cleared
+   eep_grant, free_count at 0     +1         unchanged   unchanged   the same, in the held slot
+   link_restart                   unchanged  4 minus     0           start_at_write set,
+                                             committed               eep_pending set as above
+   link_run_start                 unchanged  unchanged   free_count  as before
+   =============================  =========  ==========  ==========  ==============================
+
+The free count leaves out a held slot but, in the normal case, still counts
+the slot that a marked EEP is about to take. That slot leaves the count at
+the grant, at most NUM_VC cycles after the link reset, which is long before
+RUN loads F. A second link reset while a slot is held sets the free
+count to 4 minus committed, which counts the held slot again, and the grant
+then takes it from the count. The counts come out the same either way.
+
+The drain holds a VC while its EEP is ready. A held slot sits at head_slot
++ committed, where the next frame would also open, and a drained slot of
+the same VC would raise F and let the far end send that frame before the
+EEP is written. The hold keeps the VC's free count and F still until the
+grant, which takes at most NUM_VC cycles after a link reset, and in RUN
+waits for idle cycles of port 0 (section 15.4.2).
+
+15.4.2 Write port
+~~~~~~~~~~~~~~~~~
+
+A frame word always wins port 0, since the lane cannot be stalled. The EEP
+takes a cycle in which port_idle is high. That holds in every cycle
+outside RUN, and in RUN in at least one cycle of every 16, in which the
+lane delivers no word, and at each SOF, EOF and token. Among the ready VCs the lowest is granted. A VC
+has at most one EEP for each link reset, so none is starved. The grant
+loads the port-0 registers as follows.
+
+.. table:: Port-0 registers at an EEP grant
+
+   ==============  =====================================================
+   Register        Value
+   ==============  =====================================================
+   wr_en[m]        1 for m = eep_vc[3:1], 0 for the other macros
+   wr_addr         eep_vc[0], eep_slot, word 0
+   wr_data[32]     1
+   wr_data[7:0]    FE (EEP, FILL, FILL, FILL)
+   wr_data[31:8]   unchanged
+   ==============  =====================================================
+
+The multiplexers select on word_event, so the frame path gains one
+multiplexer level in front of the port-0 registers, and the EEP side comes
+from registers through the grant. The paths from those registers to the
+macro pins are unchanged. The EEP reaches the macro one clock edge after
+the drain's last read of a held slot at the earliest, so a slot is still
+never written and read on the same edge.
+
+15.4.3 Drain
+~~~~~~~~~~~~
+
+In the base revision the drain clears its discard and open-packet records
+two cycles after link initialisation, because the discard on link reset can
+remove the end that a record waits for. In the ECO revision every word
+committed after a packet end is followed by an end in the buffer, the
+original one or the EEP, so the records are kept. restart_q and restart_qq
+then drive nothing and are removed. drain_drop is always 0, so the drop
+term of the drain's read indices goes too.
+
+15.4.4 Size
+~~~~~~~~~~~
+
+The cells below are counted by hand from this plan at NUM_VC = 10, in
+sky130_fd_sc_hd cells of two to four inputs, and are estimates until the
+patched RTL is synthesized.
+
+.. table:: Estimated size of the change
+
+   ==========================================================  =====  =====
+   Logic                                                       Cells  Flops
+   ==========================================================  =====  =====
+   eep_pending next state                                      10     10
+   eep_waiting, eep_ready and the drain hold on slot_ready     20
+   drain_credit into free_count, fct and fct_bump              10
+   port_idle and the grant                                     18
+   commit and take terms into committed, free_count and the    20
+   last_index enables
+   eep_slot from the granted VC's head_slot and committed      20
+   last_index data and slot select                             8
+   port-0 enables, address, side bit and types                 25
+   Total added                                                 131    10
+   Removed: link-reset discard, drain_drop, drain record       200    2
+   clear (approximate)
+   ==========================================================  =====  =====
+
+The requirements give about 100 gates and 8 flops for 8 VCs. At 10 VCs the
+flops are one a VC as planned, and the cells are about 30% above that
+figure. About 60 of the added cells are per VC, and the rest is the
+write-port multiplexing, the grant and the slot selection. The added
+area is about 1,100 um2 (130 cells of about 6 um2 and 10 scan flops with
+reset of 31.3 um2).
+
+15.4.5 Layout
+~~~~~~~~~~~~~
+
+The ECO runs on the frozen base database. Macro placement, pins, the power
+grid and the clock tree stay as they are, and at most 300 existing cells
+may move. The two hard blockages of 40 x 40 um in street A/B (section
+13.4), 3,200 um2 in all, are removed by the ECO script and take the new
+cells at about a third of their area. The write-port multiplexing, the
+grant and eep_slot go into the one below RX2, beside the port-0 registers.
+The marks, the waiting and ready terms and the gating of the FCT counts go
+into the one above REPLAY, beside the FCT counts. The blockages hold no
+cell of the base layout, so the new cells displace none. The ECO run
+reports the cells that detailed placement and repair move around them.
+
+Each new flop is a scan flop with asynchronous reset on the core reset
+tree. It joins the clock leaf of the committed flops of its VC, or the
+nearest leaf with spare fanout whose cluster stays within 60 um (section
+14), and is stitched into the scan chain that passes nearest to it. The
+ECO's [frozen] table lists the ten flops as expected additions to the clock
+tree and the chains, and the two removed flops as expected removals.
+
+drain_done reaches the FCT counts, the worst setup endpoint after repair on
+global routes (run record r04, u_vc_buffers.u_rx_buffers.fct[50]).
+drain_credit adds one gate to that path, with its other input from
+registers. The ECO must hold setup at the slow corner there and at the
+port-0 registers.
+
+Register names survive synthesis, so the ECO copies fan-in cones by
+register name. These registers keep their names:
+
+- in u_vc_buffers.u_rx_buffers: head_slot, committed, free_count,
+  last_index, fct, fct_bump, start_slot, start_index, start_at_write,
+  frame_open, frame_vc, frame_slot, frame_count, frame_end,
+  frame_end_index, wr_en, wr_addr and wr_data;
+- in u_vc_buffers.u_rx_drain: index, discard, packet_open, current,
+  issue_q, issue_vc_q, macro_q, capture_q, room, rd_en and rd_addr.
+
+Of these, the cones of committed, free_count, last_index, fct, fct_bump,
+wr_en, wr_addr, wr_data[32], wr_data[7:0], discard, packet_open and index
+change. The hold enters the drain only through slot_ready, so one gate a
+VC is inserted on that term, and the drain's selection cells stay in
+place. eep_pending[0] to eep_pending[9] are the only new registers.
 
 16. Verification
 ================
