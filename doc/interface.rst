@@ -205,8 +205,101 @@ is given below.
                                                whole from its transmit slot once the link runs; frames in the
                                                replay buffer are dropped.
    A link reset and a partial packet in a      The buffered words of the open packet are discarded; words
-   receive buffer                              already delivered to the model are not recalled.
+   receive buffer                              already delivered to the model are not recalled. The ECO
+                                               revision keeps the words and ends the packet with an EEP
+                                               (section 4).
    A model word whose VC readiness falls in    The word transfers: readiness is registered, and a fall takes
    the same cycle                              effect in the next cycle.
    A ring frame while the core is in reset     The frame returns with done and error set and is not executed.
    ==========================================  ===============================================================
+
+4. ECO revision
+===============
+
+The ECO revision ends the open packet of each receive VC with an EEP when
+the link is reset, where the base revision discards the packet's buffered
+words. The ports, the registers and every other rule in this description
+are the same in both revisions. A link reset here means every entry into
+link initialisation: a write of LINK_CTRL, an INIT request received in RUN
+(which includes the far end's core reset), and the return to REQUEST after
+4096 cycles in ACKNOWLEDGE. The protocol and the implementation are given in
+the specification, section 15.
+
+4.1 Model port
+--------------
+
+A VC has an open packet at a link reset when a frame that the block
+accepted before the link reset holds a word of the packet, and no accepted
+frame holds its end. For each such VC, model_out delivers one EEP word
+that ends the packet. N-char 0 of that word is EEP (01 with bit 8 set), and
+N-chars 1 to 3 are FILL (02 with bit 8 set).
+
+The payload receives every word of the cut packet from frames that the
+block accepted before the link reset, then the EEP word, and then the first
+word of the next packet on the VC. No later word of the cut packet is
+delivered. Words of other VCs may be delivered between them, as for any
+packet. The EEP word obeys
+model_out_ready like any other word and is one of the at most 15 words that
+can follow a falling bit. A VC without an open packet at the link reset
+receives no EEP word.
+
+4.2 Lane side
+-------------
+
+After a link reset the block clears its FCT counts and, on entering RUN,
+sends for each VC an FCT whose count is the VC's number of free receive
+slots (specification, section 7). A slot that holds an EEP, or is held for
+one, is not free. The far end's credit for each VC after the restart is
+therefore 4 minus the slots that hold a committed frame or an EEP, or are
+held for an EEP. Each later FCT raises the count by one for each slot that
+the block frees, except the first slot freed on a VC whose four slots were
+all committed at the link reset, which takes the EEP. Once the payload has
+taken every word of a VC, the far end holds four credits for it.
+
+Frames, ACKs, NACKs and tokens on the lane are otherwise the same as in the
+base revision. A frame on a VC is never refused for want of a slot while
+the far end holds credit for that VC.
+
+4.3 Cases
+---------
+
+The outcome of each case in which a link reset meets other activity is
+given below, as seen at the ports.
+
+.. table:: Link reset outcomes, ECO revision
+
+   ==========================================  ===============================================================
+   Case                                        Outcome
+   ==========================================  ===============================================================
+   Open packet on a VC with a free slot        One EEP word ends the packet at model_out. The VC's first FCT
+   (normal case)                               after the restart counts the free slots without the EEP's.
+   No open packet on the VC                    No EEP word on that VC. The first FCT counts the free slots.
+   All four slots of the VC committed          The EEP word follows the words of the four slots. The first
+                                               slot freed raises no count, so the first FCT after the restart
+                                               counts only the slots freed after it, 0 if none was freed
+                                               before RUN.
+   A frame of the VC being received at the     The frame is discarded and not acknowledged. The EEP word
+   link reset                                  follows the last word of the frames accepted before it, if
+                                               they left a packet open.
+   Words of the open packet still on their     They are delivered, followed by the EEP word.
+   way to model_out at the link reset
+   Two link resets in a row                    Each cut packet gets one EEP word. A packet that begins after
+                                               the first link reset and is cut by the second gets its own.
+   A link reset and a core reset               A core reset ends each packet open at model_out with the EEP
+                                               word of the specification, section 10.3. The link restart at
+                                               the end of the core reset sends no further EEP word, so each cut
+                                               packet ends with one.
+   A link reset and a model reset              Words of a packet that the model reset cut are discarded up to
+                                               and including its end, which may be the EEP word, so the
+                                               payload receives neither part of the cut packet after its
+                                               reset nor an EEP word outside a packet.
+   ==========================================  ===============================================================
+
+4.4 Registers
+-------------
+
+VC_STAT[6:4] counts the free receive slots as defined in section 4.2. For
+at most NUM_VC core cycles after a link reset, it still counts the slot
+that a VC's EEP is about to take. This lies well inside link
+initialisation, before the block forms the counts that it sends on
+entering RUN.
