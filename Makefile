@@ -405,6 +405,53 @@ floorplan-check-routed: $(FLOW_DIR)/routed.odb
 	PLACED_DEF=$(FLOW_DIR)/routed.def openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------------
+
+# The ECO level builds from a copy of rtl/, tb/, model/ and design.json with
+# the patches of eco/ applied in name order. The copy is made again from
+# scratch on every call, and a patch that does not apply stops the target.
+ECO_DIR     ?= $(BUILD_DIR)/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TEST    ?= workload
+
+# Design or bench files of the copy, in the order of its design.json
+eco_list = $$(python3 -c 'import json; d = json.load(open("$(ECO_SRC)/design.json")); print(" ".join("$(ECO_SRC)/" + f for f in $(1)))')
+
+.PHONY: eco-src eco-synth eco-unit-synth eco-bench eco-four-state
+
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	for file in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --batch --forward --no-backup-if-mismatch --reject-file=- -i $(CURDIR)/$$file || exit 1; \
+	done
+
+eco-synth: eco-src
+	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO_DIR)/flow SYNTH_DIR=$(ECO_DIR)/flow/synth \
+	  STAMP_DIR=$(ECO_DIR)/flow/stamps RTL_FILES="$(call eco_list,d["files"])"
+
+# The EEP logic alone, for its cell count
+eco-unit-synth: eco-src
+	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO_DIR)/unit SYNTH_DIR=$(ECO_DIR)/unit/synth \
+	  STAMP_DIR=$(ECO_DIR)/unit/stamps DESIGN_TOP=rx_eep SDC_FILE=constraints/rx_eep.sdc \
+	  RTL_FILES="$(ECO_SRC)/rtl/carme_pkg.sv $(ECO_SRC)/rtl/rx_eep.sv"
+
+# One bench run on the patched RTL (ECO_TEST names it)
+eco-bench: eco-src
+	mkdir -p $(ECO_DIR)/bench
+	$(RUN_BENCH_SIM) $(ECO_SRC)/$(SRAM_MODEL) $(call eco_list,d["files"]) $(call eco_list,d["bench"]["files"]) \
+	  +test=$(ECO_TEST) > $(ECO_DIR)/bench/$(ECO_TEST).log 2>&1; \
+	grep -E '^(BENCH|FIGURE)' $(ECO_DIR)/bench/$(ECO_TEST).log; \
+	grep -q '^BENCH PASS' $(ECO_DIR)/bench/$(ECO_TEST).log
+
+eco-four-state: eco-src
+	$(MAKE) --no-print-directory four-state FOUR_STATE_DIR=$(ECO_DIR)/four_state \
+	  DESIGN_FILES="$(call eco_list,d["files"])"
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
