@@ -860,9 +860,9 @@ the far end marks with the continuation flag (section 5.1), are never
 delivered.
 
 No frame word is written outside RUN, so the EEPs of all VCs are written in
-the cycles right after the link reset, one VC a cycle in VC order, while
-the link is still in REQUEST. The cycles are given below for a link reset
-in cycle t.
+the cycles right after the link reset, one VC every second cycle in VC
+order, while the link is still in REQUEST. The cycles are given below for a
+link reset in cycle t.
 
 .. table:: EEPs after a link reset in cycle t
 
@@ -871,12 +871,13 @@ in cycle t.
    ===========  =============================================================
    t            frame being written freed, open packets marked, FCT counts
                 cleared
-   t+1          lowest marked VC granted, port-0 registers loaded with the
-                EEP word and its address, slot committed with its last
-                index at 0
-   t+2          EEP written into the macro and the side array, next marked
-                VC granted, first read of the EEP possible
-   t+k          EEP of the k-th marked VC granted, k at most NUM_VC
+   t+1          lowest marked VC selected, frame registers loaded with its
+                EEP frame of one word
+   t+2          EEP slot committed with its last index at 0, port-0
+                registers loaded with the EEP word and its address
+   t+3          EEP written into the macro and the side array, next marked
+                VC selected, first read of the EEP possible
+   t+2k         EEP of the k-th marked VC committed, k at most NUM_VC
    t+512 on     RUN entered at the earliest (hold-off, section 5), F of each
                 VC loaded with its free slots
    ===========  =============================================================
@@ -925,35 +926,40 @@ after 4096 cycles in ACKNOWLEDGE, which counts as a second link reset.
    ===============================  ==========================================================
    Case                             Outcome
    ===============================  ==========================================================
-   Open packet and a free slot      The EEP is written within NUM_VC cycles of the link reset
-   (normal case)                    (section 15.1). F at RUN leaves out its slot.
+   Open packet and a free slot      The EEP is written within 2 x NUM_VC + 1 cycles of the
+   (normal case)                    link reset (section 15.1). F at RUN leaves out its slot.
    No open packet on the VC         No EEP is written, and the buffer and its counts are as in
                                     the base revision. A frame cut by the reset that began a
-                                    packet is discarded, and the far end sends it again whole.
+                                    packet is discarded. The far end sends it again whole if
+                                    it had not finished sending it when it entered link
+                                    initialisation. Otherwise the frame has left its replay
+                                    buffer, the far end marks its next frame on the VC with
+                                    the continuation flag, and no word of the packet is
+                                    delivered (section 5.1).
    Every slot of the VC committed   The EEP waits for a slot. The next slot that the drain
                                     frees goes to the EEP, so the free count and F stay as
                                     they are and no FCT count is sent for it. From the next
-                                    cycle the drain holds the VC until the EEP is written,
-                                    in the first cycle in which port 0 carries no frame word
-                                    and no commit and no lower VC's EEP is ready. While the
-                                    payload takes no word of the VC, the EEP keeps waiting
-                                    and the far end holds no credit for the VC.
+                                    cycle the drain holds the VC until the EEP is committed,
+                                    which in RUN waits at most for the commit or abort of the
+                                    frame being received (section 15.4.1). While the payload
+                                    takes no word of the VC, the EEP keeps waiting and the far
+                                    end holds no credit for the VC.
    Link reset while a word of the   The word in the link-reset cycle is not written, and the
    VC is being written              frame is discarded and its slot freed, as in the base
                                     revision. If the frame continued an open packet, the EEP
-                                    is written at word 0 of that same slot, two clock edges
+                                    is written at word 0 of that same slot, three clock edges
                                     after the frame's last write at the earliest. The slot's
                                     last index becomes 0, so the older words in it are never
                                     read. If the frame began a packet, no EEP is written.
    Link reset while the drain       The drain goes on and discards nothing. It holds the VC
    reads the VC's open packet       from the cycle after the reset until the VC's EEP is
-                                    written, at most NUM_VC cycles, and then delivers the
-                                    rest of the packet and the EEP.
+                                    committed, at most 2 x NUM_VC cycles, and then delivers
+                                    the rest of the packet and the EEP.
    Two link resets in a row         A cut packet gets exactly one EEP. The first link reset
                                     marks the VC and clears its open-packet record, so the
                                     second finds no open packet. A mark that is still
-                                    waiting is kept and its EEP written once. No EEP is
-                                    granted in a link-reset cycle.
+                                    waiting is kept and its EEP written once. An EEP whose
+                                    commit falls in a link-reset cycle is committed again.
    Link reset and core reset        A core reset clears the marks with the rest of the
                                     buffer state, and the link restart at its end finds no
                                     open packet. The EEPs that the model side sends after a
@@ -974,38 +980,52 @@ after 4096 cycles in ACKNOWLEDGE, which counts as a second link reset.
 15.4 Implementation
 -------------------
 
-The change lies in the receive manager (``rx_buffers``), with two small
-changes in the drain (``rx_drain``). The ports of both modules, of
-``vc_buffers`` and of the block stay as they are. The registers and signals
-that change are listed below, with u_vc_buffers.u_rx_buffers and
-u_vc_buffers.u_rx_drain as the instance paths.
+The change lies in the receive manager (``rx_buffers``) and in the drain
+(``rx_drain``). Its new logic is one module, ``rx_eep``, instantiated in
+the receive manager as u_vc_buffers.u_rx_buffers.u_eep. The module is
+built for a netlist edit of the frozen layout. Its inputs are the outputs
+of named registers and the next-state values of the registers that it
+loads, and its outputs are those registers' inputs. Where a register's
+next state must still pass through, as for a frame word, the module takes
+it and returns it through a multiplexer. The EEP is committed through the
+manager's own commit logic, as a frame of one word, so the slot counts,
+the last index and the open-packet record need no logic of their own. The
+ports of ``vc_buffers`` and of the block stay as they are.
+
+The registers and signals that change are listed below, with
+u_vc_buffers.u_rx_buffers and u_vc_buffers.u_rx_drain as the instance
+paths.
 
 .. table:: Registers and signals of the ECO revision
 
-   ==========  ==========================  =====================================================
-   Module      Register or signal          Change
-   ==========  ==========================  =====================================================
-   rx_buffers  eep_pending[v], new         one flop a VC, reset to 0 by the core reset, set in a
-                                           link-reset cycle when start_at_write[v] is 0, cleared
-                                           when the VC's EEP is granted
-   rx_buffers  committed, last_index       no longer rewritten at a link reset, and the EEP
-                                           grant is a second commit source, with last index 0
-   rx_buffers  free_count                  counts drain_credit in place of drain_done, and one
-                                           less at an EEP grant that takes a free slot
-   rx_buffers  fct, fct_bump               count drain_credit in place of drain_done
-   rx_buffers  wr_en, wr_addr,             load the EEP word and its address at an EEP grant,
-               wr_data[32], wr_data[7:0]   while wr_data[31:8] still load on frame words only
-   rx_buffers  slot_ready                  low while the VC's EEP is ready
-   rx_buffers  drain_drop                  constant 0, since no word is discarded
-   rx_drain    discard, packet_open        no longer cleared at link initialisation
-   rx_drain    restart_q, restart_qq       removed, their scan links bridged
-   rx_drain    index                       loses the drop term
-   ==========  ==========================  =====================================================
+   ==========  ============================  ===================================================
+   Module      Register or signal            Change
+   ==========  ============================  ===================================================
+   rx_eep      eep_pending[v], new           one flop a VC, reset to 0 by the core reset, set in
+                                             a link-reset cycle when start_at_write[v] is 0,
+                                             cleared when the VC's EEP is committed
+   rx_eep      eep_commit, new               one flop, set in the cycle after an EEP frame is
+                                             started, which is the cycle of its commit
+   rx_buffers  frame_open, frame_vc,         loaded with a frame of one word with its end at
+               frame_slot, frame_count,      word 0 when an EEP frame is started
+               frame_end, frame_end_index
+   rx_buffers  commit_event                  also raised by eep_commit
+   rx_buffers  wr_en, wr_addr, wr_data[32],  load the EEP word and its address at eep_commit,
+               wr_data[7:0]                  while wr_data[31:8] still load on frame words only
+   rx_buffers  free_count                    set to 3 minus committed at the EEP's commit, and
+                                             held at 0 while the VC's EEP waits
+   rx_buffers  fct bit 0 of each VC          held at 0 while the VC owes its EEP
+   rx_buffers  start_slot, start_index       removed with the link-reset discard
+   rx_buffers  drain_drop, drain_index       removed (ports of rx_buffers and rx_drain)
+   rx_drain    out_ready                     low while the VC's EEP is ready (drain hold)
+   rx_drain    discard, packet_open          no longer cleared at link initialisation
+   rx_drain    restart_q, restart_qq         removed
+   rx_drain    index                         loses the drop term
+   ==========  ============================  ===================================================
 
-The new logic uses the signals below, all of them combinational within
-``rx_buffers``. word_event and commit_event are the base revision's frame
-word and commit of the write stream, both already low in a link-reset
-cycle.
+The EEP logic uses the signals below, all of them within ``rx_eep``.
+frame_open_next is the manager's next state of frame_open, which is 0 when
+no received frame will be open in the next cycle.
 
 .. table:: Signals of the EEP logic
 
@@ -1014,87 +1034,118 @@ cycle.
    ==================  =================================================================
    eep_waiting[v]      eep_pending[v] and committed[v] = 4 (committed[v][2])
    eep_ready[v]        eep_pending[v] and committed[v] below 4
-   port_idle           no word_event, no commit_event and no link_restart
-   eep_grant[v]        port_idle and eep_ready[v], with no eep_ready below v
-   eep_write           port_idle and any eep_ready
-   eep_vc, eep_slot    the granted VC, and head_slot + committed[1:0] of that VC
-   drain_credit[v]     drain_done[v] and not eep_waiting[v]
+   eep_first           the lowest VC with eep_ready, one-hot
+   eep_start           eep_ready for some VC, frame_open_next at 0 and eep_commit at 0
+   eep_vc, eep_slot    the VC of eep_first, and its head_slot + committed[1:0]
+   eep_done[v]         eep_commit, frame_vc = v and no link_restart
    ==================  =================================================================
 
-15.4.1 Counts
-~~~~~~~~~~~~~
+15.4.1 EEP frame
+~~~~~~~~~~~~~~~~
 
-Each VC's counts change as given below. Events on different VCs in one
-cycle add up as in the base revision. An EEP grant never meets a drain of
-its own VC, which the hold keeps off. It never meets a frame of its own VC
-either, because no frame is accepted outside RUN, and a waiting or held
-EEP leaves its VC without a free slot.
+In the cycle of eep_start the frame registers take the values below in
+place of their next state, and eep_commit is set. In the next cycle
+eep_commit raises the manager's commit, which finds a frame of one word
+with its end at word 0. It adds the slot to committed, sets the slot's last
+index to 0 and sets start_at_write, so the packet is closed. In the same
+cycle eep_commit loads the port-0 registers with the EEP word, and
+eep_done clears the VC's mark.
 
-.. table:: Count updates of VC v
+.. table:: Frame registers at eep_start
 
-   =============================  =========  ==========  ==========  ==============================
-   Event                          committed  free_count  F           Other
-   =============================  =========  ==========  ==========  ==============================
-   drain_done, not waiting        -1         +1          +1          head_slot +1, as before
-   drain_done, waiting            -1         unchanged   unchanged   head_slot +1, freed slot held
-                                                                     for the EEP
-   eep_grant, free_count above 0  +1         -1          unchanged   last_index of slot eep_slot
-                                                                     set to 0, eep_pending cleared
-   eep_grant, free_count at 0     +1         unchanged   unchanged   the same, in the held slot
-   link_restart                   unchanged  4 minus     0           start_at_write set,
-                                             committed               eep_pending set as above
-   link_run_start                 unchanged  unchanged   free_count  as before
-   =============================  =========  ==========  ==========  ==============================
+   ================  ==================
+   Register          Value
+   ================  ==================
+   frame_open        1
+   frame_vc          eep_vc
+   frame_slot        eep_slot
+   frame_count       1
+   frame_end         1
+   frame_end_index   0
+   ================  ==================
 
-The free count leaves out a held slot but, in the normal case, still counts
-the slot that a marked EEP is about to take. That slot leaves the count at
-the grant, at most NUM_VC cycles after the link reset, which is long before
-RUN loads F. A second link reset while a slot is held sets the free
-count to 4 minus committed, which counts the held slot again, and the grant
-then takes it from the count. The counts come out the same either way.
+The frame registers are free for the EEP when no received frame will be
+open in the next cycle. A frame may open in that cycle, because an open
+loads the frame registers at its end while the commit reads them. Outside
+RUN every cycle after a link reset qualifies. In RUN an EEP frame can start
+at the latest in the cycle that commits or aborts the frame being
+received. No frame of a VC that owes its EEP is accepted, so the frame
+that opens beside an EEP commit is always of another VC. A link reset in
+the cycle of the commit discards the EEP frame as it discards any frame,
+and since eep_done is then 0 the mark stays and the EEP is committed
+again. One EEP frame is started every second cycle at most.
 
-The drain holds a VC while its EEP is ready. A held slot sits at head_slot
-+ committed, where the next frame would also open, and a drained slot of
-the same VC would raise F and let the far end send that frame before the
-EEP is written. The hold keeps the VC's free count and F still until the
-grant, which takes at most NUM_VC cycles after a link reset, and in RUN
-waits for idle cycles of port 0 (section 15.4.2).
+The port-0 registers take the values below at eep_commit. No frame word
+is written in that cycle, because no received frame is open in it.
 
-15.4.2 Write port
-~~~~~~~~~~~~~~~~~
-
-A frame word always wins port 0, since the lane cannot be stalled. The EEP
-takes a cycle in which port_idle is high. That holds in every cycle
-outside RUN, and in RUN in at least one cycle of every 16, in which the
-lane delivers no word, and at each SOF, EOF and token. Among the ready VCs the lowest is granted. A VC
-has at most one EEP for each link reset, so none is starved. The grant
-loads the port-0 registers as follows.
-
-.. table:: Port-0 registers at an EEP grant
+.. table:: Port-0 registers at eep_commit
 
    ==============  =====================================================
    Register        Value
    ==============  =====================================================
-   wr_en[m]        1 for m = eep_vc[3:1], 0 for the other macros
-   wr_addr         eep_vc[0], eep_slot, word 0
+   wr_en[m]        1 for m = frame_vc[3:1], 0 for the other macros
+   wr_addr         frame_vc[0], frame_slot, word 0
    wr_data[32]     1
    wr_data[7:0]    FE (EEP, FILL, FILL, FILL)
    wr_data[31:8]   unchanged
    ==============  =====================================================
 
-The multiplexers select on word_event, so the frame path gains one
-multiplexer level in front of the port-0 registers, and the EEP side comes
-from registers through the grant. The paths from those registers to the
-macro pins are unchanged. The EEP reaches the macro one clock edge after
-the drain's last read of a held slot at the earliest, so a slot is still
-never written and read on the same edge.
+The EEP reaches the macro and the side array at the end of the cycle after
+eep_commit. For a held slot this is at least one clock edge after the
+drain's last read of it, side bit included. The drain issues that read in
+the cycle of its last drain_done of the slot. The side array samples the
+bit at the end of the second cycle after the issue. The EEP can be started
+at the earliest in the cycle after that drain_done, and it then reaches
+the side array one edge after the sample. A slot is therefore never
+written and read on the same edge, in the macro or in the side array.
+
+15.4.2 Counts
+~~~~~~~~~~~~~
+
+Each VC's counts change as given below. Events on different VCs in one
+cycle add up as in the base revision. An EEP commit never meets a drain of
+its own VC, which the hold keeps off, nor a frame of its own VC.
+
+.. table:: Count updates of VC v
+
+   =============================  =========  ==============  ==========  ==============================
+   Event                          committed  free_count      F           Other
+   =============================  =========  ==============  ==========  ==============================
+   drain_done, not waiting        -1         +1              +1          head_slot +1, as before
+   drain_done, waiting            -1         unchanged (0)   unchanged   head_slot +1, freed slot held
+                                                             (0)         for the EEP
+   EEP commit                     +1         3 minus         unchanged   last_index of slot eep_slot
+                                             committed                   set to 0, eep_pending cleared
+   link_restart                   unchanged  4 minus         0           start_at_write set,
+                                             committed                   eep_pending set as above
+   link_run_start                 unchanged  unchanged       free_count  as before
+   =============================  =========  ==============  ==========  ==============================
+
+At an EEP commit the VC holds exactly the slots counted by committed and
+by free_count, apart from a slot held for a waiting EEP, so 3 minus
+committed leaves out the EEP's own slot in both cases. From the link reset
+to the EEP's commit F is 0, and free_count of a waiting VC is 0 as well.
+The drain can therefore raise only bit 0 of each, and ``rx_eep`` masks
+that bit while the EEP is owed (F) or waiting (free_count). The free count
+still counts the slot that a marked EEP is about to take, for at most
+2 x NUM_VC cycles after the link reset, which is long before RUN loads F.
+The EEP's commit falls in RUN only for a waiting EEP, whose slot the free
+count never counted.
 
 15.4.3 Drain
 ~~~~~~~~~~~~
 
+The drain holds a VC while its EEP is ready: ``rx_eep`` clears the VC's
+bit of out_ready as the drain sees it. A held slot sits at head_slot +
+committed, where the next frame would also open, and a drained slot of the
+same VC would raise F and let the far end send that frame before the EEP
+is written. The hold ends with the EEP's commit, at most 2 x NUM_VC cycles
+after a link reset, and in RUN with the first free cycle of the frame
+registers (section 15.4.1).
+
 In the base revision the drain clears its discard and open-packet records
-two cycles after link initialisation, because the discard on link reset can
-remove the end that a record waits for. In the ECO revision every word
+two cycles after link initialisation, because the discard on link reset
+can remove the end that a record waits for. In the ECO revision every word
 committed after a packet end is followed by an end in the buffer, the
 original one or the EEP, so the records are kept. restart_q and restart_qq
 then drive nothing and are removed. drain_drop is always 0, so the drop
@@ -1103,78 +1154,218 @@ term of the drain's read indices goes too.
 15.4.4 Size
 ~~~~~~~~~~~
 
-The cells below are counted by hand from this plan at NUM_VC = 10, in
-sky130_fd_sc_hd cells of two to four inputs, and are estimates until the
-patched RTL is synthesized.
+Synthesis of ``rx_eep`` alone (``make eco-unit-synth``, 12 ns, the
+project's register policy) gives 240 cells and 1,618 um2, of which 11 are
+flops. The cells are listed below by the outputs that they feed, counted
+from that netlist. Cells that feed several groups are counted apart.
 
-.. table:: Estimated size of the change
+.. table:: Cells of rx_eep by function
 
-   ==========================================================  =====  =====
-   Logic                                                       Cells  Flops
-   ==========================================================  =====  =====
-   eep_pending next state                                      10     10
-   eep_waiting, eep_ready and the drain hold on slot_ready     20
-   drain_credit into free_count, fct and fct_bump              10
-   port_idle and the grant                                     18
-   commit and take terms into committed, free_count and the    20
-   last_index enables
-   eep_slot from the granted VC's head_slot and committed      20
-   last_index data and slot select                             8
-   port-0 enables, address, side bit and types                 25
-   Total added                                                 131    10
-   Removed: link-reset discard, drain_drop, drain record       200    2
-   clear (approximate)
-   ==========================================================  =====  =====
+   ====================================================  =====
+   Function                                              Cells
+   ====================================================  =====
+   eep_pending and eep_commit flops                      11
+   marks: next state, frame_vc decode, eep_done          39
+   free_count at the commit and the waiting mask         59
+   selection: eep_first, eep_vc, eep_slot and their      50
+   frame register inputs
+   frame_count, frame_end, frame_end_index, frame_open   15
+   port-0 registers                                      23
+   FCT bit 0 mask and drain hold                         20
+   commit_seen                                           1
+   shared by several groups (eep_ready, eep_start)       22
+   Total                                                 240
+   ====================================================  =====
 
 The requirements give about 100 gates and 8 flops for 8 VCs. At 10 VCs the
-flops are one a VC as planned, and the cells are about 30% above that
-figure. About 60 of the added cells are per VC, and the rest is the
-write-port multiplexing, the grant and the slot selection. The added
-area is about 1,100 um2 (130 cells of about 6 um2 and 10 scan flops with
-reset of 31.3 um2).
+flops are one a VC and one more, and the gates are 229, more than twice
+that figure. The free count and the selection make up half of them. The
+waiting EEP of a full VC costs the free-count mask, the FCT mask, the drain
+hold and the commit in RUN through the frame registers. No cut point of
+the frozen netlist is nearer the changed logic, because only register
+names survive synthesis (section 15.4.5).
 
-15.4.5 Layout
+Synthesis of the whole patched RTL (``make eco-synth``) gives 37,263 cells
+and 9,390 registers, against 37,729 and 9,461 from ``make synth`` of the
+frozen RTL. The registers removed and added are listed below.
+
+.. table:: Registers removed and added by the ECO
+
+   ==============================================  ======  ===============================
+   Register                                        Flops   Reason
+   ==============================================  ======  ===============================
+   u_vc_buffers.u_rx_buffers.start_slot[0:19]      -20     start record, read only by the
+                                                           link-reset discard
+   u_vc_buffers.u_rx_buffers.start_index[0:59]     -60     as start_slot
+   u_vc_buffers.u_rx_drain.restart_q               -1      drain record clear
+   u_vc_buffers.u_rx_drain.restart_qq              -1      drain record clear
+   u_vc_buffers.u_rx_buffers.u_eep.eep_pending     +10     marks
+   [0:9]
+   u_vc_buffers.u_rx_buffers.u_eep.eep_commit      +1      EEP commit
+   ==============================================  ======  ===============================
+
+The clock tree of core_clk therefore loses 82 sinks and gains 11, and the
+scan chains lose 82 flops and gain 11. Each new flop takes the site, the
+clock leaf and the scan position of a removed start_slot flop of the same
+receive manager (eco/points.tcl gives the pairs), so no leaf gains a sink
+and the other 71 removed flops are bridged in their chains.
+
+15.4.5 Netlist edit
+~~~~~~~~~~~~~~~~~~~
+
+The ECO script edits the frozen netlist at registers only, and finds each
+register by its name, which synthesis keeps (the instance is the name
+with a suffix such as $_DFF_PP0_). eco/points.tcl holds the plan below as
+data. The ECO takes the gates of ``rx_eep`` from its synthesis alone
+(section 15.4.4), whose inputs and outputs are not timed and so are built
+for area, and copies no fan-in cone of an existing register.
+
+Each input of ``rx_eep`` listed below takes the net on the Q pin of its
+register.
+
+.. table:: Inputs of rx_eep from register outputs
+
+   ====================  ==============================================
+   rx_eep input          Register (Q pin)
+   ====================  ==============================================
+   link_restart          u_link_tx.u_retry_ctrl.restart_q
+   start_at_write[0:9]   u_vc_buffers.u_rx_buffers.start_at_write[0:9]
+   committed[0:29]       u_vc_buffers.u_rx_buffers.committed[0:29]
+   head_slot[0:19]       u_vc_buffers.u_rx_buffers.head_slot[0:19]
+   frame_vc[0:3]         u_vc_buffers.u_rx_buffers.frame_vc[0:3]
+   frame_slot[0:1]       u_vc_buffers.u_rx_buffers.frame_slot[0:1]
+   ====================  ==============================================
+
+Each register listed below has its D pin cut. The net that drove the D pin
+goes to the ``*_next`` input of ``rx_eep``, and the ``*_d`` output drives
+the D pin. All are in u_vc_buffers.u_rx_buffers.
+
+.. table:: Registers whose D pin rx_eep drives
+
+   ===========================  ===================================  =====
+   Register                     rx_eep input and output              Pins
+   ===========================  ===================================  =====
+   frame_open                   frame_open_next, frame_open_d        1
+   frame_vc[0:3]                frame_vc_next, frame_vc_d            4
+   frame_slot[0:1]              frame_slot_next, frame_slot_d        2
+   frame_count[0:6]             frame_count_next, frame_count_d      7
+   frame_end                    frame_end_next, frame_end_d          1
+   frame_end_index[0:5]         frame_end_index_next,                6
+                                frame_end_index_d
+   wr_en[0:4]                   wr_en_next, wr_en_d                  5
+   wr_addr[0:8]                 wr_addr_next, wr_addr_d              9
+   wr_data[32]                  wr_side_next, wr_side_d              1
+   wr_data[0:7]                 wr_types_next, wr_types_d            8
+   free_count[0:29]             free_next, free_d                    30
+   fct[8v] for v = 0 to 9       fct_low_next[v], fct_low_d[v]        10
+   ===========================  ===================================  =====
+
+At the two registers below, ``rx_eep`` stands between the Q pin and its
+loads. The Q pin gets a new net, which feeds the ``rx_eep`` input and the
+scan-data pin of the next flop in the chain. The old net keeps every other
+load and is driven by the ``rx_eep`` output.
+
+.. table:: Registers whose loads rx_eep takes over
+
+   ===============================================  ==============  ==============
+   Register (Q pin)                                 rx_eep input    rx_eep output
+   ===============================================  ==============  ==============
+   u_rx_framer.u_accept.rxw_commit                  rxw_commit      commit_seen
+   u_vc_buffers.u_model_fifos.u_out_ready_sync      out_ready[0:9]  drain_ready
+   .q[0:9]                                                          [0:9]
+   ===============================================  ==============  ==============
+
+The 82 removed flops of section 15.4.4 leave loads in the frozen netlist.
+Their next-state cones, whose every load is a removed flop, are deleted.
+The other loads of start_slot and start_index lie in the link-reset
+discard, which the frozen netlist folds into the next state of committed,
+free_count, last_index and the drain's index. Those loads are tied to 0,
+and the loads of restart_qq likewise, which takes the record clear out of
+the drain's next state. The discard's select is link_restart and not
+start_at_write[v]. To make it 0 in every state, every load of
+start_at_write[v] in the frozen netlist, the scan-data pin aside, moves to
+an OR of start_at_write[v] and link_restart (10 cells). start_at_write is
+already 1 after a link reset and is read nowhere else in a link-reset
+cycle, so the OR changes no register's next state outside the discard.
+Each register's next state then equals that of the patched RTL, which the
+equivalence check of the ECO level proves register by register. Cells
+left constant by the ties and the OR are swept, and the ECO run reports
+how many of the discard's cells it could remove.
+
+15.4.6 Layout
 ~~~~~~~~~~~~~
 
 The ECO runs on the frozen base database. Macro placement, pins, the power
 grid and the clock tree stay as they are, and at most 300 existing cells
-may move. The two hard blockages of 40 x 40 um in street A/B (section
-13.4), 3,200 um2 in all, are removed by the ECO script and take the new
-cells at about a third of their area. The write-port multiplexing, the
-grant and eep_slot go into the one below RX2, beside the port-0 registers.
-The marks, the waiting and ready terms and the gating of the FCT counts go
-into the one above REPLAY, beside the FCT counts. The blockages hold no
-cell of the base layout, so the new cells displace none. The ECO run
-reports the cells that detailed placement and repair move around them.
+may move. The logic that ``rx_eep`` connects to lies in street A/B between
+x = 1,265 and 1,823 um and y = 1,330 and 1,526 um, the port-0 registers up
+to x = 2,354 um, the out_ready synchronizer at x = 1,170 um and rxw_commit
+at x = 1,930 um. These places come from the routed DEF of a rebuild of the
+frozen base, whose RTL and scripts are those of r09. The two hard blockages
+lie at x = 2,509 to 2,549 um, between 700 and 1,250 um east of most of that
+logic. The new cells are therefore placed in the space that the removed
+flops and cones free inside that region, 82 flop sites of 31.3 um2
+(2,565 um2) and the deleted cone cells, against 1,690 um2 for ``rx_eep``
+with scan flops. The gates on the free_count and FCT paths are placed beside their
+registers, and the drain hold beside the out_ready synchronizer.
 
-Each new flop is a scan flop with asynchronous reset on the core reset
-tree. It joins the clock leaf of the committed flops of its VC, or the
-nearest leaf with spare fanout whose cluster stays within 60 um (section
-14), and is stitched into the scan chain that passes nearest to it. The
-ECO's [frozen] table lists the ten flops as expected additions to the clock
-tree and the chains, and the two removed flops as expected removals.
+The ECO script also removes both hard blockages, as the floorplan
+intends. flow/floorplan.tcl takes the tap cells out from under them, so the
+ECO script puts them back (about 22 a blockage) before it places any new
+cell, and counts them among the added cells. The blockages' space is then
+free for detailed placement and repair.
 
-drain_done reaches the FCT counts, the worst setup endpoint after repair on
-global routes (run record r04, u_vc_buffers.u_rx_buffers.fct[50]).
-drain_credit adds one gate to that path, with its other input from
-registers. The ECO must hold setup at the slow corner there and at the
-port-0 registers.
+Each new flop is a scan flop with asynchronous reset from the core reset.
+It takes the site, clock leaf, reset net and scan position of the
+start_slot flop that eco/points.tcl pairs with it. In the rebuild the
+removed flops sit on 32 leaves of core_clk, each of which loses 1 to 5
+sinks. The ECO's [frozen] table lists the 82 removed flops and the 11 new
+ones as expected changes of the clock tree and the netlist.
 
-Register names survive synthesis, so the ECO copies fan-in cones by
-register name. These registers keep their names:
+The ECO adds one gate to the paths into the registers of section 15.4.5 and
+into those that read the commit or out_ready. The table below gives the
+worst setup slack of each group of endpoints in the frozen base layout at
+ss, with the kit's maximum extraction rules and the flow's timer, on the
+same rebuild. Sign-off's worst setup slack of r09 is +1.054 ns in mode func
+at ss.
 
-- in u_vc_buffers.u_rx_buffers: head_slot, committed, free_count,
-  last_index, fct, fct_bump, start_slot, start_index, start_at_write,
-  frame_open, frame_vc, frame_slot, frame_count, frame_end,
-  frame_end_index, wr_en, wr_addr and wr_data;
-- in u_vc_buffers.u_rx_drain: index, discard, packet_open, current,
-  issue_q, issue_vc_q, macro_q, capture_q, room, rd_en and rd_addr.
+.. table:: Setup slack at ss of the endpoints that the ECO changes
 
-Of these, the cones of committed, free_count, last_index, fct, fct_bump,
-wr_en, wr_addr, wr_data[32], wr_data[7:0], discard, packet_open and index
-change. The hold enters the drain only through slot_ready, so one gate a
-VC is inserted on that term, and the drain's selection cells stay in
-place. eep_pending[0] to eep_pending[9] are the only new registers.
+   =================================  =============  ================================
+   Endpoints                          Base slack     Added in front of the D pin
+   =================================  =============  ================================
+   fct, bit 0 of each VC              +1.224 ns      AND (mask)
+   fct, other bits                    +0.872 ns      none
+   free_count                         +1.024 ns      multiplexer
+   committed                          +1.532 ns      OR on the commit, from registers
+   last_index                         +3.430 ns      OR on the commit, from registers
+   frame registers                    +5.239 ns      multiplexer
+   wr_en, wr_addr, wr_data            +5.667 ns      multiplexer
+   drain index and read registers     +1.871 ns      AND on out_ready, from registers
+   =================================  =============  ================================
+
+The worst paths to fct and free_count run from the drain's FIFO state
+through its selection to drain_done. The ECO adds one gate to them, with
+its other inputs from registers, and no gate to the path through
+slot_ready. The ECO must hold setup at ss at these endpoints, which the
+ECO run checks with ``signoff run --only slack``.
+
+15.4.7 Checks of the patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+eco/rtl.patch and eco/design.patch are applied by ``make eco-src`` to a
+copy of rtl/, tb/, model/ and design.json in build/eco/src, made again
+from scratch each time. A patch that does not apply stops the target. The
+patched RTL synthesizes (section 15.4.4), and its four-state check passes
+(``make eco-four-state``). The base bench runs on it in the simulator
+(``make eco-bench ECO_TEST=name``). Eight of its nine runs pass.
+reset_link fails in one case only, R16, which expects the next packet to
+merge with one cut at the payload by a link reset, as in the base
+revision. The ECO revision ends that packet with an EEP, so the merge does
+not occur. Every other check of reset_link passes, the credit check R7
+included. The bench's ECO cases and the reference model's EEP are not yet
+written, and no equivalence check, layout or timing of the ECO has been
+run.
 
 16. Verification
 ================
