@@ -230,9 +230,14 @@ the specification, section 15.
 
 A VC has an open packet at a link reset when a frame that the block
 accepted before the link reset holds a word of the packet, and no accepted
-frame holds its end. For each such VC, model_out delivers one EEP word
-that ends the packet. N-char 0 of that word is EEP (01 with bit 8 set), and
-N-chars 1 to 3 are FILL (02 with bit 8 set).
+frame holds its end. In this section a frame is accepted when the block
+commits it to its receive buffer and acknowledges it. A frame whose EOF
+arrives in the cycle before a link reset takes effect is counted in
+FRAMES_RX but is neither committed nor acknowledged, so FRAMES_RX can
+count one frame more than were accepted at each link reset. For each VC
+with an open packet, model_out delivers one EEP word that ends the packet.
+N-char 0 of that word is EEP (01 with bit 8 set), and N-chars 1 to 3 are
+FILL (02 with bit 8 set).
 
 The payload receives every word of the cut packet from frames that the
 block accepted before the link reset, then the EEP word, and then the first
@@ -299,7 +304,7 @@ given below, as seen at the ports.
 -------------
 
 VC_STAT[6:4] counts the free receive slots as defined in section 4.2. For
-at most NUM_VC core cycles after a link reset, it still counts the slot
+at most 2 x NUM_VC core cycles after a link reset, it still counts the slot
 that a VC's EEP is about to take. This lies well inside link
 initialisation, before the block forms the counts that it sends on
 entering RUN.
