@@ -17,7 +17,8 @@ review and rows R10 to R14 from a second one. Rows R15 to R21 come from the
 review of the changes made since: ten VCs on nine macros in three rows of
 three, the per-VC model readiness, link initialisation with its hold-off and
 continuation flag, cumulative FCTs, and the synchronized close of the model
-ports. Each row gives the failing
+ports. Rows R25 onward come from the review of the ECO plan (specification,
+section 15). Each row gives the failing
 case, its severity, the fix now in the design or the reason for none, and
 the test or run that covers it. The bench runs are named as in the bench's
 plusargs, and their state is given in section 2.
@@ -137,6 +138,42 @@ plusargs, and their state is given in section 2.
      - The room count is registered in the drain, one more in-flight word counted within the bound of section 10.2.
      - placed timing at ss on these paths
 
+   * - R25
+     - serious
+     - The physical ECO copied the fan-in cones of the changed registers by register name. Only register names survive synthesis, so each cone runs back to registers, and in a trial of rx_buffers and rx_drain the copy takes about 2,500 of their 3,008 gates, against 300 movable cells and 3,200 um2 of blockage.
+     - The new logic is one module, rx_eep, whose inputs are register outputs and whose outputs drive the D pins of named registers, with their old next state passed through. The EEP is committed through the frame registers as a frame of one word. Cut points are in specification section 15.4.5 and eco/points.tcl.
+     - synthesis of rx_eep alone (make eco-unit-synth); trial ECO on the r09 database with cells added, removed and moved
+   * - R26
+     - serious
+     - With no discard on link reset, start_slot and start_index (80 flops) feed only their own next state and the discard, so synthesis drops them and 82 flops go, not 2. The plan kept them in its register list and counted 2 clock sinks and scan links.
+     - The patch deletes the start records and the discard and keeps start_at_write. The removed and added registers come from a synthesis of the patched RTL, and the clock tree and scan chains lose 82 flops and gain 11 (specification section 15.4.4). The discard's remains in the frozen netlist are tied off and masked (section 15.4.5).
+     - make eco-synth, registers compared with the base netlist; after the ECO, the [frozen] clock tree and netlist items and the scan-shift check
+   * - R27
+     - minor
+     - A one-word head frame of a full VC: the EEP written into its held slot reached the side array on the edge on which the drain's read of that same bit samples it, which zero-delay gate simulation gets wrong.
+     - The EEP is committed and loaded into the port-0 registers in the cycle after its frame starts, so it reaches the side array one edge after the sample at the earliest (specification section 15.4.1).
+     - bench case of that sequence, on the netlist
+   * - R28
+     - minor
+     - The timing basis came from the trial layout r04, not from the frozen layout of r09, and the plan counted one added gate on a path that gained two, and placed both in a blockage away from the drain's selection.
+     - Base slacks at ss of every endpoint group that the ECO changes, from the frozen layout; one gate in front of each D pin, the fct and free_count gates beside their registers, the drain hold off the slot_ready path (specification section 15.4.6).
+     - signoff run --only slack on the ECO database, with these endpoints in its run record
+   * - R29
+     - minor
+     - A frame that starts a packet is cut by a link reset after its first transmission ended: the far end has dropped it from its replay buffer and discards the rest of the packet, so the packet is not sent again whole, as the plan said.
+     - Both outcomes stated (specification section 15.3).
+     - bench reset_link, case with a short frame
+   * - R30
+     - minor
+     - An EOF accepted in the cycle before a link reset takes effect is counted in FRAMES_RX but neither committed nor acknowledged, so "accepted" in interface section 4.1 could be read either way.
+     - Interface section 4.1 defines an accepted frame as committed and acknowledged, and notes that FRAMES_RX can count one frame more at a link reset.
+     - bench case with the EOF in the cycle before the link reset takes effect
+   * - R31
+     - minor
+     - The floorplan takes the taps out from under the two hard blockages, and the plan removed the blockages with no taps put back, which leaves cells about 20 um from a tap.
+     - The ECO script puts the taps back, about 22 a blockage, before it places any new cell, and counts them among the added cells (specification section 15.4.6).
+     - signoff run --early on the ECO's DEF before routing, and the placement check on the ECO layout
+
 That review also recomputed the outline (3,075 x 2,198 um by the formula),
 the street capacity (about 345 met3 tracks a street against under 100 nets
 at the busiest cut), the passing-bus corridor (145 nets on about 470 tracks,
@@ -184,4 +221,13 @@ the row says otherwise.
          at 10, so 9 is now the nearer; NUM_VC stays 10, frozen with the RTL
          (specification, section 12.4)
    R21   pass: the path is gone from the placed worst paths
+   R25   patch written; make eco-unit-synth gives 240 cells for rx_eep alone
+         (1,618 um2, 11 flops); trial ECO on the r09 database not run
+   R26   patch written; make eco-synth removes the 82 flops and adds 11; ECO
+         layout, its [frozen] items and scan check not run
+   R27   patch written; bench case not written, netlist simulation not run
+   R28   base slacks listed; ECO database not built, its timing not run
+   R29   specification corrected; bench case not written
+   R30   interface corrected; bench case not written
+   R31   specification states the step; ECO script and its checks not written
    ====  ===========================================================================
