@@ -408,54 +408,81 @@ floorplan-check-routed: $(FLOW_DIR)/routed.odb
 # ECO revision
 # ----------------------------------------------------------------------------
 
-# The ECO starts from the base's routed database in $(FLOW_DIR) and writes
-# its own stages to $(ECO_DIR). The RTL change is a patch against rtl/,
-# applied to a copy, and ECO_PATCH may name another for a trial.
+# The ECO level builds from a copy of rtl/, tb/, model/ and design.json with
+# the patches of eco/ applied in name order. The copy is made again from
+# scratch on every call, and a patch that does not apply stops the target.
+# Synthesis, the layout edit, the checks and sign-off all read this copy.
 ECO_DIR       ?= $(BUILD_DIR)/eco
-ECO_PATCH     ?= eco/rtl.patch
-ECO_RTL_DIR   := $(ECO_DIR)/rtl
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SRC       := $(ECO_DIR)/src
+ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+ECO_SYNTH_DIR := $(ECO_DIR)/flow/synth
 ECO_DESIGN    := $(ECO_DIR)/design.json
+ECO_TEST      ?= workload
 
-.PHONY: eco eco-rtl eco-synth eco-route eco-gds eco-report
+# Design or bench files of the copy, in the order of its design.json
+eco_list = $$(python3 -c 'import json; d = json.load(open("$(ECO_SRC)/design.json")); print(" ".join("$(ECO_SRC)/" + f for f in $(1)))')
+ECO_RTL_FILES = $(call eco_list,d["files"])
+
+.PHONY: eco eco-src eco-design eco-synth eco-unit-synth eco-bench eco-four-state eco-route eco-gds eco-report
 
 eco:       $(ECO_DIR)/$(DESIGN_TOP).gds $(ECO_DIR)/report.txt
-eco-rtl:   $(ECO_DESIGN)
 eco-synth: $(ECO_SYNTH_DIR)/synth.v
 eco-route: $(ECO_DIR)/routed.odb
 eco-gds:   $(ECO_DIR)/$(DESIGN_TOP).gds
 
-# The patched copy of rtl/ and a design description that names it, with
-# any file that the patch adds placed ahead of the top. The stamp holds the
-# patch's content and name, so that another patch redoes the copy even when
-# its file is older.
-$(ECO_DIR)/patch.hash: $(ECO_PATCH) FORCE
-	$(call content_stamp,$(ECO_PATCH))
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	for file in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --batch --forward --no-backup-if-mismatch --reject-file=- -i $(CURDIR)/$$file || exit 1; \
+	done
 
-$(ECO_DESIGN): $(RTL_FILES) $(ECO_DIR)/patch.hash design.json
-	rm -rf $(ECO_RTL_DIR)
-	mkdir -p $(ECO_RTL_DIR)
-	cp $(RTL_FILES) $(ECO_RTL_DIR)/
-	patch -p1 --forward --batch --no-backup-if-mismatch -d $(ECO_DIR) < $(ECO_PATCH)
-	python3 flow/eco_design.py design.json $(ECO_RTL_DIR) > $@
+# Design description of the copy for sign-off, which reads its paths from
+# the project's root
+eco-design: eco-src
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
+	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	  d["model"] = p + d["model"]; json.dump(d, sys.stdout, indent=2)' $(ECO_SRC)/design.json $(ECO_SRC) \
+	  > $(ECO_DESIGN)
 
-# The file list is read when the recipe runs, after the patch
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+# Synthesis of the copy by the base's rules. Its stamp holds the copy's
+# content, so a new copy of the same patches leaves the netlist as it is.
+# The inner make gets a spare ECO_DIR, so that this rule does not stand
+# beside its own synthesis rule for the same file.
+$(ECO_SYNTH_DIR)/synth.v: FORCE
+	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO_DIR)/flow SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	  STAMP_DIR=$(ECO_DIR)/flow/stamps ECO_DIR=$(ECO_DIR)/spare RTL_FILES="$(ECO_RTL_FILES)"
 
-$(ECO_SYNTH_DIR)/synth.v: SYNTH_DIR = $(ECO_SYNTH_DIR)
-$(ECO_SYNTH_DIR)/synth.v: $(ECO_DESIGN) $(SDC_FILE) $(SRAM_LIB) $(SLOW_LIB) $(SYNTH_SCRIPT)
-	mkdir -p $(ECO_SYNTH_DIR)
-	RTL_FILES='$(ECO_RTL_FILES)' $(RUN_SYNTH) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-2]' $(ECO_SYNTH_DIR)/synth.log
+# The EEP logic alone, for its cell count
+eco-unit-synth: eco-src
+	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO_DIR)/unit SYNTH_DIR=$(ECO_DIR)/unit/synth \
+	  STAMP_DIR=$(ECO_DIR)/unit/stamps DESIGN_TOP=rx_eep SDC_FILE=constraints/rx_eep.sdc \
+	  RTL_FILES="$(ECO_SRC)/rtl/carme_pkg.sv $(ECO_SRC)/rtl/rx_eep.sv"
 
-# The edit: changed register cones of the patched netlist against the
-# base's routed netlist, written as Tcl lists for the ECO stage
+# One bench run on the patched RTL (ECO_TEST names it)
+eco-bench: eco-src
+	mkdir -p $(ECO_DIR)/bench
+	$(RUN_BENCH_SIM) $(ECO_SRC)/$(SRAM_MODEL) $(ECO_RTL_FILES) $(call eco_list,d["bench"]["files"]) \
+	  +test=$(ECO_TEST) > $(ECO_DIR)/bench/$(ECO_TEST).log 2>&1; \
+	grep -E '^(BENCH|FIGURE)' $(ECO_DIR)/bench/$(ECO_TEST).log; \
+	grep -q '^BENCH PASS' $(ECO_DIR)/bench/$(ECO_TEST).log
+
+# ----------------------------------------------------------------------------
+# ECO layout
+# ----------------------------------------------------------------------------
+
+# The edit: changed register inputs of the patched netlist against the
+# base's routed netlist, with their cones written as Tcl lists for the ECO
+# stage
 SRAM_KIT_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM_NAME).lef
+ECO_CONES    := python3 flow/eco_cones.py --lef $(CELL_LEF) --lef $(SRAM_KIT_LEF) --liberty $(SLOW_LIB)
 
 $(ECO_DIR)/cones.tcl: $(ECO_SYNTH_DIR)/synth.v $(FLOW_DIR)/routed.odb flow/eco_cones.py
-	python3 flow/eco_cones.py --patched $(ECO_SYNTH_DIR)/synth.v --routed $(FLOW_DIR)/routed.v \
-	  --lef $(CELL_LEF) --lef $(SRAM_KIT_LEF) --liberty $(SLOW_LIB) --out $@ > $(ECO_DIR)/cones.log
-	grep -v '^eco_cones: changed' $(ECO_DIR)/cones.log
+	$(ECO_CONES) --patched $(ECO_SYNTH_DIR)/synth.v --routed $(FLOW_DIR)/routed.v \
+	  --out $@ > $(ECO_DIR)/cones.log || { cat $(ECO_DIR)/cones.log; exit 1; }
+	grep -v -E '^eco_cones: (changed|added|removed) ' $(ECO_DIR)/cones.log
 
 # The ECO stage reads the base's routed database and writes its own
 ECO_THREADS ?= 4
@@ -481,7 +508,7 @@ eco-views: $(ECO_DIR)/$(DESIGN_TOP).gds
 	  PNR_THREADS=$(ECO_THREADS) -o $(ECO_DIR)/routed.odb -o $(ECO_DIR)/$(DESIGN_TOP).gds
 
 # Setup and hold of the base and of the ECO at every corner, each on its own
-# extraction rules, then cells, nets and timing against the base
+# extraction rules, then cells, nets, places and timing against the base
 ECO_CORNERS    := slow typical fast
 ECO_TIMING_DIR := $(ECO_DIR)/timing
 
@@ -504,13 +531,70 @@ $(ECO_DIR)/report.txt: $(ECO_DIR)/routed.odb flow/eco_report.py \
 	  grep -E '^eco: ' $(ECO_DIR)/eco.log; } > $@
 	rm $@.new
 
+# ----------------------------------------------------------------------------
+# ECO sign-off
+# ----------------------------------------------------------------------------
+
+# The ECO revision from the base's routed database to GDS and views, the
+# sign-off command on its own configuration, then the ECO's own checks.
+# Every step runs after a failed one, and the summary line counts them.
+ECO_SIGNOFF_DIR   ?= $(BUILD_DIR)/signoff-eco
+ECO_SIGNOFF_STEPS := eco eco-views eco-signoff-run $(ECO_CHECKS)
+
+.PHONY: eco-signoff eco-signoff-run
+
+eco-signoff:
+	@passed=0; failed=0; \
+	for step in $(ECO_SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step BUILD_DIR=$(BUILD_DIR); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "eco-signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+eco-signoff-run: $(ECO_DIR)/$(DESIGN_TOP).gds $(SRAM_ANTENNA_LEF) eco-design
+	$(SIGNOFF) run signoff/carme_lsa_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR)
+
+# ----------------------------------------------------------------------------
+# ECO checks
+# ----------------------------------------------------------------------------
+
+# The project's own checks on the ECO revision. Every step runs after a
+# failed one, and the summary line counts them.
+ECO_CHECKS := eco-match eco-match-bad eco-equiv eco-equiv-bad eco-scan-check eco-four-state eco-clock-report \
+              eco-floorplan-check eco-frozen-check eco-frozen-check-bad
+
+.PHONY: eco-checks $(ECO_CHECKS)
+
+eco-checks:
+	@passed=0; failed=0; \
+	for step in $(ECO_CHECKS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step BUILD_DIR=$(BUILD_DIR); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "eco-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The ECO's routed netlist against the patched synthesis by the same
+# simulation that found the edit, which must find nothing left to change,
+# and the base's netlist against it, which must not pass
+ECO_MATCH = $(ECO_CONES) --check --patched $(ECO_SYNTH_DIR)/synth.v
+
+eco-match: $(ECO_DIR)/routed.odb
+	$(ECO_MATCH) --routed $(ECO_DIR)/routed.v --out $(ECO_DIR)/match.tcl > $(ECO_DIR)/match.log
+	sed -n '1p; $$p' $(ECO_DIR)/match.log
+
+eco-match-bad: $(ECO_DIR)/routed.odb
+	! $(ECO_MATCH) --routed $(FLOW_DIR)/routed.v --out $(ECO_DIR)/match_bad.tcl > $(ECO_DIR)/match_bad.log
+	grep '^eco_cones: FAIL' $(ECO_DIR)/match_bad.log
+
 # The ECO's routed netlist against the patched RTL, with the scan outputs
 # taken off and scan_en held at 0 as for the base. The hints are those of
 # the base's synthesis, which made all of the netlist but the copied cones.
 # The marker is written only when the check exits 0.
 ECO_EQUIV_DIR := $(ECO_DIR)/equiv
-
-.PHONY: eco-equiv eco-equiv-bad
 
 eco-equiv: $(ECO_EQUIV_DIR)/passed
 
@@ -536,78 +620,13 @@ eco-equiv-bad: $(ECO_EQUIV_DIR)/passed
 	  $(FLOW_DIR)/routed.v > $(ECO_DIR)/equiv_bad/in/placed.v
 	! ( $(call RUN_ECO_EQUIV,$(ECO_DIR)/equiv_bad) ) > $(ECO_DIR)/equiv_bad/check.log 2>&1
 
-# The ECO's routed netlist against the patched synthesis by the same
-# simulation that found the edit, which must find nothing left to change,
-# and the base's netlist against it, which must not pass
-.PHONY: eco-match eco-match-bad
-
-ECO_MATCH = python3 flow/eco_cones.py --check --patched $(ECO_SYNTH_DIR)/synth.v \
-            --lef $(CELL_LEF) --lef $(SRAM_KIT_LEF) --liberty $(SLOW_LIB)
-
-eco-match: $(ECO_DIR)/routed.odb
-	$(ECO_MATCH) --routed $(ECO_DIR)/routed.v --out $(ECO_DIR)/match.tcl > $(ECO_DIR)/match.log
-	sed -n '1p; $$p' $(ECO_DIR)/match.log
-
-eco-match-bad: $(ECO_DIR)/routed.odb
-	! $(ECO_MATCH) --routed $(FLOW_DIR)/routed.v --out $(ECO_DIR)/match_bad.tcl > $(ECO_DIR)/match_bad.log
-	grep '^eco_cones: FAIL' $(ECO_DIR)/match_bad.log
-
-# ----------------------------------------------------------------------------
-# ECO sign-off
-# ----------------------------------------------------------------------------
-
-# The ECO revision from the base's routed database to GDS and views, the
-# sign-off command on its own configuration, then the ECO's own checks.
-# Every step runs after a failed one, and the summary line counts them.
-ECO_SIGNOFF_STEPS := eco eco-views eco-signoff-run eco-checks
-
-.PHONY: eco-signoff eco-signoff-run
-
-eco-signoff:
-	@passed=0; failed=0; \
-	for step in $(ECO_SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step BUILD_DIR=$(BUILD_DIR) ECO_PATCH=$(ECO_PATCH); then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
-	done; \
-	echo "eco-signoff: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-
-eco-signoff-run: $(ECO_DIR)/$(DESIGN_TOP).gds $(ECO_DESIGN) $(SRAM_ANTENNA_LEF)
-	$(SIGNOFF) run signoff/carme_lsa_eco.toml $(SIGNOFF_FLAGS)
-
-# ----------------------------------------------------------------------------
-# ECO checks
-# ----------------------------------------------------------------------------
-
-# The project's own checks on the ECO revision. Every step runs after a
-# failed one, and the summary line counts them.
-ECO_CHECKS := eco-match eco-match-bad eco-equiv eco-equiv-bad eco-scan-check eco-four-state eco-clock-report \
-              eco-floorplan-check eco-frozen-check eco-frozen-check-bad
-
-.PHONY: eco-checks $(ECO_CHECKS)
-
-eco-checks:
-	@passed=0; failed=0; \
-	for step in $(ECO_CHECKS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step BUILD_DIR=$(BUILD_DIR) ECO_PATCH=$(ECO_PATCH); then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
-	done; \
-	echo "eco-checks: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-
 # Every chain of the ECO's routed netlist, traced and shifted
 eco-scan-check: $(ECO_DIR)/routed.odb
 	$(SCAN_CHECK) $(ECO_DIR)/routed.v $(SCAN_DIR)/eco
 
 # The patched RTL from reset with idle inputs
-eco-four-state: $(ECO_DESIGN)
-	mkdir -p $(ECO_DIR)/four_state
-	$(RUN_FOUR_STATE_SIM) $(SRAM_MODEL) $(ECO_RTL_FILES) tests/four_state/four_state_tb.sv \
-	  > $(ECO_DIR)/four_state/sim.log 2>&1; status=$$?; \
-	grep '^four_state' $(ECO_DIR)/four_state/sim.log; \
-	test $$status -eq 0 && grep -q '^four_state: PASS' $(ECO_DIR)/four_state/sim.log
+eco-four-state: eco-src
+	$(MAKE) --no-print-directory four-state FOUR_STATE_DIR=$(ECO_DIR)/four_state DESIGN_FILES="$(ECO_RTL_FILES)"
 
 eco-clock-report: $(ECO_DIR)/routed.odb
 	FLOW_DIR=$(ECO_DIR) CORNERS='slow typical fast' CLOCK_STAGE=routed \

@@ -124,9 +124,10 @@ that the reset cuts, and is discarded with it.
    ring_rst_n    clears the ring node and its frame buffer            an access in progress is dropped; the core's
                                                                       registers keep their values
    link reset    (register bit, section 5) restarts link              the partial packet of each receive VC that is
-                 initialisation, clears sequence numbers, credits     still in the buffer is discarded; frames in the
-                 and replay state                                     replay buffer are dropped; the transmit buffers
-                                                                      keep their frames
+                 initialisation, clears sequence numbers, credits     still in the buffer is discarded (in the ECO
+                 and replay state                                     revision it is ended with an EEP, section 15);
+                                                                      frames in the replay buffer are dropped; the
+                                                                      transmit buffers keep their frames
    ============  ===================================================  =================================================
 
 A domain's reset ends when its synchronizer releases, on the second rising
@@ -150,14 +151,17 @@ the payload's words after a core reset, the drain discards the buffered
 words after a model reset, and the far end's transmitter marks its
 continuation after a link initialisation (section 5.1). No side waits for
 the end of a packet whose end may have been lost with a reset, and link
-initialisation clears the drain's discard and open-packet records.
+initialisation clears the drain's discard and open-packet records. In the
+ECO revision link initialisation keeps these records, because every cut
+packet then has an end in the buffer (section 15.4.3).
 
 In this revision a link initialisation ends no packet with an EEP: the
 receiver discards the buffered words of each open packet, and the words
 already passed to the model stay open, so that the next packet on the VC
 merges with them. This happens after a link reset, and after a far end's
-core reset, which reaches this block as link initialisation. The ECO
-revision ends such packets with an EEP in the receive buffer instead.
+core reset, which reaches this block as link initialisation. In the ECO
+revision such a packet is ended with an EEP in the receive buffer instead,
+so the merge does not occur (section 15).
 
 3. Units
 ========
@@ -271,7 +275,8 @@ The link has three states: REQUEST, ACKNOWLEDGE and RUN. It enters REQUEST
 when the core leaves reset, when the link-reset register bit is written, and
 when an INIT request arrives in RUN. Entering REQUEST clears sequence
 numbers, credits, FCT counts, replay state and the receive VCs' partial
-packets.
+packets. In the ECO revision it ends each receive VC's open packet with an
+EEP instead of clearing it (section 15.1).
 
 .. table:: Link states
 
@@ -326,6 +331,10 @@ and including its first word that holds a packet end, or all of them if
 there is none. The frame is otherwise handled as any other: it is
 acknowledged, it uses a credit and a slot, and a slot left with no word is
 freed as soon as it is committed.
+
+In the ECO revision the receiver has already ended the cut packet with an
+EEP when the flagged frames arrive, so the words that the flag discards are
+the rest of a packet that the model has seen ended (section 15.1).
 
 6. Retry
 ========
@@ -462,7 +471,9 @@ free when its last word has been read, which raises F for its VC.
 The receive manager records for each VC where its open packet starts (the
 first word after the last packet end committed). A link reset discards the
 words of each VC's open packet that are still in the buffer. Words of that
-packet that the drain has already passed to the model are not recalled.
+packet that the drain has already passed to the model are not recalled. In
+the ECO revision the words stay in the buffer and an EEP is written behind
+them (section 15.1).
 
 9.3 Transmit buffers
 --------------------
@@ -529,7 +540,9 @@ the transmit buffer. After a model reset, it writes an EEP word (an EEP
 followed by three FILLs) into each such VC's open slot, waiting for a free
 word where the slot is full, and it discards the link-to-model words of each
 VC whose packet was open at the model side, up to and including that
-packet's end.
+packet's end. In the ECO revision the drain keeps this discard through link
+initialisation, and the EEP that a link reset writes can be the end that it
+waits for (section 15.3).
 
 11. Control ring
 ================
@@ -834,22 +847,554 @@ timer takes a transition limit on the design, not on pins, so the SRAM's
 modes and the timer gives their nets no edges, so the flow lifts their
 case while it repairs limits.
 
-15. ECO readiness
-=================
+15. ECO revision
+================
 
-The planned ECO writes an EEP into each receive VC's open packet on a link
-reset, where this revision discards the partial packet. It touches the
-receive write data, address and frame-count logic beside the receive macros,
-about 100 gates and one flop a VC. After a link reset both ends start their
-credits again and the receive manager sends counts for free slots only. A
-slot that holds a pending or written EEP is not free, so the EEP never takes
-a slot that the far end holds credit for, and when every slot of the VC is
-full the EEP waits for the drain to free one.
+The ECO revision changes one function of the block. A link reset ends the
+open packet of each receive VC with an EEP, which is written into the VC's
+receive buffer behind the packet's committed words, where the base
+revision discards those words (sections 2.2 and 9.2). The EEP reaches the
+model as the end of the cut packet, so the next packet on the VC no longer
+merges with it. The revision is a functional ECO on the frozen layout of
+the base revision and is signed off as level ``carme_lsa_eco``. Every
+other rule of this specification holds for both revisions.
 
-Register names survive synthesis, and a hard placement blockage reserves
-space beside the receive write logic and the FCT logic, which the ECO script
-removes. The clock leaves there have spare fanout, and the scan stitch can
-take new flops into existing chains.
+15.1 Packet end on link reset
+-----------------------------
+
+A receive VC has an open packet when at least one word has been committed
+to its buffer since its last committed packet end, as the start record of
+section 9.2 shows. Words of that packet that the drain has already passed
+to the model count, so an open packet can lie wholly at the model.
+
+In the cycle of a link reset, which is every entry into REQUEST (section
+5), the receive manager keeps the committed words of every VC and frees the
+slot of the frame being written. It marks each VC that has an open packet
+as owing an EEP. The EEP is a buffer word of its own, written at word 0 of
+the VC's next slot, and that slot is committed as a frame of one word. Its
+side bit is 1, and bits [7:0] hold the types EEP, FILL, FILL and FILL (FE
+hexadecimal, section 9.1). No N-char of the word is data, so bits [31:8]
+are not written and keep the value of the last word written on the port.
+The drain and the model side never use them.
+
+The drain takes the EEP's slot like any committed slot. It delivers the EEP
+in the VC's word order, after every word of the cut packet that was
+committed before the link reset and before the words of any later frame,
+and only while the VC's bit of model_out_ready is high. The model side
+turns it into a model word whose N-char 0 is EEP (01 with bit 8 set) and
+whose N-chars 1 to 3 are FILL. The payload therefore receives the cut
+packet as the words committed before the link reset, ended by that word.
+The words of the frame cut by the reset, and the rest of the packet that
+the far end marks with the continuation flag (section 5.1), are never
+delivered.
+
+No frame word is written outside RUN, so the EEPs of all VCs are written in
+the cycles right after the link reset, one VC every second cycle in VC
+order, while the link is still in REQUEST. The cycles are given below for a
+link reset in cycle t.
+
+.. table:: EEPs after a link reset in cycle t
+
+   ===========  =============================================================
+   Cycle        Event
+   ===========  =============================================================
+   t            frame being written freed, open packets marked, FCT counts
+                cleared
+   t+1          lowest marked VC selected, frame registers loaded with its
+                EEP frame of one word
+   t+2          EEP slot committed with its last index at 0, port-0
+                registers loaded with the EEP word and its address
+   t+3          EEP written into the macro and the side array, next marked
+                VC selected, first read of the EEP possible
+   t+2k         EEP of the k-th marked VC committed, k at most NUM_VC
+   t+512 on     RUN entered at the earliest (hold-off, section 5), F of each
+                VC loaded with its free slots
+   ===========  =============================================================
+
+15.2 Credits after the restart
+------------------------------
+
+A slot that holds an EEP is not free, and neither is a slot that the drain
+has freed for a waiting EEP. When the link enters RUN, F of each VC is its
+number of free slots (section 7), so the credits that the far end holds
+after the restart equal the free slots and never cover an EEP. From then
+on, each slot that the drain frees raises F by one, the EEP's own slot
+included, except the slot that a waiting EEP takes (section 15.3). Once the
+payload has taken every word, each VC is back at four free slots and the
+far end at four credits.
+
+The table below gives the count F of one VC at RUN for typical states at
+the link reset, when the drain frees no slot of the VC before RUN.
+
+.. table:: Credits of one VC after a link reset
+
+   ================================  ===========  ========  ===============================
+   State at the link reset           Committed    F at RUN  F as the drain frees slots
+                                     with EEP
+   ================================  ===========  ========  ===============================
+   no open packet, 2 slots           2            2         3, 4
+   committed
+   open packet wholly at the model,  1            3         4 once the EEP is drained
+   buffer empty
+   open packet in 2 committed slots  3            1         2, 3, 4
+   open packet, 4 slots committed    4, EEP       0         0 at the first freed slot,
+                                     waiting                which the EEP takes, then
+                                                            1, 2, 3, 4
+   ================================  ===========  ========  ===============================
+
+15.3 Special cases
+------------------
+
+The outcome of each case in which a link reset meets other activity on a
+receive VC is given below. A far end's core reset reaches the block as link
+initialisation and has the same outcomes. So does the return to REQUEST
+after 4096 cycles in ACKNOWLEDGE, which counts as a second link reset.
+
+.. table:: Link reset cases, ECO revision
+
+   ===============================  ==========================================================
+   Case                             Outcome
+   ===============================  ==========================================================
+   Open packet and a free slot      The EEP is written within 2 x NUM_VC + 1 cycles of the
+   (normal case)                    link reset (section 15.1). F at RUN leaves out its slot.
+   No open packet on the VC         No EEP is written, and the buffer and its counts are as in
+                                    the base revision. A frame cut by the reset that began a
+                                    packet is discarded. The far end sends it again whole if
+                                    it had not finished sending it when it entered link
+                                    initialisation. Otherwise the frame has left its replay
+                                    buffer, the far end marks its next frame on the VC with
+                                    the continuation flag, and no word of the packet is
+                                    delivered (section 5.1).
+   Every slot of the VC committed   The EEP waits for a slot. The next slot that the drain
+                                    frees goes to the EEP, so the free count and F stay as
+                                    they are and no FCT count is sent for it. From the next
+                                    cycle the drain holds the VC until the EEP is committed,
+                                    which in RUN waits at most for the commit or abort of the
+                                    frame being received (section 15.4.1). While the payload
+                                    takes no word of the VC, the EEP keeps waiting and the far
+                                    end holds no credit for the VC.
+   Link reset while a word of the   The word in the link-reset cycle is not written, and the
+   VC is being written              frame is discarded and its slot freed, as in the base
+                                    revision. If the frame continued an open packet, the EEP
+                                    is written at word 0 of that same slot, three clock edges
+                                    after the frame's last write at the earliest. The slot's
+                                    last index becomes 0, so the older words in it are never
+                                    read. If the frame began a packet, no EEP is written.
+   Link reset while the drain       The drain goes on and discards nothing. It holds the VC
+   reads the VC's open packet       from the cycle after the reset until the VC's EEP is
+                                    committed, at most 2 x NUM_VC cycles, and then delivers
+                                    the rest of the packet and the EEP.
+   Two link resets in a row         A cut packet gets exactly one EEP. The first link reset
+                                    marks the VC and clears its open-packet record, so the
+                                    second finds no open packet. A mark that is still
+                                    waiting is kept and its EEP written once. An EEP whose
+                                    commit falls in a link-reset cycle is committed again.
+   Link reset and core reset        A core reset clears the marks with the rest of the
+                                    buffer state, and the link restart at its end finds no
+                                    open packet. The EEPs that the model side sends after a
+                                    core reset end the packets open at model_out (section
+                                    10.3), so the payload receives one EEP for each cut
+                                    packet. A link-reset write is refused while the core is
+                                    in reset (section 11).
+   Link reset and model reset       The EEP is written whatever the state of the model side.
+                                    A model reset before or after the link reset sets the
+                                    drain discarding each packet that was open at the model
+                                    up to its end, which may now be the EEP. The payload
+                                    then receives no word of the cut packet after its reset,
+                                    and no EEP without an open packet. The drain's discard
+                                    and open-packet records are kept through link
+                                    initialisation for this reason (section 10.3).
+   ===============================  ==========================================================
+
+15.4 Implementation
+-------------------
+
+The change lies in the receive manager (``rx_buffers``) and in the drain
+(``rx_drain``). Its new logic is one module, ``rx_eep``, instantiated in
+the receive manager as u_vc_buffers.u_rx_buffers.u_eep. The module is
+built for a netlist edit of the frozen layout. Its inputs are the outputs
+of named registers and the next-state values of the registers that it
+loads, and its outputs are those registers' inputs. Where a register's
+next state must still pass through, as for a frame word, the module takes
+it and returns it through a multiplexer. The EEP is committed through the
+manager's own commit logic, as a frame of one word, so the slot counts,
+the last index and the open-packet record need no logic of their own. The
+ports of ``vc_buffers`` and of the block stay as they are.
+
+The registers and signals that change are listed below, with
+u_vc_buffers.u_rx_buffers and u_vc_buffers.u_rx_drain as the instance
+paths.
+
+.. table:: Registers and signals of the ECO revision
+
+   ==========  ============================  ===================================================
+   Module      Register or signal            Change
+   ==========  ============================  ===================================================
+   rx_eep      eep_pending[v], new           one flop a VC, reset to 0 by the core reset, set in
+                                             a link-reset cycle when start_at_write[v] is 0,
+                                             cleared when the VC's EEP is committed
+   rx_eep      eep_commit, new               one flop, set in the cycle after an EEP frame is
+                                             started, which is the cycle of its commit
+   rx_buffers  frame_open, frame_vc,         loaded with a frame of one word with its end at
+               frame_slot, frame_count,      word 0 when an EEP frame is started
+               frame_end, frame_end_index
+   rx_buffers  commit_event                  also raised by eep_commit
+   rx_buffers  wr_en, wr_addr, wr_data[32],  load the EEP word and its address at eep_commit,
+               wr_data[7:0]                  while wr_data[31:8] still load on frame words only
+   rx_buffers  free_count                    set to 3 minus committed at the EEP's commit, and
+                                             held at 0 while the VC's EEP waits
+   rx_buffers  fct bit 0 of each VC          held at 0 while the VC owes its EEP
+   rx_buffers  start_slot, start_index       removed with the link-reset discard
+   rx_buffers  drain_drop, drain_index       removed (ports of rx_buffers and rx_drain)
+   rx_drain    out_ready                     low while the VC's EEP is ready (drain hold)
+   rx_drain    discard, packet_open          no longer cleared at link initialisation
+   rx_drain    restart_q, restart_qq         removed
+   rx_drain    index                         loses the drop term
+   ==========  ============================  ===================================================
+
+The EEP logic uses the signals below, all of them within ``rx_eep``.
+frame_open_next is the manager's next state of frame_open, which is 0 when
+no received frame will be open in the next cycle.
+
+.. table:: Signals of the EEP logic
+
+   ==================  =================================================================
+   Signal              Definition
+   ==================  =================================================================
+   eep_waiting[v]      eep_pending[v] and committed[v] = 4 (committed[v][2])
+   eep_ready[v]        eep_pending[v] and committed[v] below 4
+   eep_first           the lowest VC with eep_ready, one-hot
+   eep_start           eep_ready for some VC, frame_open_next at 0 and eep_commit at 0
+   eep_vc, eep_slot    the VC of eep_first, and its head_slot + committed[1:0]
+   eep_done[v]         eep_commit, frame_vc = v and no link_restart
+   ==================  =================================================================
+
+15.4.1 EEP frame
+~~~~~~~~~~~~~~~~
+
+In the cycle of eep_start the frame registers take the values below in
+place of their next state, and eep_commit is set. In the next cycle
+eep_commit raises the manager's commit, which finds a frame of one word
+with its end at word 0. It adds the slot to committed, sets the slot's last
+index to 0 and sets start_at_write, so the packet is closed. In the same
+cycle eep_commit loads the port-0 registers with the EEP word, and
+eep_done clears the VC's mark.
+
+.. table:: Frame registers at eep_start
+
+   ================  ==================
+   Register          Value
+   ================  ==================
+   frame_open        1
+   frame_vc          eep_vc
+   frame_slot        eep_slot
+   frame_count       1
+   frame_end         1
+   frame_end_index   0
+   ================  ==================
+
+The frame registers are free for the EEP when no received frame will be
+open in the next cycle. A frame may open in that cycle, because an open
+loads the frame registers at its end while the commit reads them. Outside
+RUN every cycle after a link reset qualifies. In RUN an EEP frame can start
+at the latest in the cycle that commits or aborts the frame being
+received. No frame of a VC that owes its EEP is accepted, so the frame
+that opens beside an EEP commit is always of another VC. A link reset in
+the cycle of the commit discards the EEP frame as it discards any frame,
+and since eep_done is then 0 the mark stays and the EEP is committed
+again. One EEP frame is started every second cycle at most.
+
+The port-0 registers take the values below at eep_commit. No frame word
+is written in that cycle, because no received frame is open in it.
+
+.. table:: Port-0 registers at eep_commit
+
+   ==============  =====================================================
+   Register        Value
+   ==============  =====================================================
+   wr_en[m]        1 for m = frame_vc[3:1], 0 for the other macros
+   wr_addr         frame_vc[0], frame_slot, word 0
+   wr_data[32]     1
+   wr_data[7:0]    FE (EEP, FILL, FILL, FILL)
+   wr_data[31:8]   unchanged
+   ==============  =====================================================
+
+The EEP reaches the macro and the side array at the end of the cycle after
+eep_commit. For a held slot this is at least one clock edge after the
+drain's last read of it, side bit included. The drain issues that read in
+the cycle of its last drain_done of the slot. The side array samples the
+bit at the end of the second cycle after the issue. The EEP can be started
+at the earliest in the cycle after that drain_done, and it then reaches
+the side array one edge after the sample. A slot is therefore never
+written and read on the same edge, in the macro or in the side array.
+
+15.4.2 Counts
+~~~~~~~~~~~~~
+
+Each VC's counts change as given below. Events on different VCs in one
+cycle add up as in the base revision. An EEP commit never meets a drain of
+its own VC, which the hold keeps off, nor a frame of its own VC.
+
+.. table:: Count updates of VC v
+
+   =============================  =========  ==============  ==========  ==============================
+   Event                          committed  free_count      F           Other
+   =============================  =========  ==============  ==========  ==============================
+   drain_done, not waiting        -1         +1              +1          head_slot +1, as before
+   drain_done, waiting            -1         unchanged (0)   unchanged   head_slot +1, freed slot held
+                                                             (0)         for the EEP
+   EEP commit                     +1         3 minus         unchanged   last_index of slot eep_slot
+                                             committed                   set to 0, eep_pending cleared
+   link_restart                   unchanged  4 minus         0           start_at_write set,
+                                             committed                   eep_pending set as above
+   link_run_start                 unchanged  unchanged       free_count  as before
+   =============================  =========  ==============  ==========  ==============================
+
+At an EEP commit the VC holds exactly the slots counted by committed and
+by free_count, apart from a slot held for a waiting EEP, so 3 minus
+committed leaves out the EEP's own slot in both cases. From the link reset
+to the EEP's commit F is 0, and free_count of a waiting VC is 0 as well.
+The drain can therefore raise only bit 0 of each, and ``rx_eep`` masks
+that bit while the EEP is owed (F) or waiting (free_count). The free count
+still counts the slot that a marked EEP is about to take, for at most
+2 x NUM_VC cycles after the link reset, which is long before RUN loads F.
+The EEP's commit falls in RUN only for a waiting EEP, whose slot the free
+count never counted.
+
+15.4.3 Drain
+~~~~~~~~~~~~
+
+The drain holds a VC while its EEP is ready: ``rx_eep`` clears the VC's
+bit of out_ready as the drain sees it. A held slot sits at head_slot +
+committed, where the next frame would also open, and a drained slot of the
+same VC would raise F and let the far end send that frame before the EEP
+is written. The hold ends with the EEP's commit, at most 2 x NUM_VC cycles
+after a link reset, and in RUN with the first free cycle of the frame
+registers (section 15.4.1).
+
+In the base revision the drain clears its discard and open-packet records
+two cycles after link initialisation, because the discard on link reset
+can remove the end that a record waits for. In the ECO revision every word
+committed after a packet end is followed by an end in the buffer, the
+original one or the EEP, so the records are kept. restart_q and restart_qq
+then drive nothing and are removed. drain_drop is always 0, so the drop
+term of the drain's read indices goes too.
+
+15.4.4 Size
+~~~~~~~~~~~
+
+Synthesis of ``rx_eep`` alone (``make eco-unit-synth``, 12 ns, the
+project's register policy) gives 240 cells and 1,618 um2, of which 11 are
+flops. The cells are listed below by the outputs that they feed, counted
+from that netlist. Cells that feed several groups are counted apart.
+
+.. table:: Cells of rx_eep by function
+
+   ====================================================  =====
+   Function                                              Cells
+   ====================================================  =====
+   eep_pending and eep_commit flops                      11
+   marks: next state, frame_vc decode, eep_done          39
+   free_count at the commit and the waiting mask         59
+   selection: eep_first, eep_vc, eep_slot and their      50
+   frame register inputs
+   frame_count, frame_end, frame_end_index, frame_open   15
+   port-0 registers                                      23
+   FCT bit 0 mask and drain hold                         20
+   commit_seen                                           1
+   shared by several groups (eep_ready, eep_start)       22
+   Total                                                 240
+   ====================================================  =====
+
+The requirements give about 100 gates and 8 flops for 8 VCs. At 10 VCs the
+flops are one a VC and one more, and the gates are 229, more than twice
+that figure. The free count and the selection make up half of them. The
+waiting EEP of a full VC costs the free-count mask, the FCT mask, the drain
+hold and the commit in RUN through the frame registers. No cut point of
+the frozen netlist is nearer the changed logic, because only register
+names survive synthesis (section 15.4.5).
+
+Synthesis of the whole patched RTL (``make eco-synth``) gives 37,263 cells
+and 9,390 registers, against 37,729 and 9,461 from ``make synth`` of the
+frozen RTL. The registers removed and added are listed below.
+
+.. table:: Registers removed and added by the ECO
+
+   ==============================================  ======  ===============================
+   Register                                        Flops   Reason
+   ==============================================  ======  ===============================
+   u_vc_buffers.u_rx_buffers.start_slot[0:19]      -20     start record, read only by the
+                                                           link-reset discard
+   u_vc_buffers.u_rx_buffers.start_index[0:59]     -60     as start_slot
+   u_vc_buffers.u_rx_drain.restart_q               -1      drain record clear
+   u_vc_buffers.u_rx_drain.restart_qq              -1      drain record clear
+   u_vc_buffers.u_rx_buffers.u_eep.eep_pending     +10     marks
+   [0:9]
+   u_vc_buffers.u_rx_buffers.u_eep.eep_commit      +1      EEP commit
+   ==============================================  ======  ===============================
+
+The clock tree of core_clk therefore loses 82 sinks and gains 11, and the
+scan chains lose 82 flops and gain 11. Each new flop takes the site, the
+clock leaf and the scan position of a removed start_slot flop of the same
+receive manager (eco/points.tcl gives the pairs), so no leaf gains a sink
+and the other 71 removed flops are bridged in their chains.
+
+15.4.5 Netlist edit
+~~~~~~~~~~~~~~~~~~~
+
+The ECO script edits the frozen netlist at registers only, and finds each
+register by its name, which synthesis keeps (the instance is the name
+with a suffix such as $_DFF_PP0_). eco/points.tcl holds the plan below as
+data. The ECO takes the gates of ``rx_eep`` from its synthesis alone
+(section 15.4.4), whose inputs and outputs are not timed and so are built
+for area, and copies no fan-in cone of an existing register.
+
+Each input of ``rx_eep`` listed below takes the net on the Q pin of its
+register.
+
+.. table:: Inputs of rx_eep from register outputs
+
+   ====================  ==============================================
+   rx_eep input          Register (Q pin)
+   ====================  ==============================================
+   link_restart          u_link_tx.u_retry_ctrl.restart_q
+   start_at_write[0:9]   u_vc_buffers.u_rx_buffers.start_at_write[0:9]
+   committed[0:29]       u_vc_buffers.u_rx_buffers.committed[0:29]
+   head_slot[0:19]       u_vc_buffers.u_rx_buffers.head_slot[0:19]
+   frame_vc[0:3]         u_vc_buffers.u_rx_buffers.frame_vc[0:3]
+   frame_slot[0:1]       u_vc_buffers.u_rx_buffers.frame_slot[0:1]
+   ====================  ==============================================
+
+Each register listed below has its D pin cut. The net that drove the D pin
+goes to the ``*_next`` input of ``rx_eep``, and the ``*_d`` output drives
+the D pin. All are in u_vc_buffers.u_rx_buffers.
+
+.. table:: Registers whose D pin rx_eep drives
+
+   ===========================  ===================================  =====
+   Register                     rx_eep input and output              Pins
+   ===========================  ===================================  =====
+   frame_open                   frame_open_next, frame_open_d        1
+   frame_vc[0:3]                frame_vc_next, frame_vc_d            4
+   frame_slot[0:1]              frame_slot_next, frame_slot_d        2
+   frame_count[0:6]             frame_count_next, frame_count_d      7
+   frame_end                    frame_end_next, frame_end_d          1
+   frame_end_index[0:5]         frame_end_index_next,                6
+                                frame_end_index_d
+   wr_en[0:4]                   wr_en_next, wr_en_d                  5
+   wr_addr[0:8]                 wr_addr_next, wr_addr_d              9
+   wr_data[32]                  wr_side_next, wr_side_d              1
+   wr_data[0:7]                 wr_types_next, wr_types_d            8
+   free_count[0:29]             free_next, free_d                    30
+   fct[8v] for v = 0 to 9       fct_low_next[v], fct_low_d[v]        10
+   ===========================  ===================================  =====
+
+At the two registers below, ``rx_eep`` stands between the Q pin and its
+loads. The Q pin gets a new net, which feeds the ``rx_eep`` input and the
+scan-data pin of the next flop in the chain. The old net keeps every other
+load and is driven by the ``rx_eep`` output.
+
+.. table:: Registers whose loads rx_eep takes over
+
+   ===============================================  ==============  ==============
+   Register (Q pin)                                 rx_eep input    rx_eep output
+   ===============================================  ==============  ==============
+   u_rx_framer.u_accept.rxw_commit                  rxw_commit      commit_seen
+   u_vc_buffers.u_model_fifos.u_out_ready_sync      out_ready[0:9]  drain_ready
+   .q[0:9]                                                          [0:9]
+   ===============================================  ==============  ==============
+
+The 82 removed flops of section 15.4.4 leave loads in the frozen netlist.
+Their next-state cones, whose every load is a removed flop, are deleted.
+The other loads of start_slot and start_index lie in the link-reset
+discard, which the frozen netlist folds into the next state of committed,
+free_count, last_index and the drain's index. Those loads are tied to 0,
+and the loads of restart_qq likewise, which takes the record clear out of
+the drain's next state. The discard's select is link_restart and not
+start_at_write[v]. To make it 0 in every state, every load of
+start_at_write[v] in the frozen netlist, the scan-data pin aside, moves to
+an OR of start_at_write[v] and link_restart (10 cells). start_at_write is
+already 1 after a link reset and is read nowhere else in a link-reset
+cycle, so the OR changes no register's next state outside the discard.
+Each register's next state then equals that of the patched RTL, which the
+equivalence check of the ECO level proves register by register. Cells
+left constant by the ties and the OR are swept, and the ECO run reports
+how many of the discard's cells it could remove.
+
+15.4.6 Layout
+~~~~~~~~~~~~~
+
+The ECO runs on the frozen base database. Macro placement, pins, the power
+grid and the clock tree stay as they are, and at most 300 existing cells
+may move. The logic that ``rx_eep`` connects to lies in street A/B between
+x = 1,265 and 1,823 um and y = 1,330 and 1,526 um, the port-0 registers up
+to x = 2,354 um, the out_ready synchronizer at x = 1,170 um and rxw_commit
+at x = 1,930 um. These places come from the routed DEF of a rebuild of the
+frozen base, whose RTL and scripts are those of r09. The two hard blockages
+lie at x = 2,509 to 2,549 um, between 700 and 1,250 um east of most of that
+logic. The new cells are therefore placed in the space that the removed
+flops and cones free inside that region, 82 flop sites of 31.3 um2
+(2,565 um2) and the deleted cone cells, against 1,690 um2 for ``rx_eep``
+with scan flops. The gates on the free_count and FCT paths are placed beside their
+registers, and the drain hold beside the out_ready synchronizer.
+
+The ECO script also removes both hard blockages, as the floorplan
+intends. flow/floorplan.tcl takes the tap cells out from under them, so the
+ECO script puts them back (about 22 a blockage) before it places any new
+cell, and counts them among the added cells. The blockages' space is then
+free for detailed placement and repair.
+
+Each new flop is a scan flop with asynchronous reset from the core reset.
+It takes the site, clock leaf, reset net and scan position of the
+start_slot flop that eco/points.tcl pairs with it. In the rebuild the
+removed flops sit on 32 leaves of core_clk, each of which loses 1 to 5
+sinks. The ECO's [frozen] table lists the 82 removed flops and the 11 new
+ones as expected changes of the clock tree and the netlist.
+
+The ECO adds one gate to the paths into the registers of section 15.4.5 and
+into those that read the commit or out_ready. The table below gives the
+worst setup slack of each group of endpoints in the frozen base layout at
+ss, with the kit's maximum extraction rules and the flow's timer, on the
+same rebuild. Sign-off's worst setup slack of r09 is +1.054 ns in mode func
+at ss.
+
+.. table:: Setup slack at ss of the endpoints that the ECO changes
+
+   =================================  =============  ================================
+   Endpoints                          Base slack     Added in front of the D pin
+   =================================  =============  ================================
+   fct, bit 0 of each VC              +1.224 ns      AND (mask)
+   fct, other bits                    +0.872 ns      none
+   free_count                         +1.024 ns      multiplexer
+   committed                          +1.532 ns      OR on the commit, from registers
+   last_index                         +3.430 ns      OR on the commit, from registers
+   frame registers                    +5.239 ns      multiplexer
+   wr_en, wr_addr, wr_data            +5.667 ns      multiplexer
+   drain index and read registers     +1.871 ns      AND on out_ready, from registers
+   =================================  =============  ================================
+
+The worst paths to fct and free_count run from the drain's FIFO state
+through its selection to drain_done. The ECO adds one gate to them, with
+its other inputs from registers, and no gate to the path through
+slot_ready. The ECO must hold setup at ss at these endpoints, which the
+ECO run checks with ``signoff run --only slack``.
+
+15.4.7 Checks of the patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+eco/rtl.patch and eco/design.patch are applied by ``make eco-src`` to a
+copy of rtl/, tb/, model/ and design.json in build/eco/src, made again
+from scratch each time. A patch that does not apply stops the target. The
+patched RTL synthesizes (section 15.4.4), and its four-state check passes
+(``make eco-four-state``). The base bench runs on it in the simulator
+(``make eco-bench ECO_TEST=name``). Eight of its nine runs pass.
+reset_link fails in one case only, R16, which expects the next packet to
+merge with one cut at the payload by a link reset, as in the base
+revision. The ECO revision ends that packet with an EEP, so the merge does
+not occur. Every other check of reset_link passes, the credit check R7
+included. The bench's ECO cases and the reference model's EEP are not yet
+written, and no equivalence check, layout or timing of the ECO has been
+run.
 
 16. Verification
 ================

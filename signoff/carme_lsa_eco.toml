@@ -40,7 +40,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
 [files]
-synth = "build/eco/synth/synth.v"
+synth = "build/eco/flow/synth/synth.v"
 def = "build/eco/routed.def"
 gds = "build/eco/carme_lsa.gds"
 
