@@ -319,17 +319,65 @@ foreach entry $eco_rewire {
 
 # Removed registers leave their chain, which closes behind them
 set removed_registers 0
+set removed_outputs {}
 foreach name $eco_removed {
   set inst [$block findInst $name]
   set output [[$inst findITerm Q] getNet]
   set scan_in [[$inst findITerm SCD] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst && [[$iterm getMTerm] getName] eq "SCD"} {
-      $iterm disconnect
-      $iterm connect $scan_in
-      touch $scan_in
+  set previous ""
+  set net $scan_in
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      set previous "port [[lindex [$net getBTerms] 0] getName]"
+      break
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set previous [[$driver getInst] getName]
+    set input [[$driver getInst] findITerm A]
+    if {[[[$driver getInst] getMaster] isSequential] || $input eq "NULL"} break
+    set net [$input getNet]
+  }
+
+  # The next scan-data pin, or the scan output's port buffer, can sit
+  # behind repeaters that repair put on the Q net. Each such pin moves to
+  # the removed flop's own scan input, and the repeaters are swept.
+  set links {}
+  set pending [list [list $output 0]]
+  while {[llength $pending]} {
+    lassign [lindex $pending end] net inverted
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $inst || ![$iterm isInputSignal]} continue
+      set master [[$load getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend links [list $iterm $inverted]
+      } elseif {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)\w*_\d+$} $master -> repeater]} {
+        set out [[$load findITerm [expr {[string match *inv $repeater] ? "Y" : "X"}]] getNet]
+        if {$out eq "NULL"} continue
+        if {[llength [$out getBTerms]]} {
+          lappend links [list $iterm $inverted]
+        } else {
+          lappend pending [list $out [expr {$inverted ^ [string match *inv $repeater]}]]
+        }
+      }
     }
   }
+  set next {}
+  foreach link $links {
+    lassign $link iterm inverted
+    if {$inverted} { error "eco: the scan path behind $name inverts" }
+    set old [$iterm getNet]
+    lappend next [[$iterm getInst] getName]
+    $iterm disconnect
+    $iterm connect $scan_in
+    touch $scan_in
+    touch $old
+    lappend dead_nets [$old getName]
+  }
+  if {[llength $next] != 1} { error "eco: $name leads its chain to [llength $next] places" }
+  puts "eco: removed $name from leaf [[[$inst findITerm CLK] getNet] getName], chain bridged from $previous to [join $next {, }]"
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -337,6 +385,7 @@ foreach name $eco_removed {
       lappend dead_nets [$net getName]
     }
   }
+  lappend removed_outputs [$output getName]
   odb::dbInst_destroy $inst
   incr removed_registers
 }
@@ -360,18 +409,42 @@ while {[llength $dead_nets]} {
     set inst [$driver getInst]
     if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || ![dict exists $base_cells [$inst getName]]} continue
     if {[$net getSigType] ne "SIGNAL"} continue
+
+    # A cell with two outputs, such as a full adder, stays while the other
+    # output is read, and loses only this one
+    set live 0
     foreach iterm [$inst getITerms] {
-      set input [$iterm getNet]
-      if {[$iterm isInputSignal] && $input ne "NULL" && [$input getSigType] eq "SIGNAL"} {
-        touch $input
-        lappend dead_nets [$input getName]
+      set other [$iterm getNet]
+      if {![$iterm isOutputSignal] || $other eq "NULL" || [$other getName] eq $name} continue
+      incr live [llength [$other getBTerms]]
+      foreach load [$other getITerms] {
+        if {[$load isInputSignal]} { incr live }
       }
     }
-    odb::dbInst_destroy $inst
-    incr swept
+    if {$live} {
+      $driver disconnect
+    } else {
+      foreach iterm [$inst getITerms] {
+        set other [$iterm getNet]
+        if {$other eq "NULL" || [$other getSigType] ne "SIGNAL" || [$other getName] eq $name} continue
+        if {[$iterm isInputSignal]} { touch $other }
+        lappend dead_nets [$other getName]
+      }
+      odb::dbInst_destroy $inst
+      incr swept
+    }
   }
   dict unset changed_nets $name
   odb::dbNet_destroy $net
+}
+
+# A removed register that logic of the base still reads would leave that
+# logic undriven
+foreach name $removed_outputs {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]]} {
+    error "eco: [llength [$net getITerms]] pins still read $name, whose register is removed"
+  }
 }
 puts "eco: [llength $eco_gates] gates and [llength $eco_registers] registers copied, $tie_count ties,\
   [llength $eco_rewire] inputs rewired, $removed_registers registers removed, $swept dead cells swept"
@@ -585,6 +658,34 @@ foreach entry $new_registers {
   touch [[$next findITerm SCE] getNet]
   puts [format "eco: %s on leaf %s (%.0f um), in the chain ahead of %s (%.0f um)" [$inst getName] \
     [$leaf getName] $leaf_distance [$next getName] $next_distance]
+}
+
+# The chain of each new register, by its scan input port, and its place
+# counted from that port
+foreach entry $new_registers {
+  set inst [lindex $entry 0]
+  set net [[$inst findITerm SCD] getNet]
+  set position 1
+  set port ""
+  for {set steps 0} {$steps < 100000 && $port eq ""} {incr steps} {
+    if {[llength [$net getBTerms]]} {
+      set port [[lindex [$net getBTerms] 0] getName]
+      break
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {[[$cell getMaster] isSequential]} {
+      incr position
+      set net [[$cell findITerm SCD] getNet]
+    } elseif {[$cell findITerm A] ne "NULL"} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  if {$port eq ""} { error "eco: no scan input behind [$inst getName]" }
+  puts "eco: [$inst getName] is flop $position of the chain from $port"
 }
 global_connect
 
