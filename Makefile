@@ -475,13 +475,14 @@ eco-bench: eco-src
 
 # The edit: changed register inputs of the patched netlist against the
 # base's routed netlist, with their cones written as Tcl lists for the ECO
-# stage
+# stage. The registers added, removed and changed must be those of the
+# plan in eco/points.tcl.
 SRAM_KIT_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM_NAME).lef
 ECO_CONES    := python3 flow/eco_cones.py --lef $(CELL_LEF) --lef $(SRAM_KIT_LEF) --liberty $(SLOW_LIB)
 
-$(ECO_DIR)/cones.tcl: $(ECO_SYNTH_DIR)/synth.v $(FLOW_DIR)/routed.odb flow/eco_cones.py
+$(ECO_DIR)/cones.tcl: $(ECO_SYNTH_DIR)/synth.v $(FLOW_DIR)/routed.odb flow/eco_cones.py eco/points.tcl
 	$(ECO_CONES) --patched $(ECO_SYNTH_DIR)/synth.v --routed $(FLOW_DIR)/routed.v \
-	  --out $@ > $(ECO_DIR)/cones.log || { cat $(ECO_DIR)/cones.log; exit 1; }
+	  --points eco/points.tcl --out $@ > $(ECO_DIR)/cones.log || { cat $(ECO_DIR)/cones.log; exit 1; }
 	grep -v -E '^eco_cones: (changed|added|removed) ' $(ECO_DIR)/cones.log
 
 # The ECO stage reads the base's routed database and writes its own
@@ -562,7 +563,7 @@ eco-signoff-run: $(ECO_DIR)/$(DESIGN_TOP).gds $(SRAM_ANTENNA_LEF) eco-design
 
 # The project's own checks on the ECO revision. Every step runs after a
 # failed one, and the summary line counts them.
-ECO_CHECKS := eco-match eco-match-bad eco-equiv eco-equiv-bad eco-scan-check eco-four-state eco-clock-report \
+ECO_CHECKS := eco-plan-bad eco-match eco-match-bad eco-equiv eco-equiv-bad eco-scan-check eco-four-state eco-clock-report \
               eco-floorplan-check eco-frozen-check eco-frozen-check-bad
 
 .PHONY: eco-checks $(ECO_CHECKS)
@@ -576,6 +577,17 @@ eco-checks:
 	done; \
 	echo "eco-checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The cone search against a copy of the plan with one new flop renamed and
+# one removal left out must fail on each, and on the drain registers that
+# the left-out flop reaches
+eco-plan-bad: $(ECO_SYNTH_DIR)/synth.v $(FLOW_DIR)/routed.odb
+	sed -f tests/cases/eco_points_bad.sed eco/points.tcl > $(ECO_DIR)/points_bad.tcl
+	! $(ECO_CONES) --patched $(ECO_SYNTH_DIR)/synth.v --routed $(FLOW_DIR)/routed.v \
+	  --points $(ECO_DIR)/points_bad.tcl --out $(ECO_DIR)/cones_bad.tcl > $(ECO_DIR)/plan_bad.log
+	grep 'FAIL plan: planned register .*eep_done not added' $(ECO_DIR)/plan_bad.log
+	grep 'FAIL plan: register .*restart_qq removed, not in the plan' $(ECO_DIR)/plan_bad.log
+	grep -m1 'FAIL plan: .*discard.*no cut point of the plan reaches it' $(ECO_DIR)/plan_bad.log
 
 # The ECO's routed netlist against the patched synthesis by the same
 # simulation that found the edit, which must find nothing left to change,

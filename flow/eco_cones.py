@@ -293,6 +293,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF, for pin directions")
     parser.add_argument("--liberty", required=True, help="cell Liberty, for cell functions")
     parser.add_argument("--out", required=True, help="Tcl file of the edit")
+    parser.add_argument("--points", help="netlist plan of the ECO, whose registers the edit must match")
     parser.add_argument("--check", action="store_true",
                         help="fail unless the two netlists already match, as after the ECO")
     args = parser.parse_args()
@@ -415,6 +416,7 @@ def main():
         new_registers.append([name, master, clock, connections])
 
     ordered = sorted(gates.values(), key=lambda gate: gate[0])
+    mismatches = check_plan(args.points, routed, routed_registers, added, removed, changed) if args.points else []
 
     with open(args.out, "w") as out:
         out.write(f"# Edit of the routed netlist towards {args.patched}, written by eco_cones.py\n")
@@ -441,11 +443,105 @@ def main():
         print(f"eco_cones: added {key}")
     for key in removed:
         print(f"eco_cones: removed {key}")
+    for message in mismatches:
+        print(f"eco_cones: FAIL plan: {message}")
+    if args.points:
+        print(f"eco_cones: {'FAIL' if mismatches else 'PASS'}, plan of {args.points}, {len(mismatches)} mismatches")
+        if mismatches:
+            return 1
     if args.check:
         differences = len(added) + len(removed) + len(changed)
         print(f"eco_cones: {'FAIL' if differences else 'PASS'}, {differences} differences")
         return 1 if differences else 0
     return 0
+
+
+# ----------------------------------------------------------------------------
+# Plan
+# ----------------------------------------------------------------------------
+
+def read_points(path):
+    """Lists of the netlist plan, each name[a:b] taken as bits a to b."""
+    with open(path) as handle:
+        text = re.sub(r"#[^\n]*", "", handle.read())
+    lists = {}
+    for name, body in re.findall(r"set\s+(\w+)\s+\{(.*?)\}\s*$", text, flags=re.S | re.M):
+        lists[name] = body.split()
+    for name, value in re.findall(r"set\s+(\w+)\s+([^{\s]\S*)", text):
+        lists[name] = [value]
+    return lists
+
+
+def expand(token):
+    found = re.fullmatch(r"(.*)\[(\d+):(\d+)\]", token)
+    if not found:
+        return [token]
+    stem, first, last = found.group(1), int(found.group(2)), int(found.group(3))
+    return [f"{stem}[{bit}]" for bit in range(first, last + 1)]
+
+
+def check_plan(path, routed, routed_registers, added, removed, changed):
+    """The registers that the edit adds, removes and changes against the
+    plan: the same new and removed flops, a changed D pin at every register
+    that the plan drives, and no changed input that the plan's cut points,
+    removals and masks cannot reach in the base netlist."""
+    lists = read_points(path)
+    for name in ("eco_instance", "eco_d_cuts", "eco_q_cuts", "eco_new_flops", "eco_removed_flops", "eco_masked"):
+        if name not in lists:
+            raise EcoError(f"{path} has no list {name}")
+    instance = lists["eco_instance"][0]
+    mismatches = []
+
+    planned_new = {f"{instance}.{bit}" for token in lists["eco_new_flops"] for bit in expand(token)}
+    planned_removed = {bit for token in lists["eco_removed_flops"] for bit in expand(token)}
+    for key in sorted(set(added) - planned_new):
+        mismatches.append(f"register {key} added, not in the plan")
+    for key in sorted(planned_new - set(added)):
+        mismatches.append(f"planned register {key} not added")
+    for key in sorted(set(removed) - planned_removed):
+        mismatches.append(f"register {key} removed, not in the plan")
+    for key in sorted(planned_removed - set(removed)):
+        mismatches.append(f"planned removal of {key} not made")
+
+    driven = {bit for token in lists["eco_d_cuts"] for bit in expand(token)}
+    changed_points = set(changed)
+    for key in sorted(driven):
+        if key not in routed_registers:
+            mismatches.append(f"planned register {key} is not in the base")
+        elif (key, "D") not in changed_points:
+            mismatches.append(f"planned D pin of {key} unchanged")
+
+    # Inputs that the taken-over Q nets, the removed flops and the masked
+    # registers reach through logic of the base
+    sources = [bit for token in lists["eco_q_cuts"] for bit in expand(token)]
+    sources += sorted(planned_removed) + [bit for token in lists["eco_masked"] for bit in expand(token)]
+    pending = []
+    for key in sources:
+        if key not in routed_registers:
+            mismatches.append(f"planned register {key} is not in the base")
+            continue
+        master, pins = routed.cells[routed_registers[key]]
+        pending += [net for pin, net in pins.items() if routed.direction(master, pin) == "OUTPUT"]
+    reached = set()
+    seen = set(pending)
+    while pending:
+        net = pending.pop()
+        if net in routed.outputs:
+            reached.add(("port", net))
+        for name, pin in routed.loads.get(net, []):
+            if routed.is_state(name):
+                if pin not in ("SCD", "SCE"):
+                    reached.add((register_name(name), pin))
+                continue
+            master, pins = routed.cells[name]
+            for out_pin, out_net in pins.items():
+                if routed.direction(master, out_pin) == "OUTPUT" and out_net not in seen:
+                    seen.add(out_net)
+                    pending.append(out_net)
+    for key, pin in sorted(changed_points):
+        if key not in driven and (key, pin) not in reached:
+            mismatches.append(f"{key}/{pin} changes, and no cut point of the plan reaches it")
+    return mismatches
 
 
 def clock_root(netlist, net):
