@@ -14,24 +14,45 @@ PLACEMENT = re.compile(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\
 DRIVE = re.compile(r"_\d+$")
 
 
+HARD_BLOCKAGE = re.compile(r"- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
+UNITS = re.compile(r"^UNITS DISTANCE MICRONS (\d+)")
+
+# Bands of distance from the nearest freed area, in um, for new cells
+# outside both
+BANDS = (25, 50, 100, 200)
+
+
 def read_def(path):
-    """Cells with master and place, and each net's routing as text."""
+    """Cells with master and place, each net's routing as text, the hard
+    placement blockages and the database units."""
     cells = {}
     nets = {}
+    blockages = []
+    units = 1000
     section = None
     name = None
     with open(path) as handle:
         for line in handle:
+            found = UNITS.match(line)
+            if found:
+                units = int(found.group(1))
             if line.startswith("COMPONENTS"):
                 section = "cells"
                 continue
             if line.startswith("NETS"):
                 section = "nets"
                 continue
+            if line.startswith("BLOCKAGES"):
+                section = "blockages"
+                continue
             if line.startswith("END "):
                 section = None
                 continue
-            if section == "cells" and line.lstrip().startswith("- "):
+            if section == "blockages":
+                found = HARD_BLOCKAGE.search(line)
+                if found:
+                    blockages.append(tuple(int(value) for value in found.groups()))
+            elif section == "cells" and line.lstrip().startswith("- "):
                 words = line.split()
                 found = PLACEMENT.search(line)
                 cells[words[1]] = (words[2], found.groups() if found else None)
@@ -42,7 +63,13 @@ def read_def(path):
                     nets[name] = []
                 elif name is not None and not stripped.startswith("("):
                     nets[name].append(stripped)
-    return cells, {name: "\n".join(lines) for name, lines in nets.items()}
+    return cells, {name: "\n".join(lines) for name, lines in nets.items()}, blockages, units
+
+
+def distance(point, box):
+    x, y = point
+    x0, y0, x1, y1 = box
+    return max(x0 - x, 0, x - x1) + max(y0 - y, 0, y - y1)
 
 
 def kind(master):
@@ -83,8 +110,10 @@ def main():
     parser.add_argument("--move-limit", type=int, default=300)
     args = parser.parse_args()
 
-    base_cells, base_nets = read_def(args.base)
-    eco_cells, eco_nets = read_def(args.eco)
+    base_cells, base_nets, reserved, units = read_def(args.base)
+    eco_cells, eco_nets, _, _ = read_def(args.eco)
+    if not reserved:
+        sys.exit(f"eco_report: no hard blockage in {args.base}, so no freed area to place against")
     corners = args.corners.split()
     base_timing = read_timing(args.timing, "base", corners)
     eco_timing = read_timing(args.timing, "eco", corners)
@@ -145,6 +174,32 @@ def main():
         print(f"  {corner:<9} {before[0]:>9.3f} {after[0]:>9.3f} {before[1]:>10.3f} {after[1]:>10.3f}"
               f" {before[2]:>8.3f} {after[2]:>8.3f} {before[3]:>9.3f} {after[3]:>9.3f}")
     print()
+    # New cells by their origin against the areas that the ECO freed
+    placed = [(name, tuple(int(value) for value in eco_logic[name][1][:2])) for name in eco_logic
+              if name not in base_logic and eco_logic[name][1] and kind(eco_logic[name][0]) != "taps"]
+    inside = [0] * len(reserved)
+    bands = Counter()
+    farthest = 0.0
+    for name, point in placed:
+        gaps = [distance(point, box) / units for box in reserved]
+        nearest = min(range(len(reserved)), key=lambda index: gaps[index])
+        if gaps[nearest] == 0:
+            inside[nearest] += 1
+            continue
+        farthest = max(farthest, gaps[nearest])
+        band = next((limit for limit in BANDS if gaps[nearest] <= limit), None)
+        bands[band] += 1
+    print("New cells, taps aside, against the freed areas:")
+    print()
+    for index, box in enumerate(reserved):
+        corners = " ".join(f"{value / units:.1f}" for value in box)
+        print(f"  inside area {index + 1} ({corners} um)   {inside[index]}")
+    for limit in BANDS:
+        print(f"  outside, up to {limit:>3} um away           {bands[limit]}")
+    print(f"  outside, further                  {bands[None]} (farthest {farthest:.0f} um)")
+    print(f"  total                             {len(placed)}")
+    print()
+
     for name in sorted(moved)[:20]:
         print(f"moved {name} {base_logic[name][0]} {base_logic[name][1]} -> {eco_logic[name][1]}")
     for name in sorted(resized + replaced)[:20]:
