@@ -376,9 +376,11 @@ views-check-bad:
 # ----------------------------------------------------------------------------
 
 # The block from this checkout to GDS and the hand-off views, the sign-off
-# command, then the project's own checks on the routed design. Every step
-# runs after a failed one, and the summary line counts them. RECORD=1 adds
-# the sign-off figures to runs/signoff.csv.
+# command, then the project's own checks on the routed design. The ECO
+# revision follows on that routed database, with its views, its sign-off
+# and its own checks. Every step runs after a failed one, and the summary
+# line counts them. RECORD=1 adds the sign-off figures of both levels to
+# runs/signoff.csv.
 SIGNOFF_DIR   ?= $(BUILD_DIR)/signoff
 SIGNOFF_FLAGS := $(if $(filter 1,$(RECORD)),--record)
 SIGNOFF_STEPS := gds views signoff-run scan-check-routed four-state clock-report floorplan-check-routed
@@ -387,7 +389,7 @@ SIGNOFF_STEPS := gds views signoff-run scan-check-routed four-state clock-report
 
 signoff:
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step BUILD_DIR=$(BUILD_DIR); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
