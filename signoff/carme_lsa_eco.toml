@@ -3,6 +3,10 @@ include = ["signoff/carme_lsa_eco.limits.toml", "signoff/power_sources.toml"]
 design = "build/eco/design.json"
 patience = 3
 
+# ----------------------------------------------------------------------------
+# ECO layout on the routed base
+# ----------------------------------------------------------------------------
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
@@ -48,8 +52,10 @@ gds = "build/eco/carme_lsa.gds"
 [frozen]
 start = "build/flow/routed.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_vc_buffers.u_rx_buffers.*"]
-reason = "the link-reset EEP adds one register a receive VC in the receive slot manager, and each joins an existing clock leaf of core_clk with no new clock buffer"
+except = ["u_vc_buffers.u_rx_buffers.u_eep.eep_pending*", "u_vc_buffers.u_rx_buffers.u_eep.eep_commit*",
+          "u_vc_buffers.u_rx_buffers.start_slot*", "u_vc_buffers.u_rx_buffers.start_index*",
+          "u_vc_buffers.u_rx_drain.restart_q*"]
+reason = "the patched RTL adds eep_pending, one flop a receive VC, and eep_commit in rx_eep, and drops the start records of the link-reset discard (start_slot, start_index) and the drain's record clear (restart_q, restart_qq); each new flop joins an existing core_clk leaf with no new clock buffer, and each removed one leaves its leaf (specification, section 15.4.4)"
 
 
 # Crossings, functional mode
@@ -120,29 +126,3 @@ reason = "raw ring reset: its own synchronizer and the core end's peer-in-reset 
 what = "latch"
 names = ["*_side.hold_index*", "*_side.hold_bit*"]
 reason = "each side array holds its word index and bit in latches that close on the rising edge, as its clock gates hold their enables (specification, section 9.1)"
-
-# Coverage, places that the bench cannot reach in function mode
-[[coverage.exclude]]
-module = "reset_sync"
-text = ["scan_mode ? rst_in_n"]
-reason = "scan_mode is 1 only in test modes, where the pin resets every register directly; function mode holds it at 0 (interface, section 1.5)"
-
-[[coverage.exclude]]
-module = "model_fifo_half"
-text = ["scan_mode ? !peer_rst_raw_n"]
-reason = "scan_mode is 1 only in test modes, where the raw peer reset closes the port directly; function mode holds it at 0 (interface, section 1.5)"
-
-[[coverage.exclude]]
-module = "qos_arbiter"
-text = ["(cfg_slot_len == 16'd0) ? 16'd1"]
-reason = "the register file already takes SLOT_LEN 0 as 1, so cfg_slot_len is never 0 here (specification, section 16)"
-
-[[coverage.exclude]]
-module = "ring_node"
-text = ["default: begin"]
-reason = "the three unused codes of the 3-bit node state are never assigned, so no state reaches the default"
-
-[[coverage.exclude]]
-module = "ring_node"
-text = ["else if (!access_ack_sync)"]
-reason = "a new access reaches NODE_ACCESS at least 17 ring cycles after the last one ended (8 bytes out, 8 in, one decision), and the acknowledge is low within 2 ring cycles of the request falling or of a core reset, so it is never still high there"
