@@ -591,10 +591,10 @@ eco-plan-bad: $(ECO_SYNTH_DIR)/synth.v $(FLOW_DIR)/routed.odb
 	grep 'FAIL plan: register .*restart_qq removed, not in the plan' $(ECO_DIR)/plan_bad.log
 	grep -m1 'FAIL plan: .*discard.*no cut point of the plan reaches it' $(ECO_DIR)/plan_bad.log
 
-# The ECO's routed netlist against the patched synthesis by the same
-# simulation that found the edit, which must find nothing left to change,
-# and the base's netlist against it, which must not pass
-ECO_MATCH = $(ECO_CONES) --check --patched $(ECO_SYNTH_DIR)/synth.v
+# The ECO's routed netlist against the patched synthesis by the simulation
+# that found the edit, on other random values, which must find nothing left
+# to change, and the base's netlist against it, which must not pass
+ECO_MATCH = $(ECO_CONES) --check --salt check --patched $(ECO_SYNTH_DIR)/synth.v
 
 eco-match: $(ECO_DIR)/routed.odb
 	$(ECO_MATCH) --routed $(ECO_DIR)/routed.v --out $(ECO_DIR)/match.tcl > $(ECO_DIR)/match.log

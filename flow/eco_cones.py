@@ -56,6 +56,18 @@ HELD_PORTS = {"scan_en": 0, "scan_mode": 0}
 # with another net by its pattern alone
 MIN_MINORITY = 64
 
+# Salt of the random values, which the check after the ECO changes so that
+# it does not share the blind spots of the simulation that made the edit
+SALT = ""
+
+# Register outputs and ports by bit of the support masks, shared by both
+# netlists
+SOURCES = {}
+
+
+def source_bit(name):
+    return 1 << SOURCES.setdefault(name, len(SOURCES))
+
 
 class EcoError(Exception):
     pass
@@ -173,6 +185,7 @@ class Netlist:
                 else:
                     self.loads[net].append((name, pin))
         self.values = {}
+        self.support = {}
 
     def direction(self, master, pin):
         return self.directions[master].get(pin, "INPUT")
@@ -193,19 +206,24 @@ class Netlist:
     # ------------------------------------------------------------------------
 
     def simulate(self, functions):
+        """Values of every net, and its support: the register outputs and
+        ports in its fan-in, as a mask over SOURCES."""
         for net in self.inputs:
             self.values[net] = HELD_PORTS[net] * FULL if net in HELD_PORTS else source_pattern("port " + net)
+            self.support[net] = 0 if net in HELD_PORTS else source_bit("port " + net)
         for name, (master, pins) in self.cells.items():
             for pin, net in pins.items():
                 if self.direction(master, pin) != "OUTPUT":
                     continue
                 if master == TIE:
                     self.values[net] = FULL if pin == "HI" else 0
+                    self.support[net] = 0
                 elif self.is_state(name):
+                    source = f"state {register_name(name)} {pin[:-2] if pin.endswith('_N') else pin}"
+                    self.values[net] = source_pattern(source)
                     if pin.endswith("_N"):
-                        self.values[net] = FULL & ~source_pattern(f"state {register_name(name)} {pin[:-2]}")
-                    else:
-                        self.values[net] = source_pattern(f"state {register_name(name)} {pin}")
+                        self.values[net] = FULL & ~self.values[net]
+                    self.support[net] = source_bit(source)
         for net in list(self.driver):
             self.value(net, functions)
 
@@ -220,6 +238,7 @@ class Netlist:
                 continue
             if current not in self.driver:
                 self.values[current] = 0
+                self.support[current] = 0
                 stack.pop()
                 continue
             name, out_pin = self.driver[current]
@@ -235,6 +254,11 @@ class Netlist:
             names, evaluate = functions[master][out_pin]
             inputs = {pin: self.values[pins[pin]] if pin in pins else 0 for pin in names}
             self.values[current] = evaluate(inputs) & FULL
+            support = 0
+            for pin in names:
+                if pin in pins:
+                    support |= self.support[pins[pin]]
+            self.support[current] = support
             stack.pop()
         return self.values[net]
 
@@ -242,7 +266,7 @@ class Netlist:
 def source_pattern(name):
     """Random values of one register output or port, the same in both
     netlists, a round at each bias of BIASES."""
-    generator = random.Random(hashlib.sha1(name.encode()).digest())
+    generator = random.Random(hashlib.sha1((SALT + name).encode()).digest())
     pattern = 0
     for index, (operator, count) in enumerate(BIASES):
         word = generator.getrandbits(PATTERN_BITS)
@@ -294,10 +318,13 @@ def main():
     parser.add_argument("--liberty", required=True, help="cell Liberty, for cell functions")
     parser.add_argument("--out", required=True, help="Tcl file of the edit")
     parser.add_argument("--points", help="netlist plan of the ECO, whose registers the edit must match")
+    parser.add_argument("--salt", default="", help="salt of the random values")
     parser.add_argument("--check", action="store_true",
                         help="fail unless the two netlists already match, as after the ECO")
     args = parser.parse_args()
 
+    global SALT
+    SALT = args.salt
     directions = read_directions(args.lef)
     functions = read_functions(args.liberty)
     patched = Netlist(args.patched, directions)
@@ -326,6 +353,14 @@ def main():
     # Changed inputs
     # ------------------------------------------------------------------------
 
+    one_sided = 0
+    for key in added:
+        one_sided |= sum(source_bit(f"state {key} {pin}") for pin, net in patched.cells[patched_registers[key]][1].items()
+                         if patched.direction(patched.cells[patched_registers[key]][0], pin) == "OUTPUT")
+    for key in removed:
+        one_sided |= sum(source_bit(f"state {key} {pin}") for pin, net in routed.cells[routed_registers[key]][1].items()
+                         if routed.direction(routed.cells[routed_registers[key]][0], pin) == "OUTPUT")
+
     patched_points = endpoints(patched)
     routed_points = endpoints(routed)
     changed = []
@@ -337,7 +372,10 @@ def main():
             raise EcoError(f"{point[0]}/{point[1]} is new on a register that the base has")
         new_value = patched.values.get(net, 0)
         old_value = routed.values.get(routed_points[point], 0)
-        if new_value == old_value:
+        # A rare state that only a new or removed register reaches can hide
+        # a change from the values, but not from the support
+        exclusive = (patched.support.get(net, 0) ^ routed.support.get(routed_points[point], 0)) & one_sided
+        if new_value == old_value and not exclusive:
             unsure += rare(new_value) and point[1] not in CLOCK_PINS
             continue
         if point[1] in CLOCK_PINS:
@@ -351,6 +389,10 @@ def main():
     # Nets of the routed netlist to build on
     # ------------------------------------------------------------------------
 
+    # A base net stands for a patched one only with the same values and the
+    # same support. Two functions can agree on every random value and still
+    # differ in a rare state, which then involves a source that one of them
+    # lacks, such as a new or removed register.
     clock_values = {routed.values[port] for port in routed.inputs if "clk" in port}
     reusable = {}
     for net, (name, pin) in routed.driver.items():
@@ -358,10 +400,11 @@ def main():
         if routed.is_state(name) or rare(value) or value in clock_values:
             continue
         # Logic gates are preferred over the repeaters behind them
-        held = reusable.get(value)
+        key = (value, routed.support.get(net, 0))
+        held = reusable.get(key)
         if held is None or (REPEATER.search(routed.cells[routed.driver[held][0]][0])
                             and not REPEATER.search(routed.cells[name][0])):
-            reusable[value] = net
+            reusable[key] = net
 
     # ------------------------------------------------------------------------
     # Cones to copy
@@ -370,7 +413,7 @@ def main():
     gates = {}
 
     def reference(net):
-        value = patched.values.get(net, 0)
+        value = (patched.values.get(net, 0), patched.support.get(net, 0))
         if net in patched.inputs:
             if net in HELD_PORTS:
                 return ["port", net]
