@@ -351,7 +351,7 @@ foreach name $eco_removed {
       set load [$iterm getInst]
       if {$load eq $inst || ![$iterm isInputSignal]} continue
       set master [[$load getMaster] getName]
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
+      if {[[$iterm getMTerm] getName] eq "SCD" || ![dict exists $base_cells [$load getName]]} {
         lappend links [list $iterm $inverted]
       } elseif {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)\w*_\d+$} $master -> repeater]} {
         set out [[$load findITerm [expr {[string match *inv $repeater] ? "Y" : "X"}]] getNet]
@@ -364,20 +364,32 @@ foreach name $eco_removed {
       }
     }
   }
-  set next {}
-  foreach link $links {
-    lassign $link iterm inverted
-    if {$inverted} { error "eco: the scan path behind $name inverts" }
-    set old [$iterm getNet]
-    lappend next [[$iterm getInst] getName]
-    $iterm disconnect
+  if {[llength $links] != 1} { error "eco: $name leads its chain to [llength $links] places" }
+
+  # The closed link reaches from the removed flop's neighbour to its next
+  # flop, which can be far off. A new buffer drives it, since the cell of
+  # the base that drove the scan input is held and repair could not size
+  # it. Where the next flop was removed first, its own link buffer moves.
+  lassign [lindex $links 0] iterm inverted
+  if {$inverted} { error "eco: the scan path behind $name inverts" }
+  set old [$iterm getNet]
+  set next [[$iterm getInst] getName]
+  $iterm disconnect
+  if {[dict exists $base_cells $next]} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_buffer] "eco_link_$removed_registers"]
+    set link [odb::dbNet_create $block "eco_link_net_$removed_registers"]
+    [$buffer findITerm A] connect $scan_in
+    [$buffer findITerm X] connect $link
+    $iterm connect $link
+    lappend new_cells $buffer
+    touch $link
+  } else {
     $iterm connect $scan_in
-    touch $scan_in
-    touch $old
-    lappend dead_nets [$old getName]
   }
-  if {[llength $next] != 1} { error "eco: $name leads its chain to [llength $next] places" }
-  puts "eco: removed $name from leaf [[[$inst findITerm CLK] getNet] getName], chain bridged from $previous to [join $next {, }]"
+  touch $scan_in
+  touch $old
+  lappend dead_nets [$old getName]
+  puts "eco: removed $name from leaf [[[$inst findITerm CLK] getNet] getName], chain bridged from $previous to $next"
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
