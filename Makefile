@@ -542,7 +542,7 @@ $(ECO_DIR)/report.txt: $(ECO_DIR)/routed.odb flow/eco_report.py \
 # sign-off command on its own configuration, then the ECO's own checks.
 # Every step runs after a failed one, and the summary line counts them.
 ECO_SIGNOFF_DIR   ?= $(BUILD_DIR)/signoff-eco
-ECO_SIGNOFF_STEPS := eco eco-views eco-signoff-run $(ECO_CHECKS)
+ECO_SIGNOFF_STEPS  = eco eco-views eco-signoff-run $(ECO_CHECKS)
 
 .PHONY: eco-signoff eco-signoff-run
 
