@@ -794,7 +794,8 @@ proc route_changes {} {
     -droute_time_limit 3600 -verbose 1
 }
 
-# Setup and hold on wires extracted with the kit's slow-corner rules
+# Setup, hold, slew and load on wires extracted with the kit's slow-corner
+# rules
 proc extracted_slack {} {
   extract_parasitics -ext_model_file [dict get $::corner_rc_rules slow] -for_timing
   write_spef $::eco_dir/routed_slow.spef
@@ -803,8 +804,9 @@ proc extracted_slack {} {
     with_output_to_variable text [list report_worst_slack -$delay -digits 3]
     regexp {(-?[0-9]+\.[0-9]+)} $text -> slack($delay)
   }
-  puts "eco: extracted worst slack, setup $slack(max) ns, hold $slack(min) ns"
-  list $slack(max) $slack(min)
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "eco: extracted worst slack, setup $slack(max) ns, hold $slack(min) ns, $limits slew and load violations"
+  list $slack(max) $slack(min) $limits
 }
 
 if {[info exists ::env(ECO_REPAIR_HOOK)]} {
@@ -817,10 +819,11 @@ repair "by placement estimate" 0.20 0.10
 count_moves
 route_changes
 
-# Further rounds on extracted wires, while the new logic misses
-for {set round 2} {$round <= $repair_rounds} {incr round} {
-  lassign [extracted_slack] setup hold
-  if {$setup >= 0.0 && $hold >= 0.0} break
+# Further rounds on extracted wires while setup, hold, slew or load misses,
+# and the figures of the last round
+for {set round 2} {1} {incr round} {
+  lassign [extracted_slack] setup hold limits
+  if {($setup >= 0.0 && $hold >= 0.0 && $limits == 0) || $round > $repair_rounds} break
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $fill_masters && ![$inst isFixed]} { odb::dbInst_destroy $inst }
   }

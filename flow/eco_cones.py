@@ -11,11 +11,12 @@ net names differ between two runs of synthesis, which also rebuilds logic
 far from the change. Both netlists are simulated from the same random values
 on every register output, macro output and input port, under several input
 biases, and each input of a register, clock gate or macro, and each output
-port, is compared by its value pattern. An input that differs, and every
-input of a new register, gets its cone from the patched netlist. The copy
-stops at a net of the routed netlist with the same pattern. A rare condition
-can hide a difference from simulation, so the equivalence check of the ECO
-netlist against the patched RTL is what proves the edit.
+port, is compared by its value pattern and its support. An input that
+differs, and every input of a new register, gets its cone from the patched
+netlist. The copy stops at a net of the routed netlist with the same pattern
+and support. A rare condition can hide a difference from simulation, so the
+equivalence check of the ECO netlist against the patched RTL is what proves
+the edit.
 """
 
 import argparse
