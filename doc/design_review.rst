@@ -152,12 +152,12 @@ plusargs, and their state is given in section 2.
    * - R25
      - serious
      - The physical ECO copied the fan-in cones of the changed registers by register name. Only register names survive synthesis, so each cone runs back to registers, and in a trial of rx_buffers and rx_drain the copy takes about 2,500 of their 3,008 gates, against 300 movable cells and 3,200 um2 of blockage.
-     - The new logic is one module, rx_eep, whose inputs are register outputs and whose outputs drive the D pins of named registers, with their old next state passed through. The EEP is committed through the frame registers as a frame of one word. Cut points are in specification section 15.4.5 and eco/points.tcl.
-     - synthesis of rx_eep alone (make eco-unit-synth); trial ECO on the r09 database with cells added, removed and moved
+     - The new logic is one module, rx_eep, whose inputs are register outputs and whose outputs drive the D pins of named registers, with their old next state passed through. The EEP is committed through the frame registers as a frame of one word. The layout edit copies the changed cones of the whole patched synthesis and must match the cut points, removals and masks of eco/points.tcl (specification section 15.4.5).
+     - synthesis of rx_eep alone (make eco-unit-synth); make eco with cells added, removed and moved; make eco-plan-bad
    * - R26
      - serious
      - With no discard on link reset, start_slot and start_index (80 flops) feed only their own next state and the discard, so synthesis drops them and 82 flops go, not 2. The plan kept them in its register list and counted 2 clock sinks and scan links.
-     - The patch deletes the start records and the discard and keeps start_at_write. The removed and added registers come from a synthesis of the patched RTL, and the clock tree and scan chains lose 82 flops and gain 11 (specification section 15.4.4). The discard's remains in the frozen netlist are tied off and masked (section 15.4.5).
+     - The patch deletes the start records and the discard and keeps start_at_write. The removed and added registers come from a synthesis of the patched RTL, and the clock tree and scan chains lose 82 flops and gain 11 (specification section 15.4.4). The layout edit removes the 82 flops and every cell that only they read, and closes their chains behind them (section 15.4.6).
      - make eco-synth, registers compared with the base netlist; after the ECO, the [frozen] clock tree and netlist items and the scan-shift check
    * - R27
      - minor
@@ -167,7 +167,7 @@ plusargs, and their state is given in section 2.
    * - R28
      - minor
      - The timing basis came from the trial layout r04, not from the frozen layout of r09, and the plan counted one added gate on a path that gained two, and placed both in a blockage away from the drain's selection.
-     - Base slacks at ss of every endpoint group that the ECO changes, from the frozen layout; one gate in front of each D pin, the fct and free_count gates beside their registers, the drain hold off the slot_ready path (specification section 15.4.6).
+     - Slacks at ss of every endpoint group that the ECO changes, before and after the ECO, from the frozen layout and the ECO layout (specification section 15.4.6).
      - signoff run --only slack on the ECO database, with these endpoints in its run record
    * - R29
      - minor
@@ -182,8 +182,8 @@ plusargs, and their state is given in section 2.
    * - R31
      - minor
      - The floorplan takes the taps out from under the two hard blockages, and the plan removed the blockages with no taps put back, which leaves cells about 20 um from a tap.
-     - The ECO script puts the taps back, about 22 a blockage, before it places any new cell, and counts them among the added cells (specification section 15.4.6).
-     - signoff run --early on the ECO's DEF before routing, and the placement check on the ECO layout
+     - The ECO script puts the taps back on the pitch of the taps beside them, 76 in all, before it places any new cell, and counts them among the added cells (specification section 15.4.6).
+     - sign-off placement check and the floorplan check on the ECO layout
 
 That review also recomputed the outline (3,075 x 2,198 um by the formula),
 the street capacity (about 345 met3 tracks a street against under 100 nets
@@ -236,13 +236,18 @@ the row says otherwise.
          +1.811 ns setup at ss, clock slew 125 ps at tt
    R23   pass (r10): electrical check clean at ss, tt and ff; worst SRAM input
          0.427 ns at ss
-   R25   patch written; make eco-unit-synth gives 240 cells for rx_eep alone
-         (1,618 um2, 11 flops); trial ECO on the r09 database not run
-   R26   patch written; make eco-synth removes the 82 flops and adds 11; ECO
-         layout, its [frozen] items and scan check not run
+   R25   open in part (r12): rx_eep is 240 cells alone, but the ECO copies the changed
+         cones of the whole patched synthesis, 1,969 gates, and only 197 of 3,931 new
+         cells lie in the freed areas; no cell of the base moved; the edit matches
+         eco/points.tcl, and make eco-plan-bad fails as it must
+   R26   pass (r12): 82 flops removed and 11 added in the layout, every chain closed,
+         scan shift through 16 chains of 9,327 flops; sign-off frozen check passes with
+         93 clock-tree changes excepted
    R27   patch written; bench case not written, netlist simulation not run
-   R28   base slacks listed; ECO database not built, its timing not run
+   R28   pass (r12): sign-off setup at ss +1.527 ns, against +1.811 ns in r10; group
+         slacks in specification section 15.4.6
    R29   specification corrected; bench case not written
    R30   interface corrected; bench case not written
-   R31   specification states the step; ECO script and its checks not written
+   R31   pass (r12): 76 taps put back; sign-off placement check and the floorplan check
+         pass on the ECO layout
    ====  ===========================================================================

@@ -1210,13 +1210,12 @@ The requirements give about 100 gates and 8 flops for 8 VCs. At 10 VCs the
 flops are one a VC and one more, and the gates are 229, more than twice
 that figure. The free count and the selection make up half of them. The
 waiting EEP of a full VC costs the free-count mask, the FCT mask, the drain
-hold and the commit in RUN through the frame registers. No cut point of
-the frozen netlist is nearer the changed logic, because only register
-names survive synthesis (section 15.4.5).
+hold and the commit in RUN through the frame registers.
 
-Synthesis of the whole patched RTL (``make eco-synth``) gives 37,263 cells
-and 9,390 registers, against 37,729 and 9,461 from ``make synth`` of the
-frozen RTL. The registers removed and added are listed below.
+Synthesis of the whole patched copy (``make eco-synth``) gives 38,240 cells
+and 9,390 registers, against 38,808 and 9,461 from ``make synth`` of the
+frozen RTL (run record r12). The registers removed and added are listed
+below.
 
 .. table:: Registers removed and added by the ECO
 
@@ -1234,150 +1233,148 @@ frozen RTL. The registers removed and added are listed below.
    ==============================================  ======  ===============================
 
 The clock tree of core_clk therefore loses 82 sinks and gains 11, and the
-scan chains lose 82 flops and gain 11. Each new flop takes the site, the
-clock leaf and the scan position of a removed start_slot flop of the same
-receive manager (eco/points.tcl gives the pairs), so no leaf gains a sink
-and the other 71 removed flops are bridged in their chains.
+scan chains lose 82 flops and gain 11 (section 15.4.6).
 
 15.4.5 Netlist edit
 ~~~~~~~~~~~~~~~~~~~
 
-The ECO script edits the frozen netlist at registers only, and finds each
-register by its name, which synthesis keeps (the instance is the name
-with a suffix such as $_DFF_PP0_). eco/points.tcl holds the plan below as
-data. The ECO takes the gates of ``rx_eep`` from its synthesis alone
-(section 15.4.4), whose inputs and outputs are not timed and so are built
-for area, and copies no fan-in cone of an existing register.
+The ECO edits the routed base database towards the synthesis of the whole
+patched copy. Registers, clock gates, macros and ports are paired by name,
+which synthesis keeps. Gate and net names differ between two runs of
+synthesis, so both netlists are simulated from the same random values on
+every register output, macro output and input port, under biases from
+1/64 to 63/64, and every register input is compared by its pattern of
+values. Each net also has its support, the register outputs and ports in
+its fan-in. An input whose pattern differs, whose support differs in a new
+or removed register, or that belongs to a new register takes its cone from
+the patched netlist. The copy stops at a register output or at a net of
+the base with the same pattern and the same support. Two functions can
+agree on every random value and differ in a rare state, and the support
+keeps such a net from standing in for the other. Once nothing reads
+a base cell, it is removed, and so are the cells before it that it was the
+last load of. A cell with two outputs stays while either is read. A rare
+condition can hide a difference from the simulation, so the equivalence
+check against the patched RTL proves the edit (section 15.4.7).
 
-Each input of ``rx_eep`` listed below takes the net on the Q pin of its
-register.
+The changed register inputs are listed below by group (run record r12).
+The removal of the link-reset discard changes the next state of last_index,
+committed, free_count and the drain's index, the EEP commit changes the
+commit logic, and the drain hold reaches every drain register that reads
+out_ready and, through the freed slots, the FCT counts and head_slot.
 
-.. table:: Inputs of rx_eep from register outputs
+.. table:: Register inputs changed by the ECO
 
-   ====================  ==============================================
-   rx_eep input          Register (Q pin)
-   ====================  ==============================================
-   link_restart          u_link_tx.u_retry_ctrl.restart_q
-   start_at_write[0:9]   u_vc_buffers.u_rx_buffers.start_at_write[0:9]
-   committed[0:29]       u_vc_buffers.u_rx_buffers.committed[0:29]
-   head_slot[0:19]       u_vc_buffers.u_rx_buffers.head_slot[0:19]
-   frame_vc[0:3]         u_vc_buffers.u_rx_buffers.frame_vc[0:3]
-   frame_slot[0:1]       u_vc_buffers.u_rx_buffers.frame_slot[0:1]
-   ====================  ==============================================
+   ====================================================================  ======
+   Registers                                                             Inputs
+   ====================================================================  ======
+   rx_buffers last_index                                                 240
+   rx_buffers committed, free_count, fct, fct_bump, head_slot,           180
+   start_at_write
+   rx_buffers frame_open, frame_vc, frame_slot, frame_count, frame_end,  21
+   frame_end_index
+   rx_buffers wr_en, wr_addr, wr_data                                    23
+   rx_drain index, rd_addr, rd_en, issue_q, issue_vc_q, current, room    84
+   rx_drain discard, packet_open                                         20
+   Total                                                                 568
+   ====================================================================  ======
 
-Each register listed below has its D pin cut. The net that drove the D pin
-goes to the ``*_next`` input of ``rx_eep``, and the ``*_d`` output drives
-the D pin. All are in u_vc_buffers.u_rx_buffers.
+The copy takes 1,969 gates of the patched netlist, eight times the 240 of
+``rx_eep`` alone, and 3,233 cells of the base are removed. Two runs of
+synthesis build the same function from different gates, so a changed
+cone meets few base nets with its pattern before it reaches registers.
+Each of the 240 last_index bits gets a hold multiplexer of its own, for
+example, because its select now holds the EEP commit and no longer the
+discard. R25 of the design review foresaw this size.
 
-.. table:: Registers whose D pin rx_eep drives
-
-   ===========================  ===================================  =====
-   Register                     rx_eep input and output              Pins
-   ===========================  ===================================  =====
-   frame_open                   frame_open_next, frame_open_d        1
-   frame_vc[0:3]                frame_vc_next, frame_vc_d            4
-   frame_slot[0:1]              frame_slot_next, frame_slot_d        2
-   frame_count[0:6]             frame_count_next, frame_count_d      7
-   frame_end                    frame_end_next, frame_end_d          1
-   frame_end_index[0:5]         frame_end_index_next,                6
-                                frame_end_index_d
-   wr_en[0:4]                   wr_en_next, wr_en_d                  5
-   wr_addr[0:8]                 wr_addr_next, wr_addr_d              9
-   wr_data[32]                  wr_side_next, wr_side_d              1
-   wr_data[0:7]                 wr_types_next, wr_types_d            8
-   free_count[0:29]             free_next, free_d                    30
-   fct[8v] for v = 0 to 9       fct_low_next[v], fct_low_d[v]        10
-   ===========================  ===================================  =====
-
-At the two registers below, ``rx_eep`` stands between the Q pin and its
-loads. The Q pin gets a new net, which feeds the ``rx_eep`` input and the
-scan-data pin of the next flop in the chain. The old net keeps every other
-load and is driven by the ``rx_eep`` output.
-
-.. table:: Registers whose loads rx_eep takes over
-
-   ===============================================  ==============  ==============
-   Register (Q pin)                                 rx_eep input    rx_eep output
-   ===============================================  ==============  ==============
-   u_rx_framer.u_accept.rxw_commit                  rxw_commit      commit_seen
-   u_vc_buffers.u_model_fifos.u_out_ready_sync      out_ready[0:9]  drain_ready
-   .q[0:9]                                                          [0:9]
-   ===============================================  ==============  ==============
-
-The 82 removed flops of section 15.4.4 leave loads in the frozen netlist.
-Their next-state cones, whose every load is a removed flop, are deleted.
-The other loads of start_slot and start_index lie in the link-reset
-discard, which the frozen netlist folds into the next state of committed,
-free_count, last_index and the drain's index. Those loads are tied to 0,
-and the loads of restart_qq likewise, which takes the record clear out of
-the drain's next state. The discard's select is link_restart and not
-start_at_write[v]. To make it 0 in every state, every load of
-start_at_write[v] in the frozen netlist, the scan-data pin aside, moves to
-an OR of start_at_write[v] and link_restart (10 cells). start_at_write is
-already 1 after a link reset and is read nowhere else in a link-reset
-cycle, so the OR changes no register's next state outside the discard.
-Each register's next state then equals that of the patched RTL, which the
-equivalence check of the ECO level proves register by register. Cells
-left constant by the ties and the OR are swept, and the ECO run reports
-how many of the discard's cells it could remove.
+eco/points.tcl holds the plan of section 15.4 at register level: the
+registers whose D pin ``rx_eep`` drives, the registers whose loads it takes
+over (rxw_commit and the out_ready synchronizer), the flops removed and
+added, and the start_at_write registers whose loads the plan masks. The
+edit must match it. It must add and remove exactly the planned flops,
+change the D pin of every register that ``rx_eep`` drives, and change no
+register input that the taken-over Q nets, the removed flops and the
+masked registers cannot reach through logic of the base. In r12 the edit
+matches the plan.
 
 15.4.6 Layout
 ~~~~~~~~~~~~~
 
-The ECO runs on the frozen base database. Macro placement, pins, the power
-grid and the clock tree stay as they are, and at most 300 existing cells
-may move. The logic that ``rx_eep`` connects to lies in street A/B between
-x = 1,265 and 1,823 um and y = 1,330 and 1,526 um, the port-0 registers up
-to x = 2,354 um, the out_ready synchronizer at x = 1,170 um and rxw_commit
-at x = 1,930 um. These places come from the routed DEF of a rebuild of the
-frozen base, whose RTL and scripts are those of r09. The two hard blockages
-lie at x = 2,509 to 2,549 um, between 700 and 1,250 um east of most of that
-logic. The new cells are therefore placed in the space that the removed
-flops and cones free inside that region, 82 flop sites of 31.3 um2
-(2,565 um2) and the deleted cone cells, against 1,690 um2 for ``rx_eep``
-with scan flops. The gates on the free_count and FCT paths are placed beside their
-registers, and the drain hold beside the out_ready synchronizer.
+The ECO runs on the frozen base database (``make eco``). Macro placement,
+pins, the power grid and the clock tree's buffers stay as they are. Every
+cell of the base is locked through the edit, so no cell of the base moves
+and repair may size and buffer only the new cells and the nets whose pins
+changed. The limit of 300 moved cells is checked after each round of
+repair.
 
-The ECO script also removes both hard blockages, as the floorplan
-intends. flow/floorplan.tcl takes the tap cells out from under them, so the
-ECO script puts them back (about 22 a blockage) before it places any new
-cell, and counts them among the added cells. The blockages' space is then
-free for detailed placement and repair.
+The ECO removes both hard blockages of section 13.4 and puts back the
+taps that the floorplan took out from under them, on the pitch of the
+taps to either side in each row (76 taps), before it places any new cell.
+Each new cell starts at the mean place of the cells and ports that it
+connects to, nets of more than 16 pins aside, and is legalized into the
+nearest free sites. The new cells therefore go to the two freed areas
+beside the receive manager's write, frame-count and FCT registers, to the
+sites of the removed cells, and to whatever other room legalization finds
+near their loads. A base net that new logic reads through more than four
+pins, from more than 150 um away or as a net of more than 16 pins is read
+through a branch buffer beside its driver, so that the base net gains a
+single load. Repair then keeps margins of 20% on slew and load. Further
+rounds of repair on wires extracted with the kit's slow rules follow while
+setup, hold, slew or load misses, up to three rounds in all.
+
+The new cells of r12 and their distance from the freed areas are listed
+below. The copied cones reach registers across the receive manager and the
+drain, so most new cells lie outside the two areas, and the branch buffers
+lie beside their drivers, up to 1,769 um away.
+
+.. table:: New cells against the freed areas, taps aside (run record r12)
+
+   ======================================  =====
+   Place                                   Cells
+   ======================================  =====
+   inside the two freed areas              197
+   outside, up to 50 um away               625
+   outside, 50 to 200 um away              1,746
+   outside, further                        1,363
+   Total                                   3,931
+   ======================================  =====
 
 Each new flop is a scan flop with asynchronous reset from the core reset.
-It takes the site, clock leaf, reset net and scan position of the
-start_slot flop that eco/points.tcl pairs with it. In the rebuild the
-removed flops sit on 32 leaves of core_clk, each of which loses 1 to 5
-sinks. The ECO's [frozen] table lists the 82 removed flops and the 11 new
-ones as expected changes of the clock tree and the netlist.
+It joins the nearest core_clk leaf that has fewer registers than the
+largest leaf of the base (27), and enters the scan chain just ahead of the
+nearest scan flop of core_clk. Each removed flop leaves its leaf, and its
+chain is closed behind it. The next flop's scan-data pin can sit behind
+repeaters on the removed flop's Q net, and it is then moved as well. A new
+buffer drives each closed link, because the base cell that drove the
+removed flop's scan input is held and cannot be sized for the longer
+wire. The ECO's [frozen] table lists the 82 removed
+flops and the 11 new ones as expected changes of the clock tree.
 
-The ECO adds one gate to the paths into the registers of section 15.4.5 and
-into those that read the commit or out_ready. The table below gives the
-worst setup slack of each group of endpoints in the frozen base layout at
-ss, with the kit's maximum extraction rules and the flow's timer, on the
-same rebuild. Sign-off's worst setup slack of r09 is +1.054 ns in mode func
-at ss.
+The worst setup slack at ss of each group of changed endpoints, before and
+after the ECO, is given below. Both columns come from the flow's timer
+with the kit's maximum extraction rules on the r12 layouts.
 
-.. table:: Setup slack at ss of the endpoints that the ECO changes
+.. table:: Setup slack at ss of the endpoints that the ECO changes (run record r12)
 
-   =================================  =============  ================================
-   Endpoints                          Base slack     Added in front of the D pin
-   =================================  =============  ================================
-   fct, bit 0 of each VC              +1.224 ns      AND (mask)
-   fct, other bits                    +0.872 ns      none
-   free_count                         +1.024 ns      multiplexer
-   committed                          +1.532 ns      OR on the commit, from registers
-   last_index                         +3.430 ns      OR on the commit, from registers
-   frame registers                    +5.239 ns      multiplexer
-   wr_en, wr_addr, wr_data            +5.667 ns      multiplexer
-   drain index and read registers     +1.871 ns      AND on out_ready, from registers
-   =================================  =============  ================================
+   =================================  ===========  ===========
+   Endpoints                          Base         ECO
+   =================================  ===========  ===========
+   fct                                +1.537 ns    +1.318 ns
+   free_count                         +1.865 ns    +1.227 ns
+   committed                          +2.487 ns    +2.003 ns
+   last_index                         +3.117 ns    +2.879 ns
+   frame registers                    +3.126 ns    +1.672 ns
+   wr_en, wr_addr, wr_data            +3.375 ns    +3.344 ns
+   start_at_write                     +3.816 ns    +3.907 ns
+   rx_drain registers                 +1.619 ns    +1.755 ns
+   eep_pending, eep_commit            none         +3.591 ns
+   =================================  ===========  ===========
 
-The worst paths to fct and free_count run from the drain's FIFO state
-through its selection to drain_done. The ECO adds one gate to them, with
-its other inputs from registers, and no gate to the path through
-slot_ready. The ECO must hold setup at ss at these endpoints, which the
-ECO run checks with ``signoff run --only slack``.
+The ECO takes up to 1.5 ns from the frame registers and 0.2 to 0.6 ns from
+the fct, free_count and committed endpoints, whose new cones run through
+the EEP selection and the drain hold. The worst paths start at the
+port-closed flag of the model FIFOs and at the drain's room register.
+Every group still meets setup at ss with more than 1.2 ns to spare.
+Sign-off's timing of the ECO layout is given in run record r12.
 
 15.4.7 Checks of the patch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1393,8 +1390,31 @@ merge with one cut at the payload by a link reset, as in the base
 revision. The ECO revision ends that packet with an EEP, so the merge does
 not occur. Every other check of reset_link passes, the credit check R7
 included. The bench's ECO cases and the reference model's EEP are not yet
-written, and no equivalence check, layout or timing of the ECO has been
-run.
+written.
+
+The checks of the ECO layout (``make eco-checks``) are listed below. Each
+check that the project writes is also run on a bad input, which it must
+fail.
+
+.. table:: Checks of the ECO layout
+
+   ====================  ===========================================================
+   Target                Check
+   ====================  ===========================================================
+   eco-plan-bad          the edit against a copy of eco/points.tcl with one new flop
+                         renamed and one removal left out, which must fail
+   eco-match,            the routed ECO netlist against the patched synthesis by the
+   eco-match-bad         simulation of section 15.4.5, which must find nothing to
+                         change, and the base's netlist, which must not pass
+   eco-equiv,            the routed ECO netlist against the patched RTL, scan_en at
+   eco-equiv-bad         0, and the base's netlist, which must fail
+   eco-scan-check        every chain traced and shifted
+   eco-four-state        the patched RTL from reset, no control output unknown
+   eco-clock-report      skew, insertion delay and the clock check at ss, tt and ff
+   eco-floorplan-check   the floorplan check of the base, with no ECO blockage left
+   eco-frozen-check,     macros and every supply shape and via as in the base, and a
+   eco-frozen-check-bad  copy with one macro moved and one strap gone, which must fail
+   ====================  ===========================================================
 
 16. Verification
 ================
