@@ -19,8 +19,10 @@ after commit c04fe66, and r05 is routed from the overflowing global route
 of r04 as a trial. From r07 on every run is made from its commit, r08 and
 r09 from clean clones by ``make signoff``; r07 slacks are the router's on
 the kit's slow extraction rules, r08 stopped before DRC, and r10 slacks
-are sign-off's from a run of its timing checks alone. The record of each run stands beside this table under
-its name.
+are sign-off's from a run of its timing checks alone. r12 is the ECO
+revision on a rebuild of the r10 base, with sign-off's slacks from its
+layout and logic checks alone, and its global route reports no overflow
+figure. The record of each run stands beside this table under its name.
 
 .. table:: Run table
 
@@ -37,4 +39,5 @@ its name.
    r08_clean_signoff         c62fdd3                     sign-off      +1.458    0         +0.075     0         none   6.745
    r09_signoff_pass          aadd147                     sign-off      +1.054    0         +0.108     0         0      6.745
    r10_clock_tree_and_slew   c61c804                     routed        +1.811    0         +0.103     0         0      6.745
+   r12_eco                   5322414                     ECO routed    +1.527    0         +0.103     none      0      6.745
    ========================  ==========================  ============  ========  ========  =========  ========  =====  ==========
