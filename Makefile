@@ -451,6 +451,28 @@ eco-four-state: eco-src
 	$(MAKE) --no-print-directory four-state FOUR_STATE_DIR=$(ECO_DIR)/four_state \
 	  DESIGN_FILES="$(call eco_list,d["files"])"
 
+# The ECO bench on the base RTL, which discards the open packets at a link
+# reset, must fail on the missing EEPs and on the credits that they leave.
+# The run ends with its verdict line whatever it found.
+eco-bench-bad: eco-src
+	mkdir -p $(ECO_DIR)/bench
+	$(RUN_BENCH_SIM) $(ECO_SRC)/$(SRAM_MODEL) $(RTL_FILES) $(call eco_list,d["bench"]["files"]) \
+	  +test=eco_eep > $(ECO_DIR)/bench/eco_eep_base.log 2>&1 || true
+	grep '^BENCH FAIL eco_eep: [0-9]* errors' $(ECO_DIR)/bench/eco_eep_base.log
+	grep -m1 'R16: VC [0-9]* packet [0-9]* never delivered, the block had acknowledged' $(ECO_DIR)/bench/eco_eep_base.log
+	grep -m1 'R16: VC [0-9]* packet [0-9]* merged into an open packet' $(ECO_DIR)/bench/eco_eep_base.log
+	grep -m1 'R7 round 0: first FCT of VC [0-9]* after RUN counts 4, expected [0-3]' $(ECO_DIR)/bench/eco_eep_base.log
+
+# Design description of the ECO level for sign-off, which reads its paths
+# from the project's root: the copy's RTL, bench and reference model
+.PHONY: eco-bench-bad eco-design
+
+eco-design: eco-src
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
+	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	  d["model"] = p + d["model"]; json.dump(d, sys.stdout, indent=2)' $(ECO_SRC)/design.json $(ECO_SRC) \
+	  > $(ECO_DIR)/design.json
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
