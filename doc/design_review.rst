@@ -66,7 +66,7 @@ plusargs, and their state is given in section 2.
      - serious
      - The ECO's EEP on link reset can take a slot that the far end holds credit for, or find no slot; soft blockages kept for the ECO get filled.
      - Credits restart on both ends after a link reset; an FCT goes only for a free slot; a slot holding an EEP is not free; the ECO space is a hard blockage.
-     - base: bench reset_link checks that FCT counts equal free slots; ECO revision runs later
+     - base: bench reset_link checks that FCT counts equal free slots; ECO level: bench runs eco_eep, eco_cut and eco_resets
    * - R8
      - minor
      - A frame that waits for its schedule slot misses the 8-cycle bound through no fault of the loop.
@@ -111,7 +111,7 @@ plusargs, and their state is given in section 2.
      - serious
      - In this revision a link initialisation that cuts a partly drained packet leaves it open at the model, so the next packet merges with it.
      - None in this revision: the requirements keep the discard on link reset, and the ECO adds the EEP. The specification states the limit.
-     - bench reset_link: merge accepted only after a link initialisation; ECO revision runs
+     - bench reset_link: merge accepted only after a link initialisation; ECO level: a merge fails in every run, and eco_eep, eco_cut and eco_resets check the EEP
    * - R17
      - serious
      - The synchronized close lets two or three model words transfer after core_rst_n falls, against the rule that no port accepts a transfer while the logic behind it is in reset.
@@ -152,7 +152,7 @@ plusargs, and their state is given in section 2.
      - minor
      - A one-word head frame of a full VC: the EEP written into its held slot reached the side array on the edge on which the drain's read of that same bit samples it, which zero-delay gate simulation gets wrong.
      - The EEP is committed and loaded into the port-0 registers in the cycle after its frame starts, so it reaches the side array one edge after the sample at the earliest (specification section 15.4.1).
-     - bench case of that sequence, on the netlist
+     - bench eco_eep, a full VC with a head slot of one word, on the RTL and on the netlist
    * - R28
      - minor
      - The timing basis came from the trial layout r04, not from the frozen layout of r09, and the plan counted one added gate on a path that gained two, and placed both in a blockage away from the drain's selection.
@@ -162,12 +162,12 @@ plusargs, and their state is given in section 2.
      - minor
      - A frame that starts a packet is cut by a link reset after its first transmission ended: the far end has dropped it from its replay buffer and discards the rest of the packet, so the packet is not sent again whole, as the plan said.
      - Both outcomes stated (specification section 15.3).
-     - bench reset_link, case with a short frame
+     - bench eco_cut, the first frame of a packet refused before a far end restart that follows its EOF
    * - R30
      - minor
      - An EOF accepted in the cycle before a link reset takes effect is counted in FRAMES_RX but neither committed nor acknowledged, so "accepted" in interface section 4.1 could be read either way.
      - Interface section 4.1 defines an accepted frame as committed and acknowledged, and notes that FRAMES_RX can count one frame more at a link reset.
-     - bench case with the EOF in the cycle before the link reset takes effect
+     - bench eco_cut, far end restarts 1 to 4 lane slots after an EOF, which must leave the frame out at least once and take it at least once
    * - R31
      - minor
      - The floorplan takes the taps out from under the two hard blockages, and the plan removed the blockages with no taps put back, which leaves cells about 20 um from a tap.
@@ -203,7 +203,9 @@ the row says otherwise.
          by construction and is not asserted, since the bench does not reach inside
    R5    pass: short pulses at many phases
    R6    pass
-   R7    base form passes (FCT counts equal free slots); ECO runs not yet written
+   R7    base form passes (FCT counts equal free slots); at the ECO level eco_eep,
+         eco_cut and eco_resets pass on the patched RTL, first FCTs equal the free
+         slots in every state (specification, section 15.5)
    R8    pass: waits counted from the slot start, 6 to 8 cycles
    R9    pass: 45.0% by the formula for the frozen netlist, 46.5% routed
    R10   pass in the bench; the Murphi link model passes with both fixes
@@ -213,7 +215,9 @@ the row says otherwise.
    R14   pass
    R15   pass
    R16   stated limit of this revision; the bench expects the merge after a link
-         initialisation and names it
+         initialisation and names it; at the ECO level a merge fails and every VC's
+         cut packet ends with its EEP after its accepted words (specification,
+         section 15.5)
    R17   pass
    R18   pass: first FCT 16 cycles after the last acknowledge
    R19   pass
@@ -225,9 +229,14 @@ the row says otherwise.
          (1,618 um2, 11 flops); trial ECO on the r09 database not run
    R26   patch written; make eco-synth removes the 82 flops and adds 11; ECO
          layout, its [frozen] items and scan check not run
-   R27   patch written; bench case not written, netlist simulation not run
+   R27   patch written; bench case eco_eep (full VC with a head slot of one word)
+         passes on the RTL in the sign-off function checks of the ECO level on
+         commit 5082e73; netlist simulation not run
    R28   base slacks listed; ECO database not built, its timing not run
-   R29   specification corrected; bench case not written
-   R30   interface corrected; bench case not written
+   R29   specification corrected; bench case eco_cut (first frame refused before a
+         restart) passes on commit 5082e73, the packet lost whole
+   R30   interface corrected; bench case eco_cut (restarts 1 to 4 lane slots after
+         an EOF) passes on commit 5082e73, with the frame left out at 1 and 2
+         slots and taken at 3 and 4
    R31   specification states the step; ECO script and its checks not written
    ====  ===========================================================================

@@ -1353,19 +1353,103 @@ ECO run checks with ``signoff run --only slack``.
 15.4.7 Checks of the patch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-eco/rtl.patch and eco/design.patch are applied by ``make eco-src`` to a
+The patches of eco/ are applied by ``make eco-src``, in name order, to a
 copy of rtl/, tb/, model/ and design.json in build/eco/src, made again
 from scratch each time. A patch that does not apply stops the target. The
 patched RTL synthesizes (section 15.4.4), and its four-state check passes
-(``make eco-four-state``). The base bench runs on it in the simulator
-(``make eco-bench ECO_TEST=name``). Eight of its nine runs pass.
-reset_link fails in one case only, R16, which expects the next packet to
-merge with one cut at the payload by a link reset, as in the base
-revision. The ECO revision ends that packet with an EEP, so the merge does
-not occur. Every other check of reset_link passes, the credit check R7
-included. The bench's ECO cases and the reference model's EEP are not yet
-written, and no equivalence check, layout or timing of the ECO has been
-run.
+(``make eco-four-state``). The base bench, run on it in the simulator
+before the bench patch existed, passed eight of its nine runs. reset_link
+failed in one case only, R16, which expects the next packet to merge with
+one cut at the payload by a link reset, as in the base revision. The ECO
+revision ends that packet with an EEP, so the merge does not occur. Every
+other check of reset_link passed, the credit check R7 included. The ECO
+bench is given in section 15.5. No equivalence check, layout or timing of
+the ECO has been run.
+
+15.5 Bench
+----------
+
+The ECO level runs the base bench with eco/bench.patch applied to the
+same copy, so ``make eco-bench ECO_TEST=name`` runs the patched bench.
+The patch changes the reference model, keeps every base run and adds
+three, twelve runs in all. ``make eco-design`` writes the copy's design
+description with its paths from the project's root, which the level's
+sign-off configuration reads.
+
+In the reference model a link reset ends the open packet of each VC with
+an EEP from the receive buffer, and a header inside an open packet at the
+payload fails as a merge. The far end works out which words of each open
+packet the block can have accepted. The block takes the frames in flight
+in order, so each number of the completed frames in flight that it can
+have taken gives one word count, from the acknowledged words up
+(interface, section 4.1). A packet ended by the EEP must stop after one of
+these counts, a packet arrives whole only where a frame in flight holds
+its end, and a packet with acknowledged words open at the link reset must
+not be lost. A core reset clears these expectations, since its model side
+ends the packets open at the payload instead. After a model reset a VC's
+expectation holds no acknowledged words until a new packet starts at the
+payload, because the drain may be discarding the open one.
+
+The runs added for the ECO revision and their cases are listed below.
+reset_link keeps its cases and expects one EEP where it expected the
+merge. The model port check takes the EEPs that model_out delivers during
+a core reset as allowed (section 2.2), and the workload run fills both
+transmit slots of every VC with data words after its figures are taken.
+
+.. table:: Bench runs of the ECO revision
+
+   ==========  ===================================  ==============================================
+   Run         Case                                 Checks
+   ==========  ===================================  ==============================================
+   eco_eep     five rounds, every VC in one state   VC_STAT free slots before the reset; the first
+               of section 15.2 each round: empty,   FCT, the far end's credit, and VC_STAT free
+               two closed packets, an open packet   slots and F after RUN; no EEP and, for a full
+               wholly at the payload, in two        VC, no credit while the payload stalls; one
+               slots, and in four slots with a      EEP for each open packet and none otherwise,
+               head slot of one word (R27)          with full frames of other VCs on the lane;
+                                                    four credits at the end
+   eco_eep     the drain delivering the open        one EEP, and the next packet whole
+               packet of one VC, every VC in turn
+   eco_cut     far end restart inside a frame of    one EEP after the first frame's 64 words, or
+               each VC, continuing a packet or      none, with the cut packet sent again whole
+               beginning one
+   eco_cut     far end restart 1 to 4 lane slots    the accepted word counts, with both outcomes
+               after an EOF (R30)                   seen: slots 1 and 2 leave the frame out,
+                                                    slots 3 and 4 in
+   eco_cut     first frame of a packet refused      the packet lost whole, no EEP (R29)
+               before a restart after its EOF
+   eco_cut     LINK_CTRL write among four           one EEP or none, as for a restart, and a frame
+               back-to-back frames of each VC       of the VC seen cut at the far end
+   eco_resets  two LINK_CTRL writes in a row, VCs   LINK_INITS 2, F at RUN as for one reset, one
+               0 to 4 full and 5 to 9 open at the   EEP each
+               payload
+   eco_resets  a packet begun after one link reset  two EEPs on every VC
+               and cut by the next
+   eco_resets  return to REQUEST after 4096 cycles  one EEP on every VC
+               in ACKNOWLEDGE after a link reset
+   eco_resets  far end restart while the EEPs of    one EEP on every VC, four credits at the end
+               full VCs are held and committed, at
+               four offsets
+   eco_resets  core reset 0 to 12 cycles after a    one EEP on every VC, from the buffer or the
+               link reset, once with stalled VCs    model side
+   eco_resets  LINK_CTRL write in a core reset and  the first refused with the error flag,
+               right after it                       LINK_INITS 1, one EEP on every VC from the
+                                                    model side
+   eco_resets  model reset before a link reset,     no EEP and no word of the cut packets, the
+               and after one with stalled VCs       next packets whole
+   ==========  ===================================  ==============================================
+
+Sign-off's function checks of the ECO level (``--only
+lock,design,bench,coverage,mutants``) on commit 5082e73 passed. All twelve
+runs pass. Coverage leaves one point unreached, a transmit slot state in
+tx_buffers, with the five exclusions of the base. The mutant check caught
+27 of the 30 mutants drawn over all modules and 18 of the 20 in control
+logic, and the five survivors are those of the base (section 16). The
+workload figures are 937 words a kcycle each way and a turnaround of 6
+cycles, as in the base. eco_eep fails on the base RTL (``make
+eco-bench-bad``), on merged packets, lost acknowledged words and first FCTs
+that count the EEP's slot. The runs have not been simulated on a netlist
+of the ECO.
 
 16. Verification
 ================
