@@ -231,12 +231,12 @@ the row says otherwise.
          layout, its [frozen] items and scan check not run
    R27   patch written; bench case eco_eep (full VC with a head slot of one word)
          passes on the RTL in the sign-off function checks of the ECO level on
-         commit 5082e73; netlist simulation not run
+         commit 75fc83a; netlist simulation not run
    R28   base slacks listed; ECO database not built, its timing not run
    R29   specification corrected; bench case eco_cut (first frame refused before a
-         restart) passes on commit 5082e73, the packet lost whole
+         restart) passes on commit 75fc83a, the packet lost whole
    R30   interface corrected; bench case eco_cut (restarts 1 to 4 lane slots after
-         an EOF) passes on commit 5082e73, with the frame left out at 1 and 2
+         an EOF) passes on commit 75fc83a, with the frame left out at 1 and 2
          slots and taken at 3 and 4
    R31   specification states the step; ECO script and its checks not written
    ====  ===========================================================================

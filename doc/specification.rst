@@ -1408,6 +1408,13 @@ transmit slots of every VC with data words after its figures are taken.
                slots, and in four slots with a      EEP for each open packet and none otherwise,
                head slot of one word (R27)          with full frames of other VCs on the lane;
                                                     four credits at the end
+   eco_eep     a full VC's waiting EEP in RUN,      the first FCT at 0; after the drain frees the
+               behind frames of two stalled VCs,    head slot, no further slot freed before the
+               every VC in turn, its second slot    EEP's commit, so one EEP and four credits at
+               of two words                         the end
+   eco_eep     a frame without credit on a full     the frame refused, CREDIT_ERR 1, then one EEP
+               VC while the drain holds its head    and four credits
+               slot for the EEP, VCs 0, 3, 6, 9
    eco_eep     the drain delivering the open        one EEP, and the next packet whole
                packet of one VC, every VC in turn
    eco_cut     far end restart inside a frame of    one EEP after the first frame's 64 words, or
@@ -1428,8 +1435,9 @@ transmit slots of every VC with data words after its figures are taken.
    eco_resets  return to REQUEST after 4096 cycles  one EEP on every VC
                in ACKNOWLEDGE after a link reset
    eco_resets  far end restart while the EEPs of    one EEP on every VC, four credits at the end
-               full VCs are held and committed, at
-               four offsets
+               full VCs are committed one every
+               second cycle, at offsets that meet
+               a commit in its own cycle
    eco_resets  core reset 0 to 12 cycles after a    one EEP on every VC, from the buffer or the
                link reset, once with stalled VCs    model side
    eco_resets  LINK_CTRL write in a core reset and  the first refused with the error flag,
@@ -1440,7 +1448,7 @@ transmit slots of every VC with data words after its figures are taken.
    ==========  ===================================  ==============================================
 
 Sign-off's function checks of the ECO level (``--only
-lock,design,bench,coverage,mutants``) on commit 5082e73 passed. All twelve
+lock,design,bench,coverage,mutants``) on commit 75fc83a passed. All twelve
 runs pass. Coverage leaves one point unreached, a transmit slot state in
 tx_buffers, with the five exclusions of the base. The mutant check caught
 27 of the 30 mutants drawn over all modules and 18 of the 20 in control
