@@ -663,12 +663,27 @@ eco-frozen-check-bad: $(ECO_DIR)/routed.odb
 	grep 'FAIL macro .*u_rx_ram' $(ECO_DIR)/frozen_bad.log
 	grep 'FAIL VDD shape missing' $(ECO_DIR)/frozen_bad.log
 
+# The ECO bench on the base RTL, which discards the open packets at a link
+# reset, must fail on the missing EEPs and on the credits that they leave.
+# The run ends with its verdict line whatever it found.
+eco-bench-bad: eco-src
+	mkdir -p $(ECO_DIR)/bench
+	$(RUN_BENCH_SIM) $(ECO_SRC)/$(SRAM_MODEL) $(RTL_FILES) $(call eco_list,d["bench"]["files"]) \
+	  +test=eco_eep > $(ECO_DIR)/bench/eco_eep_base.log 2>&1 || true
+	grep '^BENCH FAIL eco_eep: [0-9]* errors' $(ECO_DIR)/bench/eco_eep_base.log
+	grep -m1 'R16: VC [0-9]* packet [0-9]* never delivered, the block had acknowledged' $(ECO_DIR)/bench/eco_eep_base.log
+	grep -m1 'R16: VC [0-9]* packet [0-9]* merged into an open packet' $(ECO_DIR)/bench/eco_eep_base.log
+	grep -m1 'R7 round 0: first FCT of VC [0-9]* after RUN counts 4, expected [0-3]' $(ECO_DIR)/bench/eco_eep_base.log
+
+.PHONY: eco-bench-bad eco-design signoff-ci-eco early-eco
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 # Each step runs even after an earlier one failed; the summary line counts them.
-CI_STEPS := signoff-ci ci-flow stamp-check equiv early floorplan-check floorplan-check-bad
+CI_STEPS := signoff-ci ci-flow stamp-check equiv early floorplan-check floorplan-check-bad \
+            signoff-ci-eco early-eco
 
 ci:
 	@passed=0; failed=0; \
@@ -682,6 +697,14 @@ ci:
 
 signoff-ci:
 	$(SIGNOFF) run signoff/carme_lsa.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci
+
+# The ECO level's bench, coverage and mutants on the patched copy, and its
+# constraints on the patched synthesis
+signoff-ci-eco: eco-design
+	$(SIGNOFF) run signoff/carme_lsa_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci-eco
+
+early-eco: eco-design $(ECO_SYNTH_DIR)/synth.v
+	$(SIGNOFF) run signoff/carme_lsa_eco.toml --early $(ECO_SYNTH_DIR)/synth.v --out $(BUILD_DIR)/signoff-early-eco
 
 -include murphi/model.mk
 
