@@ -393,9 +393,11 @@ views-check-bad:
 # ----------------------------------------------------------------------------
 
 # The block from this checkout to GDS and the hand-off views, the sign-off
-# command, then the project's own checks on the routed design. Every step
-# runs after a failed one, and the summary line counts them. RECORD=1 adds
-# the sign-off figures to runs/signoff.csv.
+# command, then the project's own checks on the routed design. The ECO
+# revision follows on that routed database, with its views, its sign-off
+# and its own checks. Every step runs after a failed one, and the summary
+# line counts them. RECORD=1 adds the sign-off figures of both levels to
+# runs/signoff.csv.
 SIGNOFF_DIR   ?= $(BUILD_DIR)/signoff
 SIGNOFF_FLAGS := $(if $(filter 1,$(RECORD)),--record)
 SIGNOFF_STEPS := gds views signoff-run magic-drc scan-check-routed four-state clock-report floorplan-check-routed
@@ -404,7 +406,7 @@ SIGNOFF_STEPS := gds views signoff-run magic-drc scan-check-routed four-state cl
 
 signoff:
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step BUILD_DIR=$(BUILD_DIR); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
@@ -422,11 +424,283 @@ floorplan-check-routed: $(FLOW_DIR)/routed.odb
 	PLACED_DEF=$(FLOW_DIR)/routed.def openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------------
+
+# The ECO level builds from a copy of rtl/, tb/, model/ and design.json with
+# the patches of eco/ applied in name order. The copy is made again from
+# scratch on every call, and a patch that does not apply stops the target.
+# Synthesis, the layout edit, the checks and sign-off all read this copy.
+ECO_DIR       ?= $(BUILD_DIR)/eco
+ECO_SRC       := $(ECO_DIR)/src
+ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+ECO_SYNTH_DIR := $(ECO_DIR)/flow/synth
+ECO_DESIGN    := $(ECO_DIR)/design.json
+ECO_TEST      ?= workload
+
+# Design or bench files of the copy, in the order of its design.json
+eco_list = $$(python3 -c 'import json; d = json.load(open("$(ECO_SRC)/design.json")); print(" ".join("$(ECO_SRC)/" + f for f in $(1)))')
+ECO_RTL_FILES = $(call eco_list,d["files"])
+
+.PHONY: eco eco-src eco-design eco-synth eco-unit-synth eco-bench eco-four-state eco-route eco-gds eco-report
+
+eco:       $(ECO_DIR)/$(DESIGN_TOP).gds $(ECO_DIR)/report.txt
+eco-synth: $(ECO_SYNTH_DIR)/synth.v
+eco-route: $(ECO_DIR)/routed.odb
+eco-gds:   $(ECO_DIR)/$(DESIGN_TOP).gds
+
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	for file in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --batch --forward --no-backup-if-mismatch --reject-file=- -i $(CURDIR)/$$file || exit 1; \
+	done
+
+# Design description of the copy for sign-off, which reads its paths from
+# the project's root
+eco-design: eco-src
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
+	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	  d["model"] = p + d["model"]; json.dump(d, sys.stdout, indent=2)' $(ECO_SRC)/design.json $(ECO_SRC) \
+	  > $(ECO_DESIGN)
+
+# Synthesis of the copy by the base's rules. Its stamp holds the copy's
+# content, so a new copy of the same patches leaves the netlist as it is.
+# The inner make gets a spare ECO_DIR, so that this rule does not stand
+# beside its own synthesis rule for the same file.
+$(ECO_SYNTH_DIR)/synth.v: FORCE
+	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO_DIR)/flow SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	  STAMP_DIR=$(ECO_DIR)/flow/stamps ECO_DIR=$(ECO_DIR)/spare RTL_FILES="$(ECO_RTL_FILES)"
+
+# The EEP logic alone, for its cell count
+eco-unit-synth: eco-src
+	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO_DIR)/unit SYNTH_DIR=$(ECO_DIR)/unit/synth \
+	  STAMP_DIR=$(ECO_DIR)/unit/stamps DESIGN_TOP=rx_eep SDC_FILE=constraints/rx_eep.sdc \
+	  RTL_FILES="$(ECO_SRC)/rtl/carme_pkg.sv $(ECO_SRC)/rtl/rx_eep.sv"
+
+# One bench run on the patched RTL (ECO_TEST names it)
+eco-bench: eco-src
+	mkdir -p $(ECO_DIR)/bench
+	$(RUN_BENCH_SIM) $(ECO_SRC)/$(SRAM_MODEL) $(ECO_RTL_FILES) $(call eco_list,d["bench"]["files"]) \
+	  +test=$(ECO_TEST) > $(ECO_DIR)/bench/$(ECO_TEST).log 2>&1; \
+	grep -E '^(BENCH|FIGURE)' $(ECO_DIR)/bench/$(ECO_TEST).log; \
+	grep -q '^BENCH PASS' $(ECO_DIR)/bench/$(ECO_TEST).log
+
+# ----------------------------------------------------------------------------
+# ECO layout
+# ----------------------------------------------------------------------------
+
+# The edit: changed register inputs of the patched netlist against the
+# base's routed netlist, with their cones written as Tcl lists for the ECO
+# stage. The registers added, removed and changed must be those of the
+# plan in eco/points.tcl.
+SRAM_KIT_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM_NAME).lef
+ECO_CONES    := python3 flow/eco_cones.py --lef $(CELL_LEF) --lef $(SRAM_KIT_LEF) --liberty $(SLOW_LIB)
+
+$(ECO_DIR)/cones.tcl: $(ECO_SYNTH_DIR)/synth.v $(FLOW_DIR)/routed.odb flow/eco_cones.py eco/points.tcl
+	$(ECO_CONES) --patched $(ECO_SYNTH_DIR)/synth.v --routed $(FLOW_DIR)/routed.v \
+	  --points eco/points.tcl --out $@ > $(ECO_DIR)/cones.log || { cat $(ECO_DIR)/cones.log; exit 1; }
+	grep -v -E '^eco_cones: (changed|added|removed) ' $(ECO_DIR)/cones.log
+
+# The ECO stage reads the base's routed database and writes its own
+ECO_THREADS ?= 4
+export ECO_DIR
+
+$(ECO_DIR)/routed.odb: $(ECO_DIR)/cones.tcl $(FLOW_DIR)/routed.odb $(SRAM_ANTENNA_LEF) flow/eco.tcl flow/eco_settings.tcl $(CORNER_SCRIPTS)
+	$(RUN_ECO_PNR) -log $(ECO_DIR)/eco.log flow/eco.tcl > /dev/null
+	$(CHECK_LOG) $(ECO_DIR)/eco.log
+
+$(ECO_DIR)/$(DESIGN_TOP).gds: $(ECO_DIR)/routed.odb flow/gds.py
+	FLOW_DIR=$(ECO_DIR) $(PYTHON_EXE) flow/gds.py
+
+# Hand-off views of the ECO by the base's rules, on the ECO's routed
+# database, which the inner make must not rebuild from the base's stages.
+# The inner make gets a spare ECO_DIR, so that its base rules for the files
+# in the ECO folder meet no ECO rules for the same files.
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+
+.PHONY: eco-views
+
+eco-views: $(ECO_DIR)/$(DESIGN_TOP).gds
+	$(MAKE) --no-print-directory views FLOW_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR)/spare VIEWS_DIR=$(ECO_VIEWS_DIR) \
+	  PNR_THREADS=$(ECO_THREADS) -o $(ECO_DIR)/routed.odb -o $(ECO_DIR)/$(DESIGN_TOP).gds
+
+# Setup and hold of the base and of the ECO at every corner, each on its own
+# extraction rules, then cells, nets, places and timing against the base
+ECO_CORNERS    := slow typical fast
+ECO_TIMING_DIR := $(ECO_DIR)/timing
+
+$(ECO_TIMING_DIR)/base_%.txt: $(FLOW_DIR)/routed.odb flow/timing_report.tcl $(CORNER_SCRIPTS)
+	mkdir -p $(@D)
+	CORNERS=$* TIMING_OUT=$@ $(RUN_ECO_PNR) -log $(@:.txt=.log) flow/timing_report.tcl > /dev/null
+
+$(ECO_TIMING_DIR)/eco_%.txt: $(ECO_DIR)/routed.odb flow/timing_report.tcl $(CORNER_SCRIPTS)
+	mkdir -p $(@D)
+	FLOW_DIR=$(ECO_DIR) CORNERS=$* TIMING_OUT=$@ $(RUN_ECO_PNR) -log $(@:.txt=.log) flow/timing_report.tcl > /dev/null
+
+eco-report: $(ECO_DIR)/report.txt
+	cat $<
+
+$(ECO_DIR)/report.txt: $(ECO_DIR)/routed.odb flow/eco_report.py \
+    $(foreach corner,$(ECO_CORNERS),$(ECO_TIMING_DIR)/base_$(corner).txt $(ECO_TIMING_DIR)/eco_$(corner).txt)
+	python3 flow/eco_report.py --base $(FLOW_DIR)/routed.def --eco $(ECO_DIR)/routed.def \
+	  --timing $(ECO_TIMING_DIR) --corners '$(ECO_CORNERS)' > $@.new || { cat $@.new; exit 1; }
+	{ cat $@.new; sed -n 's/^eco_cones: //p' $(ECO_DIR)/cones.log | grep -v '^changed'; \
+	  grep -E '^eco: ' $(ECO_DIR)/eco.log; } > $@
+	rm $@.new
+
+# ----------------------------------------------------------------------------
+# ECO sign-off
+# ----------------------------------------------------------------------------
+
+# The ECO revision from the base's routed database to GDS and views, the
+# sign-off command on its own configuration, then the ECO's own checks.
+# Every step runs after a failed one, and the summary line counts them.
+ECO_SIGNOFF_DIR   ?= $(BUILD_DIR)/signoff-eco
+ECO_SIGNOFF_STEPS  = eco eco-views eco-signoff-run $(ECO_CHECKS)
+
+.PHONY: eco-signoff eco-signoff-run
+
+eco-signoff:
+	@passed=0; failed=0; \
+	for step in $(ECO_SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step BUILD_DIR=$(BUILD_DIR); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "eco-signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+eco-signoff-run: $(ECO_DIR)/$(DESIGN_TOP).gds $(SRAM_ANTENNA_LEF) eco-design
+	$(SIGNOFF) run signoff/carme_lsa_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR)
+
+# ----------------------------------------------------------------------------
+# ECO checks
+# ----------------------------------------------------------------------------
+
+# The project's own checks on the ECO revision. Every step runs after a
+# failed one, and the summary line counts them.
+ECO_CHECKS := eco-plan-bad eco-match eco-match-bad eco-equiv eco-equiv-bad eco-scan-check eco-four-state eco-clock-report \
+              eco-floorplan-check eco-frozen-check eco-frozen-check-bad
+
+.PHONY: eco-checks $(ECO_CHECKS)
+
+eco-checks:
+	@passed=0; failed=0; \
+	for step in $(ECO_CHECKS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step BUILD_DIR=$(BUILD_DIR); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "eco-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The cone search against a copy of the plan with one new flop renamed and
+# one removal left out must fail on each, and on the drain registers that
+# the left-out flop reaches
+eco-plan-bad: $(ECO_SYNTH_DIR)/synth.v $(FLOW_DIR)/routed.odb
+	sed -f tests/cases/eco_points_bad.sed eco/points.tcl > $(ECO_DIR)/points_bad.tcl
+	! $(ECO_CONES) --patched $(ECO_SYNTH_DIR)/synth.v --routed $(FLOW_DIR)/routed.v \
+	  --points $(ECO_DIR)/points_bad.tcl --out $(ECO_DIR)/cones_bad.tcl > $(ECO_DIR)/plan_bad.log
+	grep 'FAIL plan: planned register .*eep_done not added' $(ECO_DIR)/plan_bad.log
+	grep 'FAIL plan: register .*restart_qq removed, not in the plan' $(ECO_DIR)/plan_bad.log
+	grep -m1 'FAIL plan: .*discard.*no cut point of the plan reaches it' $(ECO_DIR)/plan_bad.log
+
+# The ECO's routed netlist against the patched synthesis by the simulation
+# that found the edit, on other random values, which must find nothing left
+# to change, and the base's netlist against it, which must not pass
+ECO_MATCH = $(ECO_CONES) --check --salt check --patched $(ECO_SYNTH_DIR)/synth.v
+
+eco-match: $(ECO_DIR)/routed.odb
+	$(ECO_MATCH) --routed $(ECO_DIR)/routed.v --out $(ECO_DIR)/match.tcl > $(ECO_DIR)/match.log
+	sed -n '1p; $$p' $(ECO_DIR)/match.log
+
+eco-match-bad: $(ECO_DIR)/routed.odb
+	! $(ECO_MATCH) --routed $(FLOW_DIR)/routed.v --out $(ECO_DIR)/match_bad.tcl > $(ECO_DIR)/match_bad.log
+	grep '^eco_cones: FAIL' $(ECO_DIR)/match_bad.log
+
+# The ECO's routed netlist against the patched RTL, with the scan outputs
+# taken off and scan_en held at 0 as for the base. The hints are those of
+# the base's synthesis, which made all of the netlist but the copied cones.
+# The marker is written only when the check exits 0.
+ECO_EQUIV_DIR := $(ECO_DIR)/equiv
+
+eco-equiv: $(ECO_EQUIV_DIR)/passed
+
+$(ECO_EQUIV_DIR)/passed: $(ECO_DIR)/routed.odb $(EQUIV_JOB)
+	rm -rf $(ECO_EQUIV_DIR)
+	mkdir -p $(ECO_EQUIV_DIR)/in
+	$(RUN_ECO_REFERENCE) > $(ECO_EQUIV_DIR)/reference.log 2>&1
+	perl -0pe 's/,\s*scan_out\)/)/; s/^\s*output \[15:0\] scan_out;\n//m; s/\.X\(scan_out\[\d+\]\)/.X()/g' \
+	  $(ECO_DIR)/routed.v > $(ECO_EQUIV_DIR)/in/placed.v
+	cp -r $(SYNTH_DIR)/stages $(ECO_EQUIV_DIR)/in/stages
+	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@SLOW_LIB@|$(SLOW_LIB)|g' -e 's|@SRAM_LIB@|$(abspath $(SRAM_LIB))|g' \
+	  $(EQUIV_JOB) > $(ECO_EQUIV_DIR)/job.yml
+	$(call RUN_ECO_EQUIV,$(ECO_EQUIV_DIR))
+	touch $@
+
+# The base's routed netlist against the patched RTL must fail the same job
+eco-equiv-bad: $(ECO_EQUIV_DIR)/passed
+	rm -rf $(ECO_DIR)/equiv_bad
+	mkdir -p $(ECO_DIR)/equiv_bad/in
+	cp -r $(ECO_EQUIV_DIR)/in/ref.v* $(ECO_EQUIV_DIR)/in/stages $(ECO_DIR)/equiv_bad/in/
+	cp $(ECO_EQUIV_DIR)/job.yml $(ECO_DIR)/equiv_bad/
+	perl -0pe 's/,\s*scan_out\)/)/; s/^\s*output \[15:0\] scan_out;\n//m; s/\.X\(scan_out\[\d+\]\)/.X()/g' \
+	  $(FLOW_DIR)/routed.v > $(ECO_DIR)/equiv_bad/in/placed.v
+	! ( $(call RUN_ECO_EQUIV,$(ECO_DIR)/equiv_bad) ) > $(ECO_DIR)/equiv_bad/check.log 2>&1
+
+# Every chain of the ECO's routed netlist, traced and shifted
+eco-scan-check: $(ECO_DIR)/routed.odb
+	$(SCAN_CHECK) $(ECO_DIR)/routed.v $(SCAN_DIR)/eco
+
+# The patched RTL from reset with idle inputs
+eco-four-state: eco-src
+	$(MAKE) --no-print-directory four-state FOUR_STATE_DIR=$(ECO_DIR)/four_state DESIGN_FILES="$(ECO_RTL_FILES)"
+
+eco-clock-report: $(ECO_DIR)/routed.odb
+	FLOW_DIR=$(ECO_DIR) CORNERS='slow typical fast' CLOCK_STAGE=routed \
+	  $(RUN_ECO_PNR) -log $(ECO_DIR)/clock_report_routed.log flow/clock_report.tcl > /dev/null
+	sed -n '/^Clock  *Corner/,/^$$/p; /^clock report/p' $(ECO_DIR)/clock_report_routed.log
+
+eco-floorplan-check: $(ECO_DIR)/routed.odb
+	PLACED_DEF=$(ECO_DIR)/routed.def CHECK_SETTINGS=flow/eco_floorplan_settings.tcl \
+	  openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+
+# Macro placement and the power grid's shapes as in the base
+eco-frozen-check: $(ECO_DIR)/routed.odb
+	python3 flow/eco_frozen.py $(FLOW_DIR)/routed.def $(ECO_DIR)/routed.def
+
+# The same on a copy of the ECO layout with one macro moved and one strap
+# segment gone must fail on each
+eco-frozen-check-bad: $(ECO_DIR)/routed.odb
+	sed -f tests/cases/eco_frozen_bad.sed $(ECO_DIR)/routed.def > $(ECO_DIR)/routed_bad.def
+	! python3 flow/eco_frozen.py $(FLOW_DIR)/routed.def $(ECO_DIR)/routed_bad.def > $(ECO_DIR)/frozen_bad.log
+	grep 'FAIL macro .*u_rx_ram' $(ECO_DIR)/frozen_bad.log
+	grep 'FAIL VDD shape missing' $(ECO_DIR)/frozen_bad.log
+
+# The ECO bench on the base RTL, which discards the open packets at a link
+# reset, must fail on the missing EEPs and on the credits that they leave.
+# The run ends with its verdict line whatever it found.
+eco-bench-bad: eco-src
+	mkdir -p $(ECO_DIR)/bench
+	$(RUN_BENCH_SIM) $(ECO_SRC)/$(SRAM_MODEL) $(RTL_FILES) $(call eco_list,d["bench"]["files"]) \
+	  +test=eco_eep > $(ECO_DIR)/bench/eco_eep_base.log 2>&1 || true
+	grep '^BENCH FAIL eco_eep: [0-9]* errors' $(ECO_DIR)/bench/eco_eep_base.log
+	grep -m1 'R16: VC [0-9]* packet [0-9]* never delivered, the block had acknowledged' $(ECO_DIR)/bench/eco_eep_base.log
+	grep -m1 'R16: VC [0-9]* packet [0-9]* merged into an open packet' $(ECO_DIR)/bench/eco_eep_base.log
+	grep -m1 'R7 round 0: first FCT of VC [0-9]* after RUN counts 4, expected [0-3]' $(ECO_DIR)/bench/eco_eep_base.log
+
+.PHONY: eco-bench-bad eco-design signoff-ci-eco early-eco
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 # Each step runs even after an earlier one failed; the summary line counts them.
-CI_STEPS := signoff-ci ci-flow stamp-check equiv early floorplan-check floorplan-check-bad
+CI_STEPS := signoff-ci ci-flow stamp-check equiv early floorplan-check floorplan-check-bad \
+            signoff-ci-eco early-eco
 
 ci:
 	@passed=0; failed=0; \
@@ -440,6 +714,14 @@ ci:
 
 signoff-ci:
 	$(SIGNOFF) run signoff/carme_lsa.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci
+
+# The ECO level's bench, coverage and mutants on the patched copy, and its
+# constraints on the patched synthesis
+signoff-ci-eco: eco-design
+	$(SIGNOFF) run signoff/carme_lsa_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci-eco
+
+early-eco: eco-design $(ECO_SYNTH_DIR)/synth.v
+	$(SIGNOFF) run signoff/carme_lsa_eco.toml --early $(ECO_SYNTH_DIR)/synth.v --out $(BUILD_DIR)/signoff-early-eco
 
 -include murphi/model.mk
 

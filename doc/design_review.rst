@@ -17,8 +17,9 @@ review and rows R10 to R14 from a second one. Rows R15 to R21 come from the
 review of the changes made since: ten VCs on nine macros in three rows of
 three, the per-VC model readiness, link initialisation with its hold-off and
 continuation flag, cumulative FCTs, and the synchronized close of the model
-ports. Rows R22 to R24 come from a reading of the signed-off layout's
-reports. Each row gives the failing
+ports. Rows R22 and R23 come from a reading of the signed-off layout's
+reports, and rows R25 to R31 from the review of the ECO plan
+(specification, section 15). Each row gives the failing
 case, its severity, the fix now in the design or the reason for none, and
 the test or run that covers it. The bench runs are named as in the bench's
 plusargs, and their state is given in section 2.
@@ -66,7 +67,7 @@ plusargs, and their state is given in section 2.
      - serious
      - The ECO's EEP on link reset can take a slot that the far end holds credit for, or find no slot; soft blockages kept for the ECO get filled.
      - Credits restart on both ends after a link reset; an FCT goes only for a free slot; a slot holding an EEP is not free; the ECO space is a hard blockage.
-     - base: bench reset_link checks that FCT counts equal free slots; ECO revision runs later
+     - base: bench reset_link checks that FCT counts equal free slots; ECO level: bench runs eco_eep, eco_cut and eco_resets
    * - R8
      - minor
      - A frame that waits for its schedule slot misses the 8-cycle bound through no fault of the loop.
@@ -111,7 +112,7 @@ plusargs, and their state is given in section 2.
      - serious
      - In this revision a link initialisation that cuts a partly drained packet leaves it open at the model, so the next packet merges with it.
      - None in this revision: the requirements keep the discard on link reset, and the ECO adds the EEP. The specification states the limit.
-     - bench reset_link: merge accepted only after a link initialisation; ECO revision runs
+     - bench reset_link: merge accepted only after a link initialisation; ECO level: a merge fails in every run, and eco_eep, eco_cut and eco_resets check the EEP
    * - R17
      - serious
      - The synchronized close lets two or three model words transfer after core_rst_n falls, against the rule that no port accepts a transfer while the logic behind it is in reset.
@@ -153,6 +154,42 @@ plusargs, and their state is given in section 2.
      - Both are on in the sign-off configuration, and the GDS streams the kit's own cell layouts, since the flow's copy of some cells breaks Magic's licon rules. Magic's full rules do not finish on the flat 1.6 GB layout within the sign-off command's time-out (signoff/pending, 'tool:'); the same rules run in 100 um tiles as the project's own check.
      - run record r13: sign-off's drc with density and lvs on the frozen layout, make magic-drc and its bad input
 
+   * - R25
+     - serious
+     - The physical ECO copied the fan-in cones of the changed registers by register name. Only register names survive synthesis, so each cone runs back to registers, and in a trial of rx_buffers and rx_drain the copy takes about 2,500 of their 3,008 gates, against 300 movable cells and 3,200 um2 of blockage.
+     - The new logic is one module, rx_eep, whose inputs are register outputs and whose outputs drive the D pins of named registers, with their old next state passed through. The EEP is committed through the frame registers as a frame of one word. The layout edit copies the changed cones of the whole patched synthesis and must match the cut points, removals and masks of eco/points.tcl (specification section 15.4.5).
+     - synthesis of rx_eep alone (make eco-unit-synth); make eco with cells added, removed and moved; make eco-plan-bad
+   * - R26
+     - serious
+     - With no discard on link reset, start_slot and start_index (80 flops) feed only their own next state and the discard, so synthesis drops them and 82 flops go, not 2. The plan kept them in its register list and counted 2 clock sinks and scan links.
+     - The patch deletes the start records and the discard and keeps start_at_write. The removed and added registers come from a synthesis of the patched RTL, and the clock tree and scan chains lose 82 flops and gain 11 (specification section 15.4.4). The layout edit removes the 82 flops and every cell that only they read, and closes their chains behind them (section 15.4.6).
+     - make eco-synth, registers compared with the base netlist; after the ECO, the [frozen] clock tree and netlist items and the scan-shift check
+   * - R27
+     - minor
+     - A one-word head frame of a full VC: the EEP written into its held slot reached the side array on the edge on which the drain's read of that same bit samples it, which zero-delay gate simulation gets wrong.
+     - The EEP is committed and loaded into the port-0 registers in the cycle after its frame starts, so it reaches the side array one edge after the sample at the earliest (specification section 15.4.1).
+     - bench eco_eep, a full VC with a head slot of one word, on the RTL and on the netlist
+   * - R28
+     - minor
+     - The timing basis came from the trial layout r04, not from the frozen layout of r09, and the plan counted one added gate on a path that gained two, and placed both in a blockage away from the drain's selection.
+     - Slacks at ss of every endpoint group that the ECO changes, before and after the ECO, from the frozen layout and the ECO layout (specification section 15.4.6).
+     - signoff run --only slack on the ECO database, with these endpoints in its run record
+   * - R29
+     - minor
+     - A frame that starts a packet is cut by a link reset after its first transmission ended: the far end has dropped it from its replay buffer and discards the rest of the packet, so the packet is not sent again whole, as the plan said.
+     - Both outcomes stated (specification section 15.3).
+     - bench eco_cut, the first frame of a packet refused before a far end restart that follows its EOF
+   * - R30
+     - minor
+     - An EOF accepted in the cycle before a link reset takes effect is counted in FRAMES_RX but neither committed nor acknowledged, so "accepted" in interface section 4.1 could be read either way.
+     - Interface section 4.1 defines an accepted frame as committed and acknowledged, and notes that FRAMES_RX can count one frame more at a link reset.
+     - bench eco_cut, far end restarts 1 to 4 lane slots after an EOF, which must leave the frame out at least once and take it at least once
+   * - R31
+     - minor
+     - The floorplan takes the taps out from under the two hard blockages, and the plan removed the blockages with no taps put back, which leaves cells about 20 um from a tap.
+     - The ECO script puts the taps back on the pitch of the taps beside them, 76 in all, before it places any new cell, and counts them among the added cells (specification section 15.4.6).
+     - sign-off placement check and the floorplan check on the ECO layout
+
 That review also recomputed the outline (3,075 x 2,198 um by the formula),
 the street capacity (about 345 met3 tracks a street against under 100 nets
 at the busiest cut), the passing-bus corridor (145 nets on about 470 tracks,
@@ -182,7 +219,9 @@ the row says otherwise.
          by construction and is not asserted, since the bench does not reach inside
    R5    pass: short pulses at many phases
    R6    pass
-   R7    base form passes (FCT counts equal free slots); ECO runs not yet written
+   R7    base form passes (FCT counts equal free slots); at the ECO level eco_eep,
+         eco_cut and eco_resets pass on the patched RTL, first FCTs equal the free
+         slots in every state (specification, section 15.5)
    R8    pass: waits counted from the slot start, 6 to 8 cycles
    R9    pass: 45.0% by the formula for the frozen netlist, 46.5% routed
    R10   pass in the bench; the Murphi link model passes with both fixes
@@ -192,7 +231,9 @@ the row says otherwise.
    R14   pass
    R15   pass
    R16   stated limit of this revision; the bench expects the merge after a link
-         initialisation and names it
+         initialisation and names it; at the ECO level a merge fails and every VC's
+         cut packet ends with its EEP after its accepted words (specification,
+         section 15.5)
    R17   pass
    R18   pass: first FCT 16 cycles after the last acknowledge
    R19   pass
@@ -206,4 +247,23 @@ the row says otherwise.
          0.427 ns at ss
    R24   density and the KLayout deck clean, Magic's rules clean in 713 tiles
          (r13); Magic's whole-layout run does not finish (pending, tool)
+   R25   open in part (r12): rx_eep is 240 cells alone, but the ECO copies the changed
+         cones of the whole patched synthesis, 1,969 gates, and only 197 of 3,931 new
+         cells lie in the freed areas; no cell of the base moved; the edit matches
+         eco/points.tcl, and make eco-plan-bad fails as it must
+   R26   pass (r12): 82 flops removed and 11 added in the layout, every chain closed,
+         scan shift through 16 chains of 9,327 flops; sign-off frozen check passes with
+         93 clock-tree changes excepted
+   R27   bench case eco_eep (full VC with a head slot of one word) passes on the
+         RTL in the sign-off function checks of the ECO level on commit 75fc83a;
+         netlist simulation not run
+   R28   pass (r12): sign-off setup at ss +1.527 ns, against +1.811 ns in r10; group
+         slacks in specification section 15.4.6
+   R29   specification corrected; bench case eco_cut (first frame refused before a
+         restart) passes on commit 75fc83a, the packet lost whole
+   R30   interface corrected; bench case eco_cut (restarts 1 to 4 lane slots after
+         an EOF) passes on commit 75fc83a, with the frame left out at 1 and 2
+         slots and taken at 3 and 4
+   R31   pass (r12): 76 taps put back; sign-off placement check and the floorplan check
+         pass on the ECO layout
    ====  ===========================================================================
