@@ -58,8 +58,8 @@ straps only.
 VDD and VSS are met5 straps, 1.6 um wide, in pairs every 27.2 um, that end
 on the east and west edges as block pins. The chip's met5 straps must join
 them there, on both edges. Fed from those ends, with each SRAM taken as
-10 mW, the block's static drop is 0.57% on VDD and 0.55% on VSS, and the
-workload draws 171.7 mW (run record r09). The drop of the chip's own grid
+10 mW, the block's static drop is 0.56% on VDD, and the workload draws
+170.1 mW (run record r11). The drop of the chip's own grid
 down to the block's edges adds to the block's, and the two must share the
 2% of each rail.
 
@@ -70,21 +70,17 @@ core_clk, model_clk and ring_clk are asynchronous to each other. The
 block's own trees start at the clock pins, and their insertion delay is in
 the timing models. The table below gives the mean insertion delay at the
 registers, from the project's clock report on the routed block (run record
-r09).
+r10, the layout of r11).
 
 .. table:: Mean clock insertion delay (ns)
 
    =========  ======  ======  ======
    Clock      ss      tt      ff
    =========  ======  ======  ======
-   core_clk   4.576   2.531   1.694
-   model_clk  1.721   0.961   0.649
-   ring_clk   1.643   0.920   0.619
+   core_clk   4.049   2.237   1.486
+   model_clk  1.526   0.860   0.585
+   ring_clk   1.431   0.802   0.535
    =========  ======  ======  ======
-
-As an example of the models, lane_out_valid rises 5.58 ns (ss), 3.02 ns
-(tt) and 1.99 ns (ff) after core_clk at the pin, at the smallest load of
-the tables.
 
 Sign-off's timing reads the block flat, as it is laid out, so for this
 block its figures are the flat timing. The timing models stand in for it
@@ -110,3 +106,24 @@ clocks run at 40 ns, scan_en and scan_mode are 1, and scan_mode bypasses
 the reset synchronizers. The tester sets the resets with the clocks stopped
 and holds them through the shift. The chains are traced and shifted on the
 routed netlist by ``make scan-check-routed``.
+
+6. Two revisions
+================
+
+Two revisions are delivered: the base (level carme_lsa) and the ECO
+revision (level carme_lsa_eco), which ends each receive VC's open packet
+with an EEP at a link reset (specification, section 15). ``make views``
+writes the base's views and ``make eco-views`` the ECO revision's, with the
+same names, into build/views/ and build/eco/views/.
+
+The two share the outline, every pin's place, layer and order, the power
+grid and its pins, the macro placement and the clock trees above the
+leaves, which the ECO's sign-off holds against the base's routed database
+([frozen]). A top built on either fits the other. They differ inside: the
+ECO revision adds 11 flops, removes 82, and changes the logic beside the
+receive macros, so its netlist, SPEF and timing models differ. Its worst
+setup slack at ss is +1.527 ns against +1.811 ns for the base, hold is the
+same at +0.103 ns, and the clock slew at the registers is 142 ps against
+125 ps at tt (run records r11 and r12). The two revisions' timing models
+have not been compared arc by arc, so the top must time each revision with
+its own models.
