@@ -245,8 +245,9 @@ the row says otherwise.
          +1.811 ns setup at ss, clock slew 125 ps at tt
    R23   pass (r10): electrical check clean at ss, tt and ff; worst SRAM input
          0.427 ns at ss
-   R24   density and the KLayout deck clean, Magic's rules clean in 713 tiles
-         (r13); Magic's whole-layout run does not finish (pending, tool)
+   R24   open (r13): density clean and Magic's rules clean in 713 tiles, but the
+         kit's and2_0 layout that Magic needs gives 4 npc.2 markers in the KLayout
+         deck (pending); Magic's whole-layout run does not finish (pending, tool)
    R25   open in part (r12): rx_eep is 240 cells alone, but the ECO copies the changed
          cones of the whole patched synthesis, 1,969 gates, and only 197 of 3,931 new
          cells lie in the freed areas; no cell of the base moved; the edit matches

@@ -41,4 +41,5 @@ figure. The record of each run stands beside this table under its name.
    r10_clock_tree_and_slew   c61c804                     routed        +1.811    0         +0.103     0         0      6.745
    r11_base_signoff          c61c804                     sign-off      +1.811    0         +0.103     0         0      6.745
    r12_eco                   5322414                     ECO routed    +1.527    0         +0.103     none      0      6.745
+   r13_density_and_magic     d854f5a                     DRC, LVS      none      none      none       none      4      6.745
    ========================  ==========================  ============  ========  ========  =========  ========  =====  ==========
