@@ -149,7 +149,15 @@ $(FLOW_DIR)/groute.odb: $(FLOW_DIR)/cts.odb $(SRAM_ANTENNA_LEF) flow/route.tcl $
 	ROUTE_STAGE=global $(RUN_PNR) -log $(FLOW_DIR)/groute.log flow/route.tcl > /dev/null
 	$(CHECK_LOG) $(FLOW_DIR)/groute.log
 
-$(FLOW_DIR)/routed.odb: $(FLOW_DIR)/groute.odb
+# Decap abutments that break npc spacing in the kit's cell layouts
+NPC_PAIRS := $(FLOW_DIR)/npc_pairs.tcl
+export NPC_PAIRS
+
+$(NPC_PAIRS): flow/npc_pairs.py
+	$(PYTHON_EXE) flow/npc_pairs.py --gds $(KIT_LIB_DIR)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	  $(foreach size,12 8 6 4 3,--decap sky130_fd_sc_hd__decap_$(size)) --out $@
+
+$(FLOW_DIR)/routed.odb: $(FLOW_DIR)/groute.odb $(NPC_PAIRS) flow/npc_fill.tcl
 	ROUTE_STAGE=detailed $(RUN_PNR) -log $(FLOW_DIR)/route.log flow/route.tcl > /dev/null
 	$(CHECK_LOG) $(FLOW_DIR)/route.log
 
@@ -508,7 +516,7 @@ $(ECO_DIR)/cones.tcl: $(ECO_SYNTH_DIR)/synth.v $(FLOW_DIR)/routed.odb flow/eco_c
 ECO_THREADS ?= 4
 export ECO_DIR
 
-$(ECO_DIR)/routed.odb: $(ECO_DIR)/cones.tcl $(FLOW_DIR)/routed.odb $(SRAM_ANTENNA_LEF) flow/eco.tcl flow/eco_settings.tcl $(CORNER_SCRIPTS)
+$(ECO_DIR)/routed.odb: $(ECO_DIR)/cones.tcl $(FLOW_DIR)/routed.odb $(SRAM_ANTENNA_LEF) flow/eco.tcl flow/eco_settings.tcl flow/npc_fill.tcl $(NPC_PAIRS) $(CORNER_SCRIPTS)
 	$(RUN_ECO_PNR) -log $(ECO_DIR)/eco.log flow/eco.tcl > /dev/null
 	$(CHECK_LOG) $(ECO_DIR)/eco.log
 

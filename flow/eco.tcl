@@ -16,6 +16,7 @@ set eco_dir $::env(ECO_DIR)
 
 source flow/netlist.tcl
 source flow/eco_settings.tcl
+source flow/npc_fill.tcl
 source $eco_dir/cones.tcl
 
 set started [clock seconds]
@@ -788,6 +789,7 @@ proc route_changes {} {
 
   filler_placement $::fill_masters
   global_connect
+  npc_fill $::env(NPC_PAIRS)
   set_placement_padding -global -right 0
   check_placement -verbose
   detailed_route -output_drc $::eco_dir/route_drc.rpt -droute_end_iter 64 \

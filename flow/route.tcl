@@ -243,6 +243,8 @@ if {$stage eq "global"} {
   filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
   global_connect
+  source flow/npc_fill.tcl
+  npc_fill $::env(NPC_PAIRS)
 
   # The tie cells' padding keeps logic away from them, and fill may abut
   set_placement_padding -global -right 0
@@ -279,6 +281,9 @@ if {$stage eq "global"} {
   # --------------------------------------------------------------------------
   # Checks
   # --------------------------------------------------------------------------
+
+  # Repair can place an and2_0 beside a decap cell
+  npc_fill $::env(NPC_PAIRS)
 
   set antennas [check_antennas -report_file $flow_dir/routed_antenna.rpt]
   set wiring   [check_wiring]
