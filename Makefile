@@ -474,10 +474,11 @@ $(ECO_SYNTH_DIR)/synth.v: FORCE
 	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO_DIR)/flow SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	  STAMP_DIR=$(ECO_DIR)/flow/stamps ECO_DIR=$(ECO_DIR)/spare RTL_FILES="$(ECO_RTL_FILES)"
 
-# The EEP logic alone, for its cell count
+# The EEP logic alone, which the layout edit splices into the base. The
+# inner make gets a spare ECO_DIR, as for the whole copy.
 eco-unit-synth: eco-src
 	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO_DIR)/unit SYNTH_DIR=$(ECO_DIR)/unit/synth \
-	  STAMP_DIR=$(ECO_DIR)/unit/stamps DESIGN_TOP=rx_eep SDC_FILE=constraints/rx_eep.sdc \
+	  STAMP_DIR=$(ECO_DIR)/unit/stamps DESIGN_TOP=rx_eep SDC_FILE=constraints/rx_eep.sdc ECO_DIR=$(ECO_DIR)/spare \
 	  RTL_FILES="$(ECO_SRC)/rtl/carme_pkg.sv $(ECO_SRC)/rtl/rx_eep.sv"
 
 # One bench run on the patched RTL (ECO_TEST names it)
@@ -492,23 +493,30 @@ eco-bench: eco-src
 # ECO layout
 # ----------------------------------------------------------------------------
 
-# The edit: changed register inputs of the patched netlist against the
-# base's routed netlist, with their cones written as Tcl lists for the ECO
-# stage. The registers added, removed and changed must be those of the
-# plan in eco/points.tcl.
+# The edit: rx_eep, synthesized alone, spliced into the base's routed
+# netlist at the cut points of eco/points.tcl. The cone search of the whole
+# patched synthesis is no longer the edit. It stays as the plan's
+# cross-check and as the simulation match after the ECO (eco-checks).
 SRAM_KIT_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM_NAME).lef
 ECO_CONES    := python3 flow/eco_cones.py --lef $(CELL_LEF) --lef $(SRAM_KIT_LEF) --liberty $(SLOW_LIB)
+ECO_SPLICE   := python3 flow/eco_splice.py --lef $(CELL_LEF) --lef $(SRAM_KIT_LEF) --liberty $(SLOW_LIB)
+ECO_UNIT_DIR := $(ECO_DIR)/unit/synth
 
-$(ECO_DIR)/cones.tcl: $(ECO_SYNTH_DIR)/synth.v $(FLOW_DIR)/routed.odb flow/eco_cones.py eco/points.tcl
-	$(ECO_CONES) --patched $(ECO_SYNTH_DIR)/synth.v --routed $(FLOW_DIR)/routed.v \
-	  --points eco/points.tcl --out $@ > $(ECO_DIR)/cones.log || { cat $(ECO_DIR)/cones.log; exit 1; }
-	grep -v -E '^eco_cones: (changed|added|removed) ' $(ECO_DIR)/cones.log
+# The unit's synthesis stamp holds the copy's content, as for the whole
+$(ECO_UNIT_DIR)/synth.v: FORCE
+	$(MAKE) --no-print-directory eco-unit-synth
+
+$(ECO_DIR)/edit.tcl: $(ECO_UNIT_DIR)/synth.v $(FLOW_DIR)/routed.odb flow/eco_splice.py eco/points.tcl
+	mkdir -p $(@D)
+	$(ECO_SPLICE) --unit $(ECO_UNIT_DIR)/synth.v --routed $(FLOW_DIR)/routed.v \
+	  --points eco/points.tcl --out $@ > $(ECO_DIR)/splice.log || { cat $(ECO_DIR)/splice.log; exit 1; }
+	grep -v -E '^eco_splice: (cut|load) ' $(ECO_DIR)/splice.log
 
 # The ECO stage reads the base's routed database and writes its own
 ECO_THREADS ?= 4
 export ECO_DIR
 
-$(ECO_DIR)/routed.odb: $(ECO_DIR)/cones.tcl $(FLOW_DIR)/routed.odb $(SRAM_ANTENNA_LEF) flow/eco.tcl flow/eco_settings.tcl $(CORNER_SCRIPTS)
+$(ECO_DIR)/routed.odb: $(ECO_DIR)/edit.tcl $(FLOW_DIR)/routed.odb $(SRAM_ANTENNA_LEF) flow/eco.tcl flow/eco_settings.tcl $(CORNER_SCRIPTS)
 	$(RUN_ECO_PNR) -log $(ECO_DIR)/eco.log flow/eco.tcl > /dev/null
 	$(CHECK_LOG) $(ECO_DIR)/eco.log
 
@@ -547,7 +555,7 @@ $(ECO_DIR)/report.txt: $(ECO_DIR)/routed.odb flow/eco_report.py \
     $(foreach corner,$(ECO_CORNERS),$(ECO_TIMING_DIR)/base_$(corner).txt $(ECO_TIMING_DIR)/eco_$(corner).txt)
 	python3 flow/eco_report.py --base $(FLOW_DIR)/routed.def --eco $(ECO_DIR)/routed.def \
 	  --timing $(ECO_TIMING_DIR) --corners '$(ECO_CORNERS)' > $@.new || { cat $@.new; exit 1; }
-	{ cat $@.new; sed -n 's/^eco_cones: //p' $(ECO_DIR)/cones.log | grep -v '^changed'; \
+	{ cat $@.new; sed -n 's/^eco_splice: //p' $(ECO_DIR)/splice.log | grep -v -E '^(cut|load) '; \
 	  grep -E '^eco: ' $(ECO_DIR)/eco.log; } > $@
 	rm $@.new
 
@@ -582,7 +590,7 @@ eco-signoff-run: $(ECO_DIR)/$(DESIGN_TOP).gds $(SRAM_ANTENNA_LEF) eco-design
 
 # The project's own checks on the ECO revision. Every step runs after a
 # failed one, and the summary line counts them.
-ECO_CHECKS := eco-plan-bad eco-match eco-match-bad eco-equiv eco-equiv-bad eco-scan-check eco-four-state eco-clock-report \
+ECO_CHECKS := eco-splice-bad eco-plan eco-plan-bad eco-match eco-match-bad eco-equiv eco-equiv-bad eco-scan-check eco-four-state eco-clock-report \
               eco-floorplan-check eco-frozen-check eco-frozen-check-bad
 
 .PHONY: eco-checks $(ECO_CHECKS)
@@ -597,6 +605,26 @@ eco-checks:
 	echo "eco-checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The splice on a copy of the plan with two D-pin groups swapped, and on a
+# unit netlist with one input left unread, must fail on each
+eco-splice-bad: $(ECO_DIR)/edit.tcl
+	sed -f tests/cases/eco_splice_points_bad.sed eco/points.tcl > $(ECO_DIR)/points_splice_bad.tcl
+	sed -f tests/cases/eco_splice_unit_bad.sed $(ECO_UNIT_DIR)/synth.v > $(ECO_DIR)/unit_bad.v
+	! $(ECO_SPLICE) --unit $(ECO_UNIT_DIR)/synth.v --routed $(FLOW_DIR)/routed.v \
+	  --points $(ECO_DIR)/points_splice_bad.tcl --out $(ECO_DIR)/edit_bad.tcl > $(ECO_DIR)/splice_bad.log 2>&1
+	! $(ECO_SPLICE) --unit $(ECO_DIR)/unit_bad.v --routed $(FLOW_DIR)/routed.v \
+	  --points eco/points.tcl --out $(ECO_DIR)/edit_bad.tcl >> $(ECO_DIR)/splice_bad.log 2>&1
+	grep 'FAIL frame_vc_next\[0\] stands for .*frame_slot\[0\] in the plan' $(ECO_DIR)/splice_bad.log
+	grep 'FAIL .*input fct_low_next\[9\] is read by nothing' $(ECO_DIR)/splice_bad.log
+
+# The cone search of the whole patched synthesis against the base must
+# find exactly the registers, cut points and reach of the plan
+eco-plan: $(ECO_SYNTH_DIR)/synth.v $(FLOW_DIR)/routed.odb
+	$(ECO_CONES) --patched $(ECO_SYNTH_DIR)/synth.v --routed $(FLOW_DIR)/routed.v \
+	  --points eco/points.tcl --out $(ECO_DIR)/cones.tcl > $(ECO_DIR)/cones.log \
+	  || { grep -v -E '^eco_cones: (changed|added|removed) ' $(ECO_DIR)/cones.log; exit 1; }
+	grep -v -E '^eco_cones: (changed|added|removed) ' $(ECO_DIR)/cones.log
+
 # The cone search against a copy of the plan with one new flop renamed and
 # one removal left out must fail on each, and on the drain registers that
 # the left-out flop reaches
@@ -608,9 +636,9 @@ eco-plan-bad: $(ECO_SYNTH_DIR)/synth.v $(FLOW_DIR)/routed.odb
 	grep 'FAIL plan: register .*restart_qq removed, not in the plan' $(ECO_DIR)/plan_bad.log
 	grep -m1 'FAIL plan: .*discard.*no cut point of the plan reaches it' $(ECO_DIR)/plan_bad.log
 
-# The ECO's routed netlist against the patched synthesis by the simulation
-# that found the edit, on other random values, which must find nothing left
-# to change, and the base's netlist against it, which must not pass
+# The ECO's routed netlist against the patched synthesis by the cone
+# search's simulation, on random values of its own, which must find nothing
+# left to change, and the base's netlist against it, which must not pass
 ECO_MATCH = $(ECO_CONES) --check --salt check --patched $(ECO_SYNTH_DIR)/synth.v
 
 eco-match: $(ECO_DIR)/routed.odb
@@ -623,7 +651,7 @@ eco-match-bad: $(ECO_DIR)/routed.odb
 
 # The ECO's routed netlist against the patched RTL, with the scan outputs
 # taken off and scan_en held at 0 as for the base. The hints are those of
-# the base's synthesis, which made all of the netlist but the copied cones.
+# the base's synthesis, which made all of the netlist but the spliced unit.
 # The marker is written only when the check exits 0.
 ECO_EQUIV_DIR := $(ECO_DIR)/equiv
 

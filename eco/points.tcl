@@ -8,6 +8,10 @@
 # input that the cut points, removals and masks below cannot reach.
 set eco_instance u_vc_buffers.u_rx_buffers.u_eep
 
+# Register behind rx_eep's link_restart, the restart flag of the retry
+# controller
+set eco_link_restart u_link_tx.u_retry_ctrl.restart_q
+
 # ----------------------------------------------------------------------------
 # D pins
 # ----------------------------------------------------------------------------

@@ -16,7 +16,7 @@ set eco_dir $::env(ECO_DIR)
 
 source flow/netlist.tcl
 source flow/eco_settings.tcl
-source $eco_dir/cones.tcl
+source $eco_dir/edit.tcl
 
 set started [clock seconds]
 
@@ -188,6 +188,7 @@ puts "eco: [llength $leaves] clock leaves, the largest with $largest_leaf regist
 global_route -start_incremental
 
 set new_cells {}
+set spliced_cells {}
 set changed_nets [dict create]
 proc touch {net} {
   if {$net ne "NULL"} { dict set ::changed_nets [$net getName] 1 }
@@ -204,6 +205,7 @@ foreach gate $eco_gates {
   [$inst findITerm $out_pin] connect $net
   dict set gate_nets $index $net
   lappend new_cells $inst
+  if {$master_name ne $tie_master} { lappend spliced_cells $inst }
   touch $net
 }
 
@@ -222,6 +224,7 @@ foreach entry $eco_registers {
   [$inst findITerm Q] connect $net
   dict set register_nets $key $net
   lappend new_cells $inst
+  lappend spliced_cells $inst
   lappend new_registers [list $inst $clock $connections]
   touch $net
 }
@@ -293,7 +296,7 @@ foreach entry $new_registers {
   foreach pair $connections { connect_pin $inst {*}$pair }
 }
 
-# Changed inputs take the new cones; the old cones are swept below
+# Cut inputs take the new logic; what no longer has a load is swept below
 set dead_nets {}
 foreach entry $eco_rewire {
   lassign $entry target pin reference
@@ -492,32 +495,89 @@ set start [list [expr {[tcl::mathop::+ {*}[lmap a $anchors { lindex $a 0 }]] / [
 set position [dict create]
 foreach inst $new_cells { dict set position $inst $start }
 
-for {set round 0} {$round < 30} {incr round} {
-  foreach inst $new_cells {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $wide_net_pins} continue
-      foreach other [$net getITerms] {
-        set cell [$other getInst]
-        if {$cell eq $inst} continue
-        lassign [expr {[dict exists $new_set $cell] ? [dict get $position $cell] : [centre $cell]}] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
+# A cell that has an area of its own is held inside it in every round
+set area_of [dict create]
+proc settle {rounds} {
+  global new_cells new_set position area_of reserved wide_net_pins
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach inst $new_cells {
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $wide_net_pins} continue
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {$cell eq $inst} continue
+          lassign [expr {[dict exists $new_set $cell] ? [dict get $position $cell] : [centre $cell]}] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr count
+        }
+        foreach bterm [$net getBTerms] {
+          set box [$bterm getBBox]
+          set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+          set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+          incr count
+        }
       }
-      foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-        incr count
+      if {$count == 0} continue
+      set point [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      if {[dict exists $area_of $inst]} {
+        set point [clamp $inst $point [lindex $reserved [dict get $area_of $inst]]]
       }
+      dict set position $inst $point
     }
-    if {$count} { dict set position $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
   }
 }
+
+# Centre of a cell held inside an area
+proc clamp {inst point area} {
+  lassign $area x0 y0 x1 y1
+  lassign $point x y
+  set half_width  [expr {[[$inst getMaster] getWidth] / 2.0}]
+  set half_height [expr {[[$inst getMaster] getHeight] / 2.0}]
+  list [expr {min(max($x, $x0 + $half_width), $x1 - $half_width)}] \
+       [expr {min(max($y, $y0 + $half_height), $y1 - $half_height)}]
+}
+
+proc area_distance {point area} {
+  lassign $area x0 y0 x1 y1
+  lassign $point x y
+  expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}
+}
+
+settle 30
+
+# The spliced logic, ties aside, goes into the freed areas. Each cell takes
+# the area nearest its estimate while that area's new cells cover less than
+# reserved_fill of it, and the other area after that. A cell that finds
+# both full stays nearest its loads.
+set area_used [lrepeat [llength $reserved] 0.0]
+set by_distance [lsort -real -index 1 [lmap inst $spliced_cells {
+  list $inst [tcl::mathfunc::min {*}[lmap area $reserved { area_distance [dict get $position $inst] $area }]]
+}]]
+foreach entry $by_distance {
+  set inst [lindex $entry 0]
+  set size [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+  set order [lsort -real -index 1 [lmap index [lsearch -all $reserved *] {
+    list $index [area_distance [dict get $position $inst] [lindex $reserved $index]]
+  }]]
+  foreach choice $order {
+    set index [lindex $choice 0]
+    lassign [lindex $reserved $index] x0 y0 x1 y1
+    if {[lindex $area_used $index] + $size <= $reserved_fill * ($x1 - $x0) * ($y1 - $y0)} {
+      lset area_used $index [expr {[lindex $area_used $index] + $size}]
+      dict set area_of $inst $index
+      break
+    }
+  }
+}
+puts "eco: [dict size $area_of] of [llength $spliced_cells] spliced cells assigned to the freed areas,\
+  [join [lmap used $area_used { format %.0f [expr {$used / $dbu / $dbu}] }] " and "] um2"
+settle 30
+
 # A base net that new logic reads through many pins, from far off, or as
 # one of its wide nets gets one new buffer beside its driver, which takes
 # all the new loads. The base net then gains a single load and a short
@@ -604,8 +664,32 @@ foreach inst $new_cells {
   }
 }
 
+# Legalization keeps the cells of the areas inside them through a region
+# of both, which goes again once they are placed
+set region [odb::dbRegion_create $block eco_reserved]
+$region setRegionType INCLUSIVE
+foreach area $reserved { odb::dbBox_create $region {*}$area }
+set group [odb::dbGroup_create $region eco_spliced]
+foreach inst [dict keys $area_of] { $group addInst $inst }
+
 set_placement_padding -global -right $cell_padding
+set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
+
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
+
+set inside 0
+foreach inst $spliced_cells {
+  lassign [centre $inst] x y
+  foreach area $reserved {
+    if {[area_distance [list $x $y] $area] == 0} {
+      incr inside
+      break
+    }
+  }
+}
+puts "eco: $inside of [llength $spliced_cells] spliced cells placed inside the freed areas"
 
 # ----------------------------------------------------------------------------
 # Clock and scan of the new registers
@@ -789,6 +873,7 @@ proc route_changes {} {
   filler_placement $::fill_masters
   global_connect
   set_placement_padding -global -right 0
+  set_placement_padding -masters $::tie_master -left 0 -right 0
   check_placement -verbose
   detailed_route -output_drc $::eco_dir/route_drc.rpt -droute_end_iter 64 \
     -droute_time_limit 3600 -verbose 1
@@ -828,6 +913,7 @@ for {set round 2} {1} {incr round} {
     if {[[$inst getMaster] getName] in $fill_masters && ![$inst isFixed]} { odb::dbInst_destroy $inst }
   }
   set_placement_padding -global -right $cell_padding
+  set_placement_padding -masters $tie_master -left 1 -right 1
   global_route -start_incremental
   repair "round $round, on extracted wires" 0.05 0.05
   count_moves

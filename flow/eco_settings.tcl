@@ -19,6 +19,10 @@ set repair_rounds   3
 
 set wide_net_pins   16
 
+# Share of each freed area that the spliced cells may cover before the
+# rest go beside it
+set reserved_fill   0.6
+
 # A base net read by more new pins than branch_loads, or from further than
 # branch_reach um, is read through a branch buffer
 set branch_loads    4
