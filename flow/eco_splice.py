@@ -18,6 +18,7 @@ REPEATER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*|clk
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv)_\d+$")
 TIE = "sky130_fd_sc_hd__conb_1"
 MASK_GATE = "sky130_fd_sc_hd__or2_1"
+INVERTER_GATE = "sky130_fd_sc_hd__inv_1"
 SCAN_PINS = ("SCD", "SCE")
 
 # Inputs of rx_eep that read registers of the receive manager, by the
@@ -579,6 +580,17 @@ def main():
     # Rewiring
     # ------------------------------------------------------------------------
 
+    # A load behind an inverter of the base's scan path reads the new
+    # signal through a new inverter of its own
+    def polarity(source, inverted, label):
+        if not inverted:
+            return source
+        key = f"inverse {label}"
+        if key not in gates:
+            gates[key] = [len(gates), INVERTER_GATE, "Y", [["A", source]]]
+            order.append(key)
+        return ["new", gates[key][0]]
+
     rewire = []
     counts = defaultdict(int)
     for _, d_bit, register, name, _ in cuts:
@@ -590,8 +602,8 @@ def main():
         groups = base.load_groups(base.pin_net(register, "Q"))
         if not groups:
             fail(f"register {register} has no load to take over")
-        for name, pin, _ in groups:
-            rewire.append([name, pin, source])
+        for name, pin, inverted in groups:
+            rewire.append([name, pin, polarity(source, inverted, register)])
             counts["taken-over loads"] += 1
 
     masks = []
@@ -604,8 +616,8 @@ def main():
                                      [["A", ["register", register, "Q"]], ["B", restart_reference]]]
         order.append(f"mask {register}")
         masks.append(register)
-        for name, pin, _ in groups:
-            rewire.append([name, pin, ["new", index]])
+        for name, pin, inverted in groups:
+            rewire.append([name, pin, polarity(["new", index], inverted, register)])
             counts["masked loads"] += 1
 
     removed = []
@@ -655,9 +667,10 @@ def main():
         out.write("}\n")
         out.write("set eco_removed " + tcl(removed) + "\n")
 
-    unit_gates = len(ordered) - len(masks) - ties
+    inverters = len([key for key in gates if str(key).startswith("inverse ")])
+    unit_gates = len(ordered) - len(masks) - ties - inverters
     print(f"eco_splice: {unit_gates} gates and {len(registers)} registers of rx_eep, "
-          f"{len(masks)} masks, {ties} ties, {len(removed)} registers removed")
+          f"{len(masks)} masks, {inverters} inverters, {ties} ties, {len(removed)} registers removed")
     print("eco_splice: " + ", ".join(f"{count} {what}" for what, count in counts.items()) + " rewired")
     print(f"eco_splice: clock {' '.join(clock)}, reset net {reset_net}, "
           f"link_restart {' '.join(restart_reference[1:])}")
