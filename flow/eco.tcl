@@ -720,15 +720,20 @@ proc nearest {candidates x y} {
   list $best [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+set leaf_added [dict create]
 foreach entry $new_registers {
   lassign $entry inst clock connections
   lassign [centre $inst] x y
 
-  # Nearest leaf of the same root with room for one more register
+  # Nearest leaf of the same root with room for one more register. A leaf
+  # takes at most leaf_additions new flops, because flops packed into the
+  # freed areas all lie nearest the same few leaves, and nine on one leaf
+  # took its slew to 195 ps at tt.
   set candidates {}
   foreach leaf $leaves {
     lassign $leaf net driver root
-    if {$root eq $clock && [dict get $leaf_sinks $net] < $largest_leaf} {
+    if {$root eq $clock && [dict get $leaf_sinks $net] < $largest_leaf
+        && (![dict exists $leaf_added $net] || [dict get $leaf_added $net] < $leaf_additions)} {
       lappend candidates [list $net {*}[centre $driver]]
     }
   }
@@ -736,6 +741,7 @@ foreach entry $new_registers {
   if {$leaf eq ""} { error "eco: no clock leaf of $clock has room for [$inst getName]" }
   [$inst findITerm CLK] connect $leaf
   dict incr leaf_sinks $leaf
+  dict incr leaf_added $leaf
   touch $leaf
 
   # Into the chain just ahead of the nearest scan flop of the same clock

@@ -19,6 +19,9 @@ set repair_rounds   3
 
 set wide_net_pins   16
 
+# New flops that one clock leaf may take
+set leaf_additions  2
+
 # Share of each freed area that the spliced cells may cover before the
 # rest go beside it
 set reserved_fill   0.6
