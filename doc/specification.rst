@@ -1193,9 +1193,12 @@ term of the drain's read indices goes too.
 ~~~~~~~~~~~
 
 Synthesis of ``rx_eep`` alone (``make eco-unit-synth``, 12 ns, the
-project's register policy) gives 240 cells and 1,618 um2, of which 11 are
-flops. The cells are listed below by the outputs that they feed, counted
-from that netlist. Cells that feed several groups are counted apart.
+project's register policy, and the block's driving cell, output load,
+transition limit and derates) gives 242 cells and 1,652 um2, of which 11
+are flops. The cells are listed below by the outputs that they feed,
+counted from the unit's first netlist of 240 cells and 1,618 um2, which was
+synthesized without the block's drivers, loads and derates. Cells that
+feed several groups are counted apart.
 
 .. table:: Cells of rx_eep by function
 
@@ -1216,7 +1219,7 @@ from that netlist. Cells that feed several groups are counted apart.
    ====================================================  =====
 
 The requirements give about 100 gates and 8 flops for 8 VCs. At 10 VCs the
-flops are one a VC and one more, and the gates are 229, more than twice
+flops are one a VC and one more, and the gates are 231, more than twice
 that figure. The free count and the selection make up half of them. The
 waiting EEP of a full VC costs the free-count mask, the FCT mask, the drain
 hold and the commit in RUN through the frame registers.
@@ -1247,29 +1250,56 @@ scan chains lose 82 flops and gain 11 (section 15.4.6).
 15.4.5 Netlist edit
 ~~~~~~~~~~~~~~~~~~~
 
-The ECO edits the routed base database towards the synthesis of the whole
-patched copy. Registers, clock gates, macros and ports are paired by name,
-which synthesis keeps. Gate and net names differ between two runs of
-synthesis, so both netlists are simulated from the same random values on
-every register output, macro output and input port, under biases from
-1/64 to 63/64, and every register input is compared by its pattern of
-values. Each net also has its support, the register outputs and ports in
-its fan-in. An input whose pattern differs, whose support differs in a new
-or removed register, or that belongs to a new register takes its cone from
-the patched netlist. The copy stops at a register output or at a net of
-the base with the same pattern and the same support. Two functions can
-agree on every random value and differ in a rare state, and the support
-keeps such a net from standing in for the other. Once nothing reads
-a base cell, it is removed, and so are the cells before it that it was the
-last load of. A cell with two outputs stays while either is read. A rare
-condition can hide a difference from the simulation, so the equivalence
-check against the patched RTL proves the edit (section 15.4.7).
+The ECO splices the synthesized ``rx_eep`` into the routed base netlist
+at the cut points of eco/points.tcl (``flow/eco_splice.py``). The unit's
+gates and flops are added as they are, and the base is rewired as below.
+Registers are found by name, which synthesis keeps.
 
-The changed register inputs are listed below by group (run record r12).
-The removal of the link-reset discard changes the next state of last_index,
-committed, free_count and the drain's index, the EEP commit changes the
-commit logic, and the drain hold reaches every drain register that reads
-out_ready and, through the freed slots, the FCT counts and head_slot.
+.. table:: Connections of the spliced rx_eep
+
+   ================================  =============================================================
+   Port of rx_eep                    Net of the base
+   ================================  =============================================================
+   start_at_write, committed,        Q of the receive manager's register of that name
+   head_slot, frame_vc, frame_slot
+   rxw_commit, out_ready             Q of u_rx_framer.u_accept.rxw_commit and of
+                                     u_vc_buffers.u_model_fifos.u_out_ready_sync.q[v]
+   link_restart                      Q of u_link_tx.u_retry_ctrl.restart_q
+   rst_n                             RESET_B net of the manager's frame_open, whose reset tree
+                                     every asynchronous register of the manager shares
+   clk                               the nearest core_clk leaf with room (section 15.4.6)
+   frame_open_next to fct_low_next   present D net of the matching register of eco_d_cuts, in the
+                                     order of the plan and of the ports
+   frame_open_d to fct_low_d         D pin of that register
+   commit_seen, drain_ready          every load of rxw_commit and of out_ready_sync.q[v], the
+                                     scan-data pins aside
+   ================================  =============================================================
+
+Every register of eco_d_cuts is a plain scan flop clocked from the
+core_clk port without a clock gate, so its D pin is its whole next state.
+The splice checks this for each one, and it fails on a missing name, a
+width that differs between the plan and the unit, a cell outside the
+library and an input that the unit leaves unread. The unit's flops must
+be plain flops with asynchronous reset, as the manager's are.
+
+Three further edits make the base's next-state logic that of the patched
+RTL. Each load of start_at_write[v] moves to a new OR of start_at_write[v]
+and link_restart, which holds the link-reset discard off. The remaining
+loads of the 82 removed flops are tied to 0, through one tie cell for each
+removed flop. The loads of a register move as whole repeater trees, but a
+repeater that leads to a scan-data pin is followed, and a load behind an
+inverter of that path reads the new signal through a new inverter. The
+discard's logic then stays in the base with constant inputs, and what
+only the removed flops read is swept.
+
+The cone search of the earlier edit compares the synthesis of the whole
+patched copy with the base by random simulation (section 15.4.7). The
+changed register inputs that it finds are listed below by group (run
+record r12). The removal of the link-reset discard changes the next state
+of last_index, committed, free_count and the drain's index, the EEP commit
+changes the commit logic, and the drain hold reaches every drain register
+that reads out_ready and, through the freed slots, the FCT counts and
+head_slot.
 
 .. table:: Register inputs changed by the ECO
 
@@ -1287,23 +1317,21 @@ out_ready and, through the freed slots, the FCT counts and head_slot.
    Total                                                                 568
    ====================================================================  ======
 
-The copy takes 1,969 gates of the patched netlist, eight times the 240 of
-``rx_eep`` alone, and 3,233 cells of the base are removed. Two runs of
-synthesis build the same function from different gates, so a changed
-cone meets few base nets with its pattern before it reaches registers.
-Each of the 240 last_index bits gets a hold multiplexer of its own, for
-example, because its select now holds the EEP commit and no longer the
-discard. R25 of the design review foresaw this size.
+A copy of those cones took 1,969 gates in r12, because two runs of
+synthesis build the same function from different gates. The splice adds
+231 gates and 11 flops of ``rx_eep``, 10 ORs, 4 inverters and 86 ties
+(run record r14).
 
 eco/points.tcl holds the plan of section 15.4 at register level: the
 registers whose D pin ``rx_eep`` drives, the registers whose loads it takes
-over (rxw_commit and the out_ready synchronizer), the flops removed and
-added, and the start_at_write registers whose loads the plan masks. The
-edit must match it. It must add and remove exactly the planned flops,
-change the D pin of every register that ``rx_eep`` drives, and change no
-register input that the taken-over Q nets, the removed flops and the
-masked registers cannot reach through logic of the base. In r12 the edit
-matches the plan.
+over (rxw_commit and the out_ready synchronizer), the restart register
+behind link_restart, the flops removed and added, and the start_at_write
+registers whose loads the plan masks. The cone search checks the plan
+against the whole patched synthesis. It must find exactly the planned new
+and removed flops, a changed D pin at every register that ``rx_eep``
+drives, and no changed register input that the taken-over Q nets, the
+removed flops and the masked registers cannot reach through logic of the
+base. In r14 the plan matches.
 
 15.4.6 Layout
 ~~~~~~~~~~~~~
@@ -1319,32 +1347,37 @@ The ECO removes both hard blockages of section 13.4 and puts back the
 taps that the floorplan took out from under them, on the pitch of the
 taps to either side in each row (76 taps), before it places any new cell.
 Each new cell starts at the mean place of the cells and ports that it
-connects to, nets of more than 16 pins aside, and is legalized into the
-nearest free sites. The new cells therefore go to the two freed areas
-beside the receive manager's write, frame-count and FCT registers, to the
-sites of the removed cells, and to whatever other room legalization finds
-near their loads. A base net that new logic reads through more than four
-pins, from more than 150 um away or as a net of more than 16 pins is read
-through a branch buffer beside its driver, so that the base net gains a
-single load. Repair then keeps margins of 20% on slew and load. Further
-rounds of repair on wires extracted with the kit's slow rules follow while
-setup, hold, slew or load misses, up to three rounds in all.
+connects to, nets of more than 16 pins aside. The spliced cells, ties
+aside, then go into the two freed areas beside the receive manager. Each
+takes the area nearest its start while the cells of that area cover less
+than 60% of it, and otherwise the other area, and a cell that finds both
+full would stay nearest its loads. The places are estimated again with
+each such cell held inside its area, and legalization keeps the cells of
+the areas inside them through a placement region of both areas, which is
+removed once they are placed. Ties are placed beside their loads. A base
+net that new logic reads through more than four pins, from more than
+150 um away or as a net of more than 16 pins is read through a branch
+buffer beside its driver, so that the base net gains a single load.
+Repair then keeps margins of 20% on slew and load. Further rounds of
+repair on wires extracted with the kit's slow rules follow while setup,
+hold, slew or load misses, up to three rounds in all.
 
-The new cells of r12 and their distance from the freed areas are listed
-below. The copied cones reach registers across the receive manager and the
-drain, so most new cells lie outside the two areas, and the branch buffers
-lie beside their drivers, up to 1,769 um away.
+The new cells of r14 and their distance from the freed areas are listed
+below. All 256 spliced cells lie inside the areas, 1,320 um2 in the first
+and 478 um2 in the second. The cells outside are the 86 ties, the 98
+branch buffers beside their drivers, the 62 buffers of closed scan links
+and the buffers of repair, up to 631 um away.
 
-.. table:: New cells against the freed areas, taps aside (run record r12)
+.. table:: New cells against the freed areas, taps aside (run record r14)
 
    ======================================  =====
    Place                                   Cells
    ======================================  =====
-   inside the two freed areas              197
-   outside, up to 50 um away               625
-   outside, 50 to 200 um away              1,746
-   outside, further                        1,363
-   Total                                   3,931
+   inside the two freed areas              295
+   outside, up to 50 um away               99
+   outside, 50 to 200 um away              115
+   outside, further                        152
+   Total                                   661
    ======================================  =====
 
 Each new flop is a scan flop with asynchronous reset from the core reset.
@@ -1358,32 +1391,15 @@ removed flop's scan input is held and cannot be sized for the longer
 wire. The ECO's [frozen] table lists the 82 removed
 flops and the 11 new ones as expected changes of the clock tree.
 
-The worst setup slack at ss of each group of changed endpoints, before and
-after the ECO, is given below. Both columns come from the flow's timer
-with the kit's maximum extraction rules on the r12 layouts.
-
-.. table:: Setup slack at ss of the endpoints that the ECO changes (run record r12)
-
-   =================================  ===========  ===========
-   Endpoints                          Base         ECO
-   =================================  ===========  ===========
-   fct                                +1.537 ns    +1.318 ns
-   free_count                         +1.865 ns    +1.227 ns
-   committed                          +2.487 ns    +2.003 ns
-   last_index                         +3.117 ns    +2.879 ns
-   frame registers                    +3.126 ns    +1.672 ns
-   wr_en, wr_addr, wr_data            +3.375 ns    +3.344 ns
-   start_at_write                     +3.816 ns    +3.907 ns
-   rx_drain registers                 +1.619 ns    +1.755 ns
-   eep_pending, eep_commit            none         +3.591 ns
-   =================================  ===========  ===========
-
-The ECO takes up to 1.5 ns from the frame registers and 0.2 to 0.6 ns from
-the fct, free_count and committed endpoints, whose new cones run through
-the EEP selection and the drain hold. The worst paths start at the
-port-closed flag of the model FIFOs and at the drain's room register.
-Every group still meets setup at ss with more than 1.2 ns to spare.
-Sign-off's timing of the ECO layout is given in run record r12.
+The worst setup slack at ss falls from +1.537 ns in the base to
++0.209 ns after the ECO, by the flow's timer with the kit's maximum
+extraction rules on the r14 layouts, and tt, ff and hold are unchanged
+within 0.04 ns (run record r14). The worst paths run from the out_ready
+synchronizer through the drain hold and the drain's logic to the
+free-count mask and free_count. The freed areas lie 150 to 450 um from the
+registers that ``rx_eep`` drives, so each cut point crosses that distance
+twice, and the drain hold and the free-count mask both sit on that path.
+Sign-off's timing of the ECO layout is given in run record r14.
 
 15.4.7 Checks of the patch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1409,11 +1425,17 @@ fail.
    ====================  ===========================================================
    Target                Check
    ====================  ===========================================================
-   eco-plan-bad          the edit against a copy of eco/points.tcl with one new flop
-                         renamed and one removal left out, which must fail
+   eco-splice-bad        the splice on a copy of eco/points.tcl with two D-pin groups
+                         swapped, and on a unit netlist with one input unread, which
+                         must fail on each
+   eco-plan,             the cone search of the whole patched synthesis against the
+   eco-plan-bad          plan, which must pass, and against a copy of the plan with
+                         one new flop renamed and one removal left out, which must
+                         fail
    eco-match,            the routed ECO netlist against the patched synthesis by the
-   eco-match-bad         simulation of section 15.4.5, which must find nothing to
-                         change, and the base's netlist, which must not pass
+   eco-match-bad         cone search's simulation on random values of its own, which
+                         must find nothing to change, and the base's netlist, which
+                         must not pass
    eco-equiv,            the routed ECO netlist against the patched RTL, scan_en at
    eco-equiv-bad         0, and the base's netlist, which must fail
    eco-scan-check        every chain traced and shifted

@@ -22,7 +22,8 @@ the kit's slow extraction rules, r08 stopped before DRC, and r10 slacks
 are sign-off's from a run of its timing checks alone. r12 is the ECO
 revision on a rebuild of the r10 base, with sign-off's slacks from its
 layout and logic checks alone, and its global route reports no overflow
-figure. The record of each run stands beside this table under its name.
+figure. r14 is the ECO revision as a splice of rx_eep on the same base,
+with sign-off's slacks from the same checks. The record of each run stands beside this table under its name.
 
 .. table:: Run table
 
@@ -42,4 +43,5 @@ figure. The record of each run stands beside this table under its name.
    r11_base_signoff          c61c804                     sign-off      +1.811    0         +0.103     0         0      6.745
    r12_eco                   5322414                     ECO routed    +1.527    0         +0.103     none      0      6.745
    r13_density_and_magic     d854f5a                     DRC, LVS      none      none      none       none      4      6.745
+   r14_eco_splice            46906de                     ECO routed    +0.518    0         +0.103     none      0      6.745
    ========================  ==========================  ============  ========  ========  =========  ========  =====  ==========
