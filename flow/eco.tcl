@@ -680,17 +680,6 @@ detailed_placement
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
 
-set inside 0
-foreach inst $spliced_cells {
-  lassign [centre $inst] x y
-  foreach area $reserved {
-    if {[area_distance [list $x $y] $area] == 0} {
-      incr inside
-      break
-    }
-  }
-}
-puts "eco: $inside of [llength $spliced_cells] spliced cells placed inside the freed areas"
 
 # ----------------------------------------------------------------------------
 # Clock and scan of the new registers
@@ -745,6 +734,14 @@ foreach entry $new_registers {
   dict incr leaf_added $leaf
   touch $leaf
 
+  # The flop moves from the area to its leaf buffer, and repair's
+  # legalization puts it on the nearest free site. In the area, 79 um of
+  # leaf wire took the clock slew to 160 ps at tt, over the 150 ps limit.
+  set driver [[net_driver $leaf] getInst]
+  lassign [centre $driver] x y
+  $inst setLocation [expr {round($x - [[$inst getMaster] getWidth] / 2.0)}] \
+    [expr {round($y - [[$inst getMaster] getHeight] / 2.0)}]
+
   # Into the chain just ahead of the nearest scan flop of the same clock
   set candidates {}
   foreach flop $scan_flops {
@@ -790,6 +787,19 @@ foreach entry $new_registers {
   if {$port eq ""} { error "eco: no scan input behind [$inst getName]" }
   puts "eco: [$inst getName] is flop $position of the chain from $port"
 }
+
+set inside 0
+foreach inst $spliced_cells {
+  lassign [centre $inst] x y
+  foreach area $reserved {
+    if {[area_distance [list $x $y] $area] == 0} {
+      incr inside
+      break
+    }
+  }
+}
+puts "eco: $inside of [llength $spliced_cells] spliced cells inside the freed areas, the new flops beside their leaf buffers"
+
 global_connect
 
 # ----------------------------------------------------------------------------
