@@ -599,7 +599,7 @@ eco-signoff-run: $(ECO_DIR)/$(DESIGN_TOP).gds $(SRAM_ANTENNA_LEF) eco-design
 # The project's own checks on the ECO revision. Every step runs after a
 # failed one, and the summary line counts them.
 ECO_CHECKS := eco-splice-bad eco-plan eco-plan-bad eco-match eco-match-bad eco-equiv eco-equiv-bad eco-scan-check eco-four-state eco-clock-report \
-              eco-floorplan-check eco-frozen-check eco-frozen-check-bad
+              eco-floorplan-check eco-frozen-check eco-frozen-check-bad eco-magic-drc
 
 .PHONY: eco-checks $(ECO_CHECKS)
 
@@ -703,6 +703,10 @@ eco-clock-report: $(ECO_DIR)/routed.odb
 eco-floorplan-check: $(ECO_DIR)/routed.odb
 	PLACED_DEF=$(ECO_DIR)/routed.def CHECK_SETTINGS=flow/eco_floorplan_settings.tcl \
 	  openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+
+# Magic's full rules in tiles on the ECO's GDS, as magic-drc on the base's
+eco-magic-drc: $(ECO_DIR)/$(DESIGN_TOP).gds
+	$(PYTHON_EXE) flow/magic_drc.py --jobs $(DRC_JOBS) $< $(DESIGN_TOP) $(ECO_DIR)/magic_drc
 
 # Macro placement and the power grid's shapes as in the base
 eco-frozen-check: $(ECO_DIR)/routed.odb

@@ -157,8 +157,8 @@ plusargs, and their state is given in section 2.
    * - R25
      - serious
      - The physical ECO copied the fan-in cones of the changed registers by register name. Only register names survive synthesis, so each cone runs back to registers, and in a trial of rx_buffers and rx_drain the copy takes about 2,500 of their 3,008 gates, against 300 movable cells and 3,200 um2 of blockage.
-     - The new logic is one module, rx_eep, whose inputs are register outputs and whose outputs drive the D pins of named registers, with their old next state passed through. The EEP is committed through the frame registers as a frame of one word. The layout edit copies the changed cones of the whole patched synthesis and must match the cut points, removals and masks of eco/points.tcl (specification section 15.4.5).
-     - synthesis of rx_eep alone (make eco-unit-synth); make eco with cells added, removed and moved; make eco-plan-bad
+     - The new logic is one module, rx_eep, whose inputs are register outputs and whose outputs drive the D pins of named registers, with their old next state passed through. The EEP is committed through the frame registers as a frame of one word. The layout edit splices the unit synthesis of rx_eep into the base at the cut points, removals and masks of eco/points.tcl, and the cone search of the whole patched synthesis stands as a cross-check of the edit against that plan (specification section 15.4.5).
+     - synthesis of rx_eep alone (make eco-unit-synth); make eco with cells added, removed and moved; make eco-splice-bad and eco-plan-bad
    * - R26
      - serious
      - With no discard on link reset, start_slot and start_index (80 flops) feed only their own next state and the discard, so synthesis drops them and 82 flops go, not 2. The plan kept them in its register list and counted 2 clock sinks and scan links.
@@ -248,18 +248,20 @@ the row says otherwise.
    R24   open (r13): density clean and Magic's rules clean in 713 tiles, but the
          kit's and2_0 layout that Magic needs gives 4 npc.2 markers in the KLayout
          deck (pending); Magic's whole-layout run does not finish (pending, tool)
-   R25   open in part (r12): rx_eep is 240 cells alone, but the ECO copies the changed
-         cones of the whole patched synthesis, 1,969 gates, and only 197 of 3,931 new
-         cells lie in the freed areas; no cell of the base moved; the edit matches
-         eco/points.tcl, and make eco-plan-bad fails as it must
+   R25   pass (r14, fifth layout): the splice adds rx_eep's 231 gates and 11 flops,
+         10 masks, 4 inverters and 86 ties; sign-off counts 661 cells added, 357
+         removed, none moved or resized; 245 of the 256 spliced cells lie in the
+         freed areas and the 11 flops beside their leaf buffers; make eco-splice-bad
+         and eco-plan-bad fail as they must
    R26   pass (r12): 82 flops removed and 11 added in the layout, every chain closed,
          scan shift through 16 chains of 9,327 flops; sign-off frozen check passes with
          93 clock-tree changes excepted
    R27   bench case eco_eep (full VC with a head slot of one word) passes on the
          RTL in the sign-off function checks of the ECO level on commit 75fc83a;
          netlist simulation not run
-   R28   pass (r12): sign-off setup at ss +1.527 ns, against +1.811 ns in r10; group
-         slacks in specification section 15.4.6
+   R28   pass (r14, fifth layout): sign-off setup at ss +0.425 ns, against +1.811 ns
+         for the base; the splice's paths go to the freed areas and back, and the
+         group slacks of specification section 15.4.6 were not measured again
    R29   specification corrected; bench case eco_cut (first frame refused before a
          restart) passes on commit 75fc83a, the packet lost whole
    R30   interface corrected; bench case eco_cut (restarts 1 to 4 lane slots after

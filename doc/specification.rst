@@ -1362,13 +1362,15 @@ Repair then keeps margins of 20% on slew and load. Further rounds of
 repair on wires extracted with the kit's slow rules follow while setup,
 hold, slew or load misses, up to three rounds in all.
 
-The new cells of r14 and their distance from the freed areas are listed
-below. All 256 spliced cells lie inside the areas, 1,320 um2 in the first
-and 478 um2 in the second. The cells outside are the 86 ties, the 98
-branch buffers beside their drivers, the 62 buffers of closed scan links
-and the buffers of repair, up to 631 um away.
+The new cells of r14's fourth layout and their distance from the freed
+areas are listed below. All 256 spliced cells lay inside the areas, 1,320
+um2 in the first and 478 um2 in the second. The cells outside are the 86
+ties, the 98 branch buffers beside their drivers, the 62 buffers of
+closed scan links and the buffers of repair, up to 631 um away. In the
+layout that stands (r14, fifth layout) the 11 new flops have left the
+areas for their clock leaves, as below, and 245 spliced cells remain.
 
-.. table:: New cells against the freed areas, taps aside (run record r14)
+.. table:: New cells against the freed areas, taps aside (run record r14, fourth layout)
 
    ======================================  =====
    Place                                   Cells
@@ -1384,7 +1386,10 @@ Each new flop is a scan flop with asynchronous reset from the core reset.
 It joins the nearest core_clk leaf that has fewer registers than the
 largest leaf of the base (27), and enters the scan chain just ahead of the
 nearest scan flop of core_clk. Each removed flop leaves its leaf, and its
-chain is closed behind it. The next flop's scan-data pin can sit behind
+chain is closed behind it. A leaf takes at most two new flops, and each
+new flop is moved from its area to the buffer of its leaf and legalized
+there, since in the area the leaf wire to it took the clock slew at tt
+over 150 ps (run record r14). The next flop's scan-data pin can sit behind
 repeaters on the removed flop's Q net, and it is then moved as well. A new
 buffer drives each closed link, because the base cell that drove the
 removed flop's scan input is held and cannot be sized for the longer
@@ -1394,7 +1399,8 @@ flops and the 11 new ones as expected changes of the clock tree.
 The worst setup slack at ss falls from +1.537 ns in the base to
 +0.209 ns after the ECO, by the flow's timer with the kit's maximum
 extraction rules on the r14 layouts, and tt, ff and hold are unchanged
-within 0.04 ns (run record r14). The worst paths run from the out_ready
+within 0.04 ns (run record r14). Sign-off gives +0.425 ns at ss on the
+fifth layout. The worst paths run from the out_ready
 synchronizer through the drain hold and the drain's logic to the
 free-count mask and free_count. The freed areas lie 150 to 450 um from the
 registers that ``rx_eep`` drives, so each cut point crosses that distance

@@ -222,7 +222,44 @@ own clock report checks skew and insertion delay, not the slew at each
 pin, so it passes where sign-off's clock check fails. The other own checks
 were not run again on the fourth layout.
 
-7. Not run
+7. Clock slew, fifth layout
+===========================
+
+In the fourth layout a new flop hung up to 79 um of leaf wire behind the
+leaf's last register. Each new flop now moves from its area to the buffer
+of the leaf that it joined, and repair's legalization puts it on the
+nearest free site (commit f061df9). The leaves and the chains are chosen
+as before. The gates of rx_eep stay in the areas (245 of its 256 cells),
+and the eleven flops stand among their leaves' registers.
+
+.. code-block:: text
+
+   eco: 245 of 256 spliced cells inside the freed areas, the new flops beside their leaf buffers
+   eco: extracted worst slack, setup 0.137 ns, hold 0.116 ns, 0 slew and load violations
+   eco: 0 router markers, 0 antenna violations, 0 wiring faults
+
+Sign-off's clock, slack, electrical, frozen and placement checks all pass
+on this layout, built on the base of commit de954af, whose routing differs
+from the fourth layout's base only by the npc fill of run record r15.
+
+.. table:: Fourth and fifth layouts, sign-off (func)
+
+   ==============================  ============  ============
+   Figure                          Fourth        Fifth
+   ==============================  ============  ============
+   Worst clock slew at tt          160.13 ps     127.87 ps
+   Pins over 150 ps                7             0
+   Setup WNS at ss                 +0.518 ns     +0.425 ns
+   Hold WNS at ff                  +0.103 ns     +0.103 ns
+   ==============================  ============  ============
+
+The worst setup path at ss now runs from committed[14] into the first
+area, back through the receive manager's credit logic, and into the area
+again for the gate in front of fct[0], so it goes to the areas and back
+twice. The whole sign-off of the fifth layout is run
+record r16.
+
+8. Not run
 ==========
 
 The bench, coverage, mutants and gate-level simulation of the ECO level
