@@ -589,7 +589,9 @@ eco-signoff:
 	echo "eco-signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-eco-signoff-run: $(ECO_DIR)/$(DESIGN_TOP).gds $(SRAM_ANTENNA_LEF) eco-design
+# Sign-off reads the synthesis of the patched copy, which the splice does
+# not need
+eco-signoff-run: $(ECO_DIR)/$(DESIGN_TOP).gds $(SRAM_ANTENNA_LEF) $(ECO_SYNTH_DIR)/synth.v eco-design
 	$(SIGNOFF) run signoff/carme_lsa_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR)
 
 # ----------------------------------------------------------------------------
