@@ -120,10 +120,28 @@ The two share the outline, every pin's place, layer and order, the power
 grid and its pins, the macro placement and the clock trees above the
 leaves, which the ECO's sign-off holds against the base's routed database
 ([frozen]). A top built on either fits the other. They differ inside: the
-ECO revision adds 11 flops, removes 82, and changes the logic beside the
-receive macros, so its netlist, SPEF and timing models differ. Its worst
-setup slack at ss is +1.527 ns against +1.811 ns for the base, hold is the
-same at +0.103 ns, and the clock slew at the registers is 142 ps against
-125 ps at tt (run records r11 and r12). The two revisions' timing models
-have not been compared arc by arc, so the top must time each revision with
-its own models.
+ECO revision adds the 11 flops and 231 gates of the EEP logic, removes 82
+flops, and rewires the receive manager around them, so its netlist, SPEF
+and timing models differ. The table below compares the two revisions'
+timing models, each written in a session of its own corner, arc by arc
+(base views of commit de954af, ECO views of commit 74f090b's layout).
+
+.. table:: Timing models of the ECO revision against the base
+
+   ==================================  ==========  ==========  ==========
+   Figure                              ss          tt          ff
+   ==================================  ==========  ==========  ==========
+   Arcs in each model                  813         813         813
+   Largest port arc change             +0.095 ns   +0.052 ns   +0.030 ns
+   Largest functional port change      0.044 ns    0.027 ns    0.014 ns
+   core_clk minimum period, base       10.450 ns   5.459 ns    3.509 ns
+   core_clk minimum period, ECO        11.862 ns   6.189 ns    3.949 ns
+   ==================================  ==========  ==========  ==========
+
+Both models hold the same pins, arcs and timing types. The largest change
+at a port is the clock-to-output of scan_out[13], whose chain gained a new
+flop. The functional ports move by less than 0.05 ns, and the minimum
+period of core_clk grows with the ECO's longest internal path. The ECO revision's worst setup slack at ss is +0.425 ns
+against +1.8 ns for the base, inside the block, and hold is +0.103 ns in
+both (run records r14 to r16). A top timed with either revision's models
+must be timed again with the other's before the ECO is taken.

@@ -639,10 +639,13 @@ makes synthesis buffer more: the same RTL then gives 38,808 cells and
 ----------------
 
 The base revision, its RTL, constraints and layout scripts, is frozen at
-commit d854f5a, after the closure of run records r10 and r11. The ECO
-revision is built on the routed database that make rebuilds from that
-commit, so a later change to the base needs a reason from a report, a
-review or a failing test, and a new build of the ECO.
+commit de954af. It was first frozen at d854f5a, after the closure of run
+records r10 and r11, and moved once, when the DRC report of run record
+r13 showed decap cells narrowing and2_0's npc below its spacing; decap
+cells there now become fill (run record r15). The ECO revision is built on
+the routed database that make rebuilds from that commit, so a later change
+to the base needs a reason from a report, a review or a failing test, and
+a new build of the ECO.
 
 .. table:: Outline of the frozen netlist
 

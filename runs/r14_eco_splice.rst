@@ -251,6 +251,9 @@ from the fourth layout's base only by the npc fill of run record r15.
    Pins over 150 ps                7             0
    Setup WNS at ss                 +0.518 ns     +0.425 ns
    Hold WNS at ff                  +0.103 ns     +0.103 ns
+   Cells added, removed            661, 357      675, 357
+   Cells moved, resized            0, 0          0, 0
+   Nets rerouted                   1,549         1,566
    ==============================  ============  ============
 
 The worst setup path at ss now runs from committed[14] into the first

@@ -50,3 +50,77 @@ checked layout.
 
 3. Runs
 =======
+
+Two runs were made from clean clones of commit de954af in the project's
+working place, so that the lock check ran, each with an empty HOME and the
+flow at 8 threads:
+
+- ``make signoff ECO_SIGNOFF_STEPS= RECORD=1``, the base's steps of
+  ``make signoff`` alone: synthesis to GDS, the hand-off views, the whole
+  sign-off run, then the own checks on the routed design. It took 222
+  minutes, three of them Magic's wait, and wrote runs/signoff.csv.
+- ``make gds views``, then ``signoff run signoff/carme_lsa.toml
+  --release``, in 203 minutes.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        45 of 45 items passed, 271 s
+   PASS  clocks       22 of 22 items passed, 572 s
+   PASS  lvs          10 of 10 items passed, 2290 s
+   OPEN  drc          2 of 3 items passed, 11695 s
+           error run: magic had not finished after 180 minutes (patience = 3 triples every time-out)
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF OPEN carme_lsa (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+   magic_drc: PASS, 713 tiles of 100 um, 713 checked, 0 markers (0 inside the SRAMs left out)
+   scan_shift: PASS, 16 chains of 9398 flops, 3798 shift cycles, 5 patterns
+   four_state: PASS, 11524 checks of control outputs, all known
+   clock report: passed
+   floorplan check: passed
+   signoff: 8 passed, 0 failed
+
+The KLayout deck, density rules included, found no marker, so npc.2 is
+mended. The drc check stays open on Magic's whole-layout run alone, which
+had read 1.25 of the 1.65 GB of its flattened layout when the time-out of
+180 minutes ended it, as in r13. The release run gives the same checks
+the same results, with the record check passing on the 23 figures of
+runs/signoff.csv, and, since a release accepts no open item, ends with
+SIGNOFF FAIL on drc:
+
+.. code-block:: text
+
+   ERROR drc          2 of 3 items passed, 11850 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL carme_lsa (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults
+
+4. Figures
+==========
+
+The worst slacks of sign-off are given below against r11 (ns). TNS is 0
+at every corner of both modes.
+
+.. table:: Worst slack by mode and corner, sign-off
+
+   =====  ======  ===================  ===================  ===================
+   Mode   Check   ss r11 / r15         tt r11 / r15         ff r11 / r15
+   =====  ======  ===================  ===================  ===================
+   func   setup   +1.811 / +1.811      +3.563 / +3.554      +4.073 / +4.067
+   func   hold    +0.445 / +0.445      +0.209 / +0.209      +0.103 / +0.103
+   shift  setup   +5.007 / +5.054      +8.490 / +8.506      +9.858 / +9.867
+   =====  ======  ===================  ===================  ===================
+
+Power is 170.1 mW (SRAMs 131.6 mW, clock 13.5 mW), the static drop 0.56%
+of VDD, the worst clock slew 125 ps at tt, and 58,716 cells are placed at
+47.5% utilization. The clock report gives core_clk a mean insertion delay
+of 4.049 ns and a skew of 0.332 ns at ss.
+
+The fast-corner Liberty view written by ``make views`` gives the lane
+outputs a clock-to-output of 1.77 ns against 4.96 ns in the slow view, so
+each timing view carries its own corner's delays.
+
+5. Not checked
+==============
+
+Magic's full rules on the whole layout did not finish, and the tiled run
+stands in for them. The release of this level was not made, since its
+drc check cannot pass while that run does not finish.

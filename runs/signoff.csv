@@ -12,11 +12,11 @@ carme_lsa,core_area_um2,6.74492e+06
 carme_lsa,die_area_um2,6.85665e+06
 carme_lsa,excepted_endpoints,6334
 carme_lsa,exceptions,28
-carme_lsa,hold_slack_ns,0.10303
+carme_lsa,hold_slack_ns,0.102963
 carme_lsa,max_delays_ns,101
 carme_lsa,period_ns,12
-carme_lsa,power_mw,170.095
+carme_lsa,power_mw,170.087
 carme_lsa,setup_slack_ns,1.81057
 carme_lsa,synth_cells,38799
 carme_lsa,timed_endpoints,44259
-carme_lsa,wire_length_um,3.66073e+06
+carme_lsa,wire_length_um,3.65954e+06
