@@ -257,9 +257,9 @@ the row says otherwise.
    R26   pass (r12): 82 flops removed and 11 added in the layout, every chain closed,
          scan shift through 16 chains of 9,327 flops; sign-off frozen check passes with
          93 clock-tree changes excepted
-   R27   bench case eco_eep (full VC with a head slot of one word) passes on the
-         RTL in the sign-off function checks of the ECO level on commit 75fc83a;
-         netlist simulation not run
+   R27   pass (r16): bench case eco_eep (full VC with a head slot of one word)
+         passes on the RTL, on the patched synthesis and on the routed ECO netlist
+         in sign-off's bench and gatesim checks of the ECO level
    R28   pass (r14, fifth layout): sign-off setup at ss +0.425 ns, against +1.811 ns
          for the base; the splice's paths go to the freed areas and back, and the
          group slacks of specification section 15.4.6 were not measured again

@@ -23,7 +23,10 @@ are sign-off's from a run of its timing checks alone. r12 is the ECO
 revision on a rebuild of the r10 base, with sign-off's slacks from its
 layout and logic checks alone, and its global route reports no overflow
 figure. r14 is the ECO revision as a splice of rx_eep on the same base,
-with sign-off's slacks from the same checks. The record of each run stands beside this table under its name.
+with sign-off's slacks from the same checks; its row gives the fifth
+layout, on the base of r15. r15 and r16 are the whole sign-off runs of
+the base and of the ECO revision from clean clones. The record of each
+run stands beside this table under its name.
 
 .. table:: Run table
 
@@ -43,5 +46,7 @@ with sign-off's slacks from the same checks. The record of each run stands besid
    r11_base_signoff          c61c804                     sign-off      +1.811    0         +0.103     0         0      6.745
    r12_eco                   5322414                     ECO routed    +1.527    0         +0.103     none      0      6.745
    r13_density_and_magic     d854f5a                     DRC, LVS      none      none      none       none      4      6.745
-   r14_eco_splice            46906de                     ECO routed    +0.518    0         +0.103     none      0      6.745
+   r14_eco_splice            f061df9                     ECO routed    +0.425    0         +0.103     none      0      6.745
+   r15_npc_and_base_signoff  de954af                     sign-off      +1.811    0         +0.103     0         0      6.745
+   r16_eco_signoff           74f090b                     sign-off      +0.425    0         +0.103     none      0      6.745
    ========================  ==========================  ============  ========  ========  =========  ========  =====  ==========
