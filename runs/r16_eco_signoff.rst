@@ -62,8 +62,10 @@ netlist. The mutants that survive are the base's five, listed in
 specification section 16. The run wrote the level's figures to
 runs/signoff.csv.
 
-``make eco-checks`` in the second clone passed its 14 steps, each bad
-input failing as it must:
+``make eco-signoff`` ended with all 17 of its steps passed in 188
+minutes (``eco-signoff: 17 passed, 0 failed``): the ECO, its views, the
+sign-off run and the 14 own checks. ``make eco-checks`` in the second
+clone passed the same 14 steps, each bad input failing as it must:
 
 .. code-block:: text
 
@@ -124,6 +126,4 @@ moved or resized.
 Magic's full rules on the whole layout did not finish, and the tiled run
 stands in for them. ``signoff run --release`` of this level was not made:
 like the base's (run record r15), it cannot pass while that run does not
-finish. The own checks that ``make eco-signoff`` runs after the sign-off
-run were still running in the first clone when this record was written,
-so the own checks' results above come from the second clone.
+finish.
