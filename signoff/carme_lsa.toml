@@ -1,7 +1,11 @@
 # carme_lsa sign-off configuration, following the implementation
 include = ["signoff/carme_lsa.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
-patience = 3
+# Magic reads the flattened layout in a time that grows with the square of
+# its pin shapes, which would take over a day here (signoff/pending). At 2
+# the DRC's wait for it ends after 120 minutes, against about 60 to 90 that
+# the KLayout deck takes here
+patience = 2
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"

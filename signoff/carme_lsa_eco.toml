@@ -1,9 +1,10 @@
 # carme_lsa_eco sign-off configuration, the ECO revision on the routed base
 include = ["signoff/carme_lsa_eco.limits.toml", "signoff/power_sources.toml"]
 design = "build/eco/design.json"
-# Magic's whole-layout run has never finished on a layout of this size
-# (signoff/pending), and at 2 the DRC's wait for it ends after 120 minutes,
-# against about 60 to 90 that the KLayout deck takes here
+# Magic reads the flattened layout in a time that grows with the square of
+# its pin shapes, which would take over a day here (signoff/pending). At 2
+# the DRC's wait for it ends after 120 minutes, against about 60 to 90 that
+# the KLayout deck takes here
 patience = 2
 
 # ----------------------------------------------------------------------------
