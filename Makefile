@@ -47,11 +47,12 @@ STAMP_DIR    ?= $(FLOW_DIR)/stamps
 # Each stage depends on a stamp that holds a hash of its inputs' contents,
 # its upstream stamp and its command. The stamp is rewritten only when that
 # hash changes, so new file dates alone redo nothing. The recipe lines carry
-# '+' so that make -n computes the stamps too.
+# '+' so that make -n computes the stamps too. The scratch file is named by
+# process, since the two levels of make signoff compute stamps side by side.
 define content_stamp
 +@mkdir -p $(@D)
-+@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
-+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
++@new=$@.$$$$.new; { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $$new; \
+  if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "stamp: $(@F) changed"; fi
 endef
 
 $(STAMP_DIR)/synth.hash: $(RTL_FILES) $(SDC_FILE) $(SRAM_LIB) $(SLOW_LIB) $(SYNTH_SCRIPT) FORCE
@@ -400,27 +401,42 @@ views-check-bad:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The block from this checkout to GDS and the hand-off views, the sign-off
-# command, then the project's own checks on the routed design. The ECO
-# revision follows on that routed database, with its views, its sign-off
-# and its own checks. Every step runs after a failed one, and the summary
-# line counts them. RECORD=1 adds the sign-off figures of both levels to
-# runs/signoff.csv.
-SIGNOFF_DIR   ?= $(BUILD_DIR)/signoff
-SIGNOFF_FLAGS := $(if $(filter 1,$(RECORD)),--record)
-SIGNOFF_STEPS := gds views signoff-run magic-drc scan-check-routed four-state clock-report floorplan-check-routed
+# The block from this checkout to GDS and the hand-off views first. The
+# base's sign-off command and own checks then run beside the ECO revision,
+# which starts from the same routed database, with its views, its sign-off
+# and its own checks, since neither level reads the other's results. Each
+# level's steps go to a log of their own under build/signoff-logs, every
+# step runs after a failed one, and the summary line counts them.
+# RECORD=1 adds the sign-off figures of both levels to runs/signoff.csv.
+SIGNOFF_DIR      ?= $(BUILD_DIR)/signoff
+SIGNOFF_LOG_DIR  ?= $(BUILD_DIR)/signoff-logs
+SIGNOFF_FLAGS    := $(if $(filter 1,$(RECORD)),--record)
+SIGNOFF_FIRST    := gds views
+SIGNOFF_STEPS    := signoff-run magic-drc scan-check-routed four-state clock-report floorplan-check-routed
 
 .PHONY: signoff signoff-run scan-check-routed floorplan-check-routed
 
+# $(1) names the log, $(2) lists the steps
+define signoff_steps
+( passed=0; failed=0; \
+  for step in $(2); do \
+    echo "=== $$step"; \
+    if $(MAKE) --no-print-directory $$step BUILD_DIR=$(BUILD_DIR); then passed=$$((passed + 1)); \
+    else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+  done; \
+  echo "=== $(1): $$passed passed, $$failed failed" ) > $(SIGNOFF_LOG_DIR)/$(1).log 2>&1
+endef
+
 signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step BUILD_DIR=$(BUILD_DIR); then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
-	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@rm -rf $(SIGNOFF_LOG_DIR); mkdir -p $(SIGNOFF_LOG_DIR); \
+	$(call signoff_steps,first,$(SIGNOFF_FIRST)); \
+	$(call signoff_steps,base,$(SIGNOFF_STEPS)) & \
+	$(call signoff_steps,eco,$(ECO_SIGNOFF_STEPS)); \
+	wait; \
+	grep -h '^===' $(SIGNOFF_LOG_DIR)/first.log $(SIGNOFF_LOG_DIR)/base.log $(SIGNOFF_LOG_DIR)/eco.log; \
+	cat $(SIGNOFF_LOG_DIR)/first.log $(SIGNOFF_LOG_DIR)/base.log $(SIGNOFF_LOG_DIR)/eco.log \
+	  | awk '/^=== [a-z]+: [0-9]+ passed, [0-9]+ failed$$/ { logs++; passed += $$3; failed += $$5 } \
+	         END { printf "signoff: %d passed, %d failed\n", passed, failed; exit !(logs == 3 && failed == 0) }'
 
 signoff-run: $(FLOW_DIR)/$(DESIGN_TOP).gds $(SRAM_ANTENNA_LEF)
 	$(SIGNOFF) run signoff/carme_lsa.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
@@ -679,15 +695,22 @@ $(ECO_EQUIV_DIR)/passed: $(ECO_DIR)/routed.odb $(EQUIV_JOB)
 	$(call RUN_ECO_EQUIV,$(ECO_EQUIV_DIR))
 	touch $@
 
-# The base's routed netlist against the patched RTL must fail the same job
+# The same job on the ECO's routed netlist with one spliced gate changed
+# must fail. The AND that clears wr_data[0] while an EEP is committed
+# becomes an OR. A trace reaches it only through a frame and a link reset,
+# so the job ends undecided rather than with a trace, which fails as well.
+ECO_EQUIV_BAD_DIR := $(ECO_DIR)/equiv_bad
+
 eco-equiv-bad: $(ECO_EQUIV_DIR)/passed
-	rm -rf $(ECO_DIR)/equiv_bad
-	mkdir -p $(ECO_DIR)/equiv_bad/in
-	cp -r $(ECO_EQUIV_DIR)/in/ref.v* $(ECO_EQUIV_DIR)/in/stages $(ECO_DIR)/equiv_bad/in/
-	cp $(ECO_EQUIV_DIR)/job.yml $(ECO_DIR)/equiv_bad/
-	perl -0pe 's/,\s*scan_out\)/)/; s/^\s*output \[15:0\] scan_out;\n//m; s/\.X\(scan_out\[\d+\]\)/.X()/g' \
-	  $(FLOW_DIR)/routed.v > $(ECO_DIR)/equiv_bad/in/placed.v
-	! ( $(call RUN_ECO_EQUIV,$(ECO_DIR)/equiv_bad) ) > $(ECO_DIR)/equiv_bad/check.log 2>&1
+	rm -rf $(ECO_EQUIV_BAD_DIR)
+	mkdir -p $(ECO_EQUIV_BAD_DIR)/in
+	cp -r $(ECO_EQUIV_DIR)/in/ref.v* $(ECO_EQUIV_DIR)/in/stages $(ECO_EQUIV_BAD_DIR)/in/
+	cp $(ECO_EQUIV_DIR)/job.yml $(ECO_EQUIV_BAD_DIR)/
+	gate=eco_gate_$$(sed -n 's/.*{{u_vc_buffers.u_rx_buffers.wr_data\[0\]\$$_DFFE_PP_} D {new \([0-9]*\)}}.*/\1/p' $(ECO_DIR)/edit.tcl); \
+	perl -pe "s/sky130_fd_sc_hd__and2_(\d+) $$gate /sky130_fd_sc_hd__or2_\$$1 $$gate /" \
+	  $(ECO_EQUIV_DIR)/in/placed.v > $(ECO_EQUIV_BAD_DIR)/in/placed.v
+	! cmp -s $(ECO_EQUIV_DIR)/in/placed.v $(ECO_EQUIV_BAD_DIR)/in/placed.v
+	! ( $(call RUN_ECO_EQUIV,$(ECO_EQUIV_BAD_DIR)) ) > $(ECO_EQUIV_BAD_DIR)/check.log 2>&1
 
 # Every chain of the ECO's routed netlist, traced and shifted
 eco-scan-check: $(ECO_DIR)/routed.odb

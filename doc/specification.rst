@@ -1446,13 +1446,16 @@ fail.
                          must find nothing to change, and the base's netlist, which
                          must not pass
    eco-equiv,            the routed ECO netlist against the patched RTL, scan_en at
-   eco-equiv-bad         0, and the base's netlist, which must fail
+   eco-equiv-bad         0, and a copy in which the spliced AND that clears
+                         wr_data[0] during an EEP commit is an OR, which must fail
    eco-scan-check        every chain traced and shifted
    eco-four-state        the patched RTL from reset, no control output unknown
    eco-clock-report      skew, insertion delay and the clock check at ss, tt and ff
    eco-floorplan-check   the floorplan check of the base, with no ECO blockage left
    eco-frozen-check,     macros and every supply shape and via as in the base, and a
    eco-frozen-check-bad  copy with one macro moved and one strap gone, which must fail
+   eco-magic-drc         Magic's full rules on the ECO's GDS in flat 100 um tiles,
+                         by the script whose bad input make magic-drc-bad runs
    ====================  ===========================================================
 
 15.5 Bench
