@@ -151,8 +151,8 @@ plusargs, and their state is given in section 2.
    * - R24
      - minor
      - DRC ran the kit's KLayout deck alone: the kit's density rules and Magic's full rules were never run on the filled block.
-     - Both are on in the sign-off configuration, and the GDS streams the kit's own cell layouts, since the flow's copy of some cells breaks Magic's licon rules. The kit's and2_0 then broke npc.2 beside decap cells, which now become fill there. Magic's full rules do not finish on the flat 1.6 GB layout within the sign-off command's time-out (signoff/pending, 'tool:'); the same rules run in 100 um tiles as the project's own check.
-     - run records r13 and r15: sign-off's drc with density and lvs, make magic-drc and its bad input, make eco-magic-drc
+     - Both are on in the sign-off configuration, and the GDS streams the kit's own cell layouts, since the flow's copy of some cells breaks Magic's licon rules. The kit's and2_0 then broke npc.2 beside decap cells, which now become fill there. Magic's full rules cannot finish on the flat layout that the sign-off command gives them, since Magic's read time grows with the square of the pin shapes, 2.12 million here (signoff/pending, 'tool:'); the same rules run in 100 um tiles as the project's own check.
+     - run records r13, r15 and r17: sign-off's drc with density and lvs, Magic's read time on flat crops, make magic-drc and its bad input, make eco-magic-drc
 
    * - R25
      - serious
@@ -245,10 +245,10 @@ the row says otherwise.
          +1.811 ns setup at ss, clock slew 125 ps at tt
    R23   pass (r10): electrical check clean at ss, tt and ff; worst SRAM input
          0.427 ns at ss
-   R24   open in part (r15): the KLayout deck with density and LVS clean on both
-         levels once decap cells beside and2_0's npc notch became fill; Magic's
-         rules clean in 713 tiles on both; Magic's whole-layout run does not
-         finish (pending, tool)
+   R24   open in part (r15, r17): the KLayout deck with density and LVS clean on
+         both levels once decap cells beside and2_0's npc notch became fill;
+         Magic's rules clean in 713 tiles on both; Magic's whole-layout run
+         cannot finish, its read alone taking over a day (pending, tool)
    R25   pass (r14, fifth layout): the splice adds rx_eep's 231 gates and 11 flops,
          10 masks, 4 inverters and 86 ties; sign-off counts 661 cells added, 357
          removed, none moved or resized; 245 of the 256 spliced cells lie in the

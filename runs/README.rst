@@ -25,7 +25,8 @@ layout and logic checks alone, and its global route reports no overflow
 figure. r14 is the ECO revision as a splice of rx_eep on the same base,
 with sign-off's slacks from the same checks; its row gives the fifth
 layout, on the base of r15. r15 and r16 are the whole sign-off runs of
-the base and of the ECO revision from clean clones. The record of each
+the base and of the ECO revision from clean clones, and r17 is one
+``make signoff`` of both levels and their release runs, release 1.0. The record of each
 run stands beside this table under its name.
 
 .. table:: Run table
@@ -49,4 +50,6 @@ run stands beside this table under its name.
    r14_eco_splice            f061df9                     ECO routed    +0.425    0         +0.103     none      0      6.745
    r15_npc_and_base_signoff  de954af                     sign-off      +1.811    0         +0.103     0         0      6.745
    r16_eco_signoff           74f090b                     sign-off      +0.425    0         +0.103     none      0      6.745
+   r17_release               419c4b7                     sign-off      +1.811    0         +0.103     0         0      6.745
+   r17_release, ECO          419c4b7                     sign-off      +0.425    0         +0.103     none      0      6.745
    ========================  ==========================  ============  ========  ========  =========  ========  =====  ==========
