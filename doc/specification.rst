@@ -816,6 +816,49 @@ tracks beside the read ports and at the macro corners (run records r04 and
 r07). Every port except the clocks meets one buffer beside its pin, and
 scan_en a buffer tree.
 
+13.6 Spare cells
+----------------
+
+The base holds groups of spare cells for a change after masks in metal and
+via layers alone. A group holds the functions that small fixes need, listed
+below, with every input tied low by the group's tie cell and every output
+unconnected. The flip-flop is held in reset by its tied RESET_B, so its Q is
+0 from power-up.
+
+.. table:: Cells of a spare group
+
+   ==========================  =====  =========================================
+   Cell                        Count  Use
+   ==========================  =====  =========================================
+   sky130_fd_sc_hd__inv_2      2      inversion, polarity of a fix
+   sky130_fd_sc_hd__nand2_2    2      gating, decoding
+   sky130_fd_sc_hd__nor2_2     2      gating, decoding
+   sky130_fd_sc_hd__a21o_2     1      AND-OR, a term added to an enable
+   sky130_fd_sc_hd__mux2_2     1      select, a bypass
+   sky130_fd_sc_hd__dfrtp_2    1      a register with reset
+   sky130_fd_sc_hd__buf_4      1      a repeater for a longer new net
+   sky130_fd_sc_hd__conb_1     1      ties of the group's inputs
+   ==========================  =====  =========================================
+
+The set is about 1% of the placed cells. Release 1.0 placed 58,716 cells,
+so 54 groups of 11 cells (594) are placed. The core is cut into 12 x 8
+tiles of about 256 x 274 um, and the groups are shared out among the tiles
+in proportion to the logic cells placed in each, by largest remainder, so
+that the receive and transmit managers, the arbiter and the framers get
+the most. A group stands at the centre of its tile's logic cells, and its
+flip-flop beside the clock leaf buffer nearest to that centre. The groups
+are placed after the clock tree, marked dont_touch, and legalized with the
+rest, so that repair, antenna repair and fill keep them. They are on no
+scan chain and drive nothing, so the function and the scan chains are as
+without them.
+
+The floorplan check of the routed design holds the set: 54 groups of 11
+cells, each dont_touch, every input on a tie cell's output and every output
+unconnected, no spare flip-flop on a scan chain, and every standard cell of
+the logic within 400 um of a spare NAND2 and a spare flip-flop (Manhattan
+distance). The cell estimate of section 12.3 leaves the spares out, and
+the placed counts give them apart.
+
 14. Power and clock distribution
 ================================
 
@@ -830,10 +873,12 @@ straps enter the block on its east and west edges, and those points are the
 sources for the IR-drop analysis. Every SRAM is counted as 10 mW, and the
 static drop limit is 2% of each rail.
 
-Each clock gets a balanced tree. The SRAM clock pins are taken off the macro
-tree and hung on the register tree, with the SRAMs allowed to lead their
-capture registers slightly. The project's own scripts measure skew and
-insertion delay at every corner.
+Each clock gets a balanced tree. Every SRAM port is clocked through a clock
+gate of its own (section 14.2). The gates' clock pins are kept off the tree
+builder's macro tree and hung on the register tree, so that each gate takes
+the place of a leaf buffer and its macro pin sees about the insertion delay
+of the capture registers, with the SRAMs allowed to lead them slightly. The
+project's own scripts measure skew and insertion delay at every corner.
 
 Sign-off limits the slew at register clock pins to 150 ps at the typical
 corner. The tree is built at the slow corner, where the routed pins' edges
@@ -858,6 +903,78 @@ timer takes a transition limit on the design, not on pins, so the SRAM's
 0.5 ns applies to every net. scan_en and scan_mode are constant in both
 modes and the timer gives their nets no edges, so the flow lifts their
 case while it repairs limits.
+
+14.2 SRAM port clocks
+---------------------
+
+Each of the 18 macro ports has its own clock, core_clk through a
+``clock_gate`` inside ``sram_512x32``. Port 0's gate is enabled by wr_en and
+port 1's by rd_en, the signals whose inverses are the ports' chip selects.
+The gate's latch is open while core_clk is low and holds the enable through
+the high phase, so a port's clock rises in exactly the cycles in which the
+port is selected. In such a cycle the macro samples address, data and chip
+select on that edge and reads or writes after the falling edge, as with a
+free-running clock. In any other cycle its port sees no edge, where it saw
+an edge with the chip select high before, which did nothing. Read data
+holds between reads in both cases, so the capture register, which loads on
+every edge of core_clk, and the ports behave cycle for cycle as in release
+1.0.
+
+The macro's Liberty charges a clock pin the same energy whether its port is
+selected or not. In the workload the replay buffer is written in about 12%
+of the cycles and read almost never, the receive buffers are written at the
+lane rate and drained at the model's, and the transmit buffers are written
+at the model's rate and read at the lane rate, spread over several macros
+each. The 41.6 mW that the 18 clock pins took in release 1.0 (4.6 mW a
+macro) therefore falls to the share of cycles in which each port is
+selected, about 6 mW in all, and the workload power from 170.1 mW to
+about 135 mW against the goal of 140 mW.
+
+.. table:: Port clock gates
+
+   ======  ============  ==========  ======================================
+   Port    Gate          Enable      Pin of the macro
+   ======  ============  ==========  ======================================
+   0 (rw)  u_wr_gate     wr_en       clk0
+   1 (r)   u_rd_gate     rd_en       clk1
+   ======  ============  ==========  ======================================
+
+Every register behind wr_en and rd_en is reset, so both enables are low
+while core_clk's domain is in reset and in the first cycle after it, unless
+an access is made in that cycle, in which case the gate passes that edge as
+in any other cycle. In mode ``shift`` SCE is high through ``scan_en`` and
+every macro port is clocked on every edge, as in release 1.0. The macros
+are not on a chain. In a capture cycle ``scan_en`` is 0 and the gates follow
+their enables as in function.
+
+The read-capture registers stay on the ungated clock. They load dout1 in
+every cycle, which equals loading it only in the cycle after a read, since
+dout1 holds between reads. Gating them would need a second enable register
+a macro and a second gate at the far face, for the clock power of 288
+flip-flops and their leaf buffers, about 1 mW.
+
+The timing that the gates add or change is listed below.
+
+.. table:: Paths of the port clocks
+
+   ======================  ====================================================
+   Path                    Budget
+   ======================  ====================================================
+   Enable to gate          wr_en and rd_en reach the gate before the rising
+                           edge, less the gate's setup, as the chip selects
+                           reach the macro. The gates stand beside their
+                           macros' clock pins, so each enable travels as far
+                           as its chip select.
+   Gate to macro pin       the gate drives its macro pin alone over at most
+                           about 50 um of wire.
+   Half-cycle read         the macro's clock pin to dout1 after the falling
+                           edge, to the capture register at the next rising
+                           edge. The gate's delay takes the place of a leaf
+                           buffer's, so the macro pin may lag or lead its
+                           capture registers by at most 0.2 ns at ss and ff.
+   Hold at the macro       address, data and chip select against the gated
+                           edge, repaired like any register input.
+   ======================  ====================================================
 
 15. ECO revision
 ================
