@@ -18,8 +18,10 @@ review of the changes made since: ten VCs on nine macros in three rows of
 three, the per-VC model readiness, link initialisation with its hold-off and
 continuation flag, cumulative FCTs, and the synchronized close of the model
 ports. Rows R22 and R23 come from a reading of the signed-off layout's
-reports, and rows R25 to R31 from the review of the ECO plan
-(specification, section 15). Each row gives the failing
+reports, rows R25 to R31 from the review of the ECO plan
+(specification, section 15), and rows R32 to R38 from the review of the
+port clock gates and spare cells of release 1.1 (specification, sections
+13.6 and 14.2). Each row gives the failing
 case, its severity, the fix now in the design or the reason for none, and
 the test or run that covers it. The bench runs are named as in the bench's
 plusargs, and their state is given in section 2.
@@ -189,6 +191,41 @@ plusargs, and their state is given in section 2.
      - The floorplan takes the taps out from under the two hard blockages, and the plan removed the blockages with no taps put back, which leaves cells about 20 um from a tap.
      - The ECO script puts the taps back on the pitch of the taps beside them, 76 in all, before it places any new cell, and counts them among the added cells (specification section 15.4.6).
      - sign-off placement check and the floorplan check on the ECO layout
+   * - R32
+     - serious
+     - With each port's clock stopped after an access, the macro keeps the chip select that it registered on the last edge and drives that row's wordline while the clock is low. A replay read of row R leaves R selected on port 1; the retry controller's writes then reach row R on port 0 against port-1 bitlines that the read pulled low. In a circuit simulation of the kit's bit cell with the wordline on, the written value was lost at 60 fF of bitline load at ss.
+     - Each gate also opens in the cycle after an access (enable wr_en or wr_en_q, rd_en or rd_en_q), so the macro sees a deselecting edge as with the free-running clock. wr_en_q and rd_en_q are set by reset, which keeps the gates open in reset.
+     - assertions wr_closes and rd_closes in sram_512x32 in every bench run; with the closing register taken out of the write enable, three bench runs fail on wr_closes (run record r18)
+   * - R33
+     - serious
+     - A spare flip-flop with its clock tied low is an unclocked register. The clock-tree stage's log check stops on "unclocked register", so every build would stop there.
+     - The spare flip-flop's clock is on the nearest core_clk leaf, so it is an ordinary clocked register that holds 0 in reset.
+     - make cts and the routing stages with the spares in; sign-off's clocks and constrained checks
+   * - R34
+     - serious
+     - Groups shared out by logic density alone left 35 tiles with logic but no group, and 491 logic cells more than 400 um from a spare NAND2 (worst 753 um, an inverter at the south edge), on the layout of release 1.0.
+     - Spread first: one group in every region of an 8 x 6 grid that holds logic, the rest by density.
+     - floorplan check of the routed design (every logic cell within 400 um of a spare NAND2 and flip-flop), with a bad input that lacks one group
+   * - R35
+     - serious
+     - The floorplan check reads the DEF, which carries no dont_touch, so it cannot hold that property. The ECO script clears dont_touch on every base cell after its edit, spares included, so the delivered ECO revision's spares would be free for repair to take.
+     - The routing stage counts the spares that have dont_touch in the database. The ECO script keeps each cell's own flag.
+     - the routing stages of the base and the ECO revision, which stop unless all 594 spares have the flag
+   * - R36
+     - minor
+     - A spare plain flip-flop taken into use after masks could not join a chain.
+     - The spare register is a scan flip-flop (sdfrtp_2) with scan data and enable tied low; the chain tracer leaves the spares out by name.
+     - make scan-check-routed on the routed netlist with the spares
+   * - R37
+     - minor
+     - The continuous-integration steps are not independent: five need the placed database of the flow step, and both ECO steps rewrite the patched copy.
+     - CI runs three lanes side by side, the dependent steps in order within one lane and both ECO steps in one lane.
+     - .ci/run on a clean checkout, timed alone (run record r18)
+   * - R38
+     - minor
+     - A gate's clock pin hung on the net above a leaf adds the wire to the gate, up to about 230 um, to a net that feeds several leaf buffers.
+     - The tree builder takes each gate's clock pin as a sink of the register tree, as its own leaves, and the clock report measures each macro pin against the registers' mean.
+     - make clock-report (macro lead within 0.2 ns at ss, tt and ff) and sign-off's clocks check at tt
 
 That review also recomputed the outline (3,075 x 2,198 um by the formula),
 the street capacity (about 345 met3 tracks a street against under 100 nets
@@ -198,6 +235,15 @@ grant to the farthest transmit macro's address pins (about 6 ns of slack),
 the capture registers (about 4.5 ns), the static drop with nine macros at
 10 mW (about 0.7%), the west-edge pin count, both readiness bounds, the
 cumulative FCT acceptance and the continuation flag, and found them sound.
+
+The review of release 1.1 worked through the enables after each reset and
+the first access after it, back-to-back accesses on one port and the
+replay buffer's write and read in one cycle, scan shift and capture with
+the gates in, the half-cycle read at ss (about 4.4 ns of slack with the
+gate's 0.41 ns and a lag of up to 0.2 ns) and ff, the enable's setup at the
+gate (about 0.7 ns less slack than the chip select's, against a worst path
+of 1.5 ns), the power (about 134.5 mW) and IR drop, the ECO's sweep, which
+never reaches the spares, and the tie cells' loads, and found them sound.
 
 2. State of the tests
 =====================

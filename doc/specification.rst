@@ -821,9 +821,11 @@ scan_en a buffer tree.
 
 The base holds groups of spare cells for a change after masks in metal and
 via layers alone. A group holds the functions that small fixes need, listed
-below, with every input tied low by the group's tie cell and every output
-unconnected. The flip-flop is held in reset by its tied RESET_B, so its Q is
-0 from power-up.
+below. Every input is tied low by the group's tie cell and every output is
+unconnected, except the flip-flop's clock, which is on the nearest leaf of
+core_clk's tree. The flip-flop is a scan flip-flop held in reset by its
+tied RESET_B, so its Q is 0 from power-up, and a change that uses it can
+put it on a chain by rewiring scan data alone.
 
 .. table:: Cells of a spare group
 
@@ -835,29 +837,32 @@ unconnected. The flip-flop is held in reset by its tied RESET_B, so its Q is
    sky130_fd_sc_hd__nor2_2     2      gating, decoding
    sky130_fd_sc_hd__a21o_2     1      AND-OR, a term added to an enable
    sky130_fd_sc_hd__mux2_2     1      select, a bypass
-   sky130_fd_sc_hd__dfrtp_2    1      a register with reset
+   sky130_fd_sc_hd__sdfrtp_2   1      a register with reset, scan-ready
    sky130_fd_sc_hd__buf_4      1      a repeater for a longer new net
    sky130_fd_sc_hd__conb_1     1      ties of the group's inputs
    ==========================  =====  =========================================
 
 The set is about 1% of the placed cells. Release 1.0 placed 58,716 cells,
-so 54 groups of 11 cells (594) are placed. The core is cut into 12 x 8
-tiles of about 256 x 274 um, and the groups are shared out among the tiles
-in proportion to the logic cells placed in each, by largest remainder, so
-that the receive and transmit managers, the arbiter and the framers get
-the most. A group stands at the centre of its tile's logic cells, and its
-flip-flop beside the clock leaf buffer nearest to that centre. The groups
-are placed after the clock tree, marked dont_touch, and legalized with the
-rest, so that repair, antenna repair and fill keep them. They are on no
-scan chain and drive nothing, so the function and the scan chains are as
-without them.
+so 54 groups of 11 cells (594) are placed. Spread comes first. The core is
+cut into 8 x 6 regions of about 384 x 366 um, and every region that holds
+logic gets one group at the logic cell nearest its centre. The groups left
+over are shared out among 12 x 8 tiles in proportion to the logic cells
+placed in each, by largest remainder, so that the receive and transmit
+managers, the arbiter and the framers get the most, each at the centre of
+its tile's logic cells. A group's flip-flop stands beside the clock leaf
+buffer nearest to the group. The groups are placed after the clock tree,
+marked dont_touch, and legalized with the rest, so that repair, antenna
+repair and fill keep them. They are on no scan chain and drive nothing, so
+the function and the scan chains are as without them.
 
-The floorplan check of the routed design holds the set: 54 groups of 11
-cells, each dont_touch, every input on a tie cell's output and every output
-unconnected, no spare flip-flop on a scan chain, and every standard cell of
-the logic within 400 um of a spare NAND2 and a spare flip-flop (Manhattan
-distance). The cell estimate of section 12.3 leaves the spares out, and
-the placed counts give them apart.
+The floorplan check of the routed design holds the set by name: 54 groups
+of 11 cells, every input on a tie cell's output, every output unconnected
+but the flip-flop's clock on a core_clk leaf, no spare flip-flop on a scan
+chain, and every standard cell of the logic within 400 um of a spare NAND2
+and a spare flip-flop (Manhattan distance). The DEF carries no dont_touch,
+so the routing stage counts the spare cells that have it in the database
+and stops unless all 594 do. The cell estimate of section 12.3 leaves the
+spares out, and the placed counts give them apart.
 
 14. Power and clock distribution
 ================================
@@ -908,17 +913,31 @@ case while it repairs limits.
 ---------------------
 
 Each of the 18 macro ports has its own clock, core_clk through a
-``clock_gate`` inside ``sram_512x32``. Port 0's gate is enabled by wr_en and
-port 1's by rd_en, the signals whose inverses are the ports' chip selects.
-The gate's latch is open while core_clk is low and holds the enable through
-the high phase, so a port's clock rises in exactly the cycles in which the
-port is selected. In such a cycle the macro samples address, data and chip
-select on that edge and reads or writes after the falling edge, as with a
-free-running clock. In any other cycle its port sees no edge, where it saw
-an edge with the chip select high before, which did nothing. Read data
-holds between reads in both cases, so the capture register, which loads on
-every edge of core_clk, and the ports behave cycle for cycle as in release
-1.0.
+``clock_gate`` inside ``sram_512x32``. The gate of port 0 is enabled in the
+cycle of a write (wr_en) and in the cycle after it, that of port 1 in the
+cycle of a read (rd_en) and in the cycle after it. The chip selects stay
+the inverses of wr_en and rd_en. The gate's latch is open while core_clk is
+low and holds the enable through the high phase. In the cycle of an access
+the macro samples address, data and chip select on the rising edge and
+reads or writes after the falling edge, as with a free-running clock. The
+edge in the cycle after an access samples the chip select high, which
+deselects the port. The macro registers its chip select on each edge and
+drives the selected row's wordline from it while the clock is low, so
+without that edge the last row accessed would stay selected for as long
+as the clock stands, and a write through the other port into that row
+would meet bitlines that the last read had pulled low. With the closing
+edge, each port sees an edge in every cycle in which it saw a selected
+edge or the first deselected edge after it in release 1.0, and no edge in
+the idle cycles after that, in which the deselected edges did nothing.
+Read data holds between reads in both cases, so the capture register,
+which loads on every edge of core_clk, and the ports behave cycle for
+cycle as in release 1.0.
+
+The registers that give the cycle after an access (wr_en_q and rd_en_q) are
+set by reset, so both gates stay open while core_clk's domain is in reset
+and each macro sees deselected edges from power-up. An assertion in
+``sram_512x32`` holds that a port accessed in one cycle has its gate open
+in the next.
 
 The macro's Liberty charges a clock pin the same energy whether its port is
 selected or not. In the workload the replay buffer is written in about 12%
@@ -928,21 +947,22 @@ at the model's rate and read at the lane rate, spread over several macros
 each. The 41.6 mW that the 18 clock pins took in release 1.0 (4.6 mW a
 macro) therefore falls to the share of cycles in which each port is
 selected, about 6 mW in all, and the workload power from 170.1 mW to
-about 135 mW against the goal of 140 mW.
+about 135 mW against the goal of 140 mW. A first layout of the change
+gave 131.1 mW (run record r18).
 
 .. table:: Port clock gates
 
-   ======  ============  ==========  ======================================
-   Port    Gate          Enable      Pin of the macro
-   ======  ============  ==========  ======================================
-   0 (rw)  u_wr_gate     wr_en       clk0
-   1 (r)   u_rd_gate     rd_en       clk1
-   ======  ============  ==========  ======================================
+   ======  ============  ===================  ===============================
+   Port    Gate          Enable               Pin of the macro
+   ======  ============  ===================  ===============================
+   0 (rw)  u_wr_gate     wr_en or wr_en_q     clk0
+   1 (r)   u_rd_gate     rd_en or rd_en_q     clk1
+   ======  ============  ===================  ===============================
 
-Every register behind wr_en and rd_en is reset, so both enables are low
-while core_clk's domain is in reset and in the first cycle after it, unless
-an access is made in that cycle, in which case the gate passes that edge as
-in any other cycle. In mode ``shift`` SCE is high through ``scan_en`` and
+Every register behind wr_en and rd_en is reset, so both are low while
+core_clk's domain is in reset. An access in the first cycle after reset
+finds its gate open, from wr_en or rd_en and from the registers that reset
+set. In mode ``shift`` SCE is high through ``scan_en`` and
 every macro port is clocked on every edge, as in release 1.0. The macros
 are not on a chain. In a capture cycle ``scan_en`` is 0 and the gates follow
 their enables as in function.
