@@ -305,6 +305,8 @@ module retry_ctrl
 
   sram_512x32 u_replay_ram (
     .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .wr_en   (rb_wr_en),
     .wr_addr (rb_wr_addr),
     .wr_data (rb_wr_word[31:0]),

@@ -81,6 +81,8 @@ module vc_buffers #(
 
     sram_512x32 u_rx_ram (
       .clk     (core_clk),
+      .rst_n   (core_rst_n),
+      .scan_en (scan_en),
       .wr_en   (rx_wr_en[m]),
       .wr_addr (rx_wr_addr),
       .wr_data (rx_wr_data[31:0]),
@@ -195,6 +197,8 @@ module vc_buffers #(
 
     sram_512x32 u_tx_ram (
       .clk     (core_clk),
+      .rst_n   (core_rst_n),
+      .scan_en (scan_en),
       .wr_en   (tx_wr_en[m]),
       .wr_addr (tx_wr_addr),
       .wr_data (tx_wr_data[31:0]),
