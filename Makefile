@@ -763,15 +763,33 @@ eco-bench-bad: eco-src
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Each step runs even after an earlier one failed; the summary line counts them.
-CI_STEPS := signoff-ci ci-flow stamp-check equiv early floorplan-check floorplan-check-bad \
-            signoff-ci-eco early-eco
+# Three lanes run side by side, each step of a lane after the one before it,
+# and every step runs even after an earlier one failed. The ECO steps share
+# one lane because each rewrites the patched copy. Logs are printed in step
+# order once all lanes end, and the summary line counts the steps.
+CI_LANES   := signoff-ci \
+              signoff-ci-eco+early-eco \
+              ci-flow+stamp-check+equiv+early+floorplan-check+floorplan-check-bad
+CI_STEPS   := $(subst +, ,$(CI_LANES))
+CI_LOG_DIR := $(BUILD_DIR)/ci-logs
 
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOG_DIR); mkdir -p $(CI_LOG_DIR); \
+	for lane in $(CI_LANES); do \
+	  ( for step in $$(echo $$lane | tr + ' '); do \
+	      start=$$(date +%s); \
+	      if $(MAKE) --no-print-directory $$step BUILD_DIR=$(BUILD_DIR) > $(CI_LOG_DIR)/$$step.log 2>&1; \
+	      then status=passed; else status=failed; fi; \
+	      echo "$$status $$(( $$(date +%s) - start ))" > $(CI_LOG_DIR)/$$step.status; \
+	    done ) & \
+	done; \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step BUILD_DIR=$(BUILD_DIR); then passed=$$((passed + 1)); \
+	  cat $(CI_LOG_DIR)/$$step.log; \
+	  read status seconds < $(CI_LOG_DIR)/$$step.status || status=missing; \
+	  if [ "$$status" = passed ]; then passed=$$((passed + 1)); echo "=== $$step passed, $$seconds s"; \
 	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
