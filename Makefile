@@ -127,7 +127,7 @@ gds:    $(FLOW_DIR)/$(DESIGN_TOP).gds
 
 CORNER_SCRIPTS := flow/read_corners.tcl $(FLOW_SCRIPTS)
 
-$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/placed.odb flow/cts.tcl $(CORNER_SCRIPTS) $(SDC_FILE)
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/placed.odb flow/cts.tcl flow/spares.tcl $(CORNER_SCRIPTS) $(SDC_FILE)
 	$(RUN_PNR) -log $(FLOW_DIR)/cts.log flow/cts.tcl > /dev/null
 	$(CHECK_LOG) $(FLOW_DIR)/cts.log
 
@@ -165,14 +165,16 @@ $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/groute.odb $(NPC_PAIRS) flow/npc_fill.tcl
 $(FLOW_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/routed.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py
 
-# Skew and insertion delay at ss, tt and ff, of the routed design unless
-# CLOCK_STAGE names another
+# Skew and insertion delay at ss, tt and ff, and each SRAM clock pin
+# against its capture registers, of the routed design unless CLOCK_STAGE
+# names another
 CLOCK_STAGE ?= routed
 
 clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	CORNERS='slow typical fast' CLOCK_STAGE=$(CLOCK_STAGE) $(RUN_PNR) -log $(FLOW_DIR)/clock_report_$(CLOCK_STAGE).log \
-	  flow/clock_report.tcl > /dev/null
-	sed -n '/^Clock  *Corner/,/^$$/p; /^Clock  *Buffers/,/^$$/p; /^SRAM pin/,/^$$/p; /^clock report/p' $(FLOW_DIR)/clock_report_$(CLOCK_STAGE).log
+	  flow/clock_report.tcl > /dev/null; status=$$?; \
+	sed -n '/^Clock  *Corner/,/^$$/p; /^Port clock/,/^$$/p; /^Clock  *Buffers/,/^$$/p; /^SRAM pin/,/^$$/p; /FAIL/p; /^clock report/p' \
+	  $(FLOW_DIR)/clock_report_$(CLOCK_STAGE).log; exit $$status
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -208,14 +210,15 @@ floorplan-check: $(FLOW_DIR)/placed.odb
 	openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 
 # The same check on a copy of the placed design with the north-row macros
-# turned, one read register moved away and signals allowed on met5 must
-# fail on each.
+# turned, one read register and one port clock gate moved away and signals
+# allowed on met5 must fail on each.
 floorplan-check-bad: $(FLOW_DIR)/placed.odb
 	sed -f tests/cases/floorplan_bad.sed $(FLOW_DIR)/placed.def > $(FLOW_DIR)/placed_bad.def
 	! PLACED_DEF=$(FLOW_DIR)/placed_bad.def CHECK_SETTINGS=tests/cases/floorplan_bad_settings.tcl \
 	  openroad -no_init -no_splash -exit flow/check_floorplan.tcl > $(FLOW_DIR)/floorplan_bad.log 2>&1
 	grep 'orientation R0, planned MY' $(FLOW_DIR)/floorplan_bad.log
 	grep 'TX2 dout1\[5\]: capture register' $(FLOW_DIR)/floorplan_bad.log
+	grep 'TX2 clk1: clock gate' $(FLOW_DIR)/floorplan_bad.log
 	grep 'allowed up to met5' $(FLOW_DIR)/floorplan_bad.log
 
 # Magic's full rules in flat tiles of the GDS, SRAMs as black boxes
@@ -257,7 +260,12 @@ DESIGN_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open
 SCAN_DIR       ?= $(BUILD_DIR)/scan
 FOUR_STATE_DIR ?= $(BUILD_DIR)/four_state
 
-SCAN_CHECK = SCAN_SIM='$(RUN_SCAN_SIM) $(SRAM_MODEL)' tests/scan_shift/scan_check.sh
+# A routed netlist holds one spare scan flop in each spare group, which
+# the chains leave out. The placed netlist holds none.
+SPARE_FLOPS = $(shell sed -n 's/^set spare_groups *//p' flow/settings.tcl)
+SCAN_CHECK  = SCAN_SIM='$(RUN_SCAN_SIM) $(SRAM_MODEL)' SPARE_FLOPS=$(SPARE_FLOPS) tests/scan_shift/scan_check.sh
+
+scan-check scan-check-bad: SPARE_FLOPS = 0
 
 # Every chain of the placed netlist, traced from scan_in to scan_out, then
 # shifted in and out in shift mode
@@ -412,9 +420,10 @@ SIGNOFF_DIR      ?= $(BUILD_DIR)/signoff
 SIGNOFF_LOG_DIR  ?= $(BUILD_DIR)/signoff-logs
 SIGNOFF_FLAGS    := $(if $(filter 1,$(RECORD)),--record)
 SIGNOFF_FIRST    := gds views
-SIGNOFF_STEPS    := signoff-run magic-drc scan-check-routed four-state clock-report floorplan-check-routed
+SIGNOFF_STEPS    := signoff-run magic-drc scan-check-routed scan-check-routed-bad four-state clock-report \
+                    floorplan-check-routed floorplan-check-routed-bad
 
-.PHONY: signoff signoff-run scan-check-routed floorplan-check-routed
+.PHONY: signoff signoff-run scan-check-routed scan-check-routed-bad floorplan-check-routed floorplan-check-routed-bad
 
 # $(1) names the log, $(2) lists the steps
 define signoff_steps
@@ -444,8 +453,34 @@ signoff-run: $(FLOW_DIR)/$(DESIGN_TOP).gds $(SRAM_ANTENNA_LEF)
 scan-check-routed: $(FLOW_DIR)/routed.odb
 	$(SCAN_CHECK) $(FLOW_DIR)/routed.v $(SCAN_DIR)/routed
 
+# The trace of a copy of the routed netlist with one spare flop renamed out
+# of the spares must fail on that flop, and the trace of the routed netlist
+# itself with one spare flop fewer expected must fail on the count.
+scan-check-routed-bad: $(FLOW_DIR)/routed.odb
+	mkdir -p $(SCAN_DIR)/routed-bad
+	sed 's/spare_9_flop1/lost_9_flop1/g' $(FLOW_DIR)/routed.v > $(SCAN_DIR)/routed-bad/renamed.v
+	! $(SCAN_CHECK) $(SCAN_DIR)/routed-bad/renamed.v $(SCAN_DIR)/routed-bad/renamed
+	grep '^trace_chains: FAIL 1 scan flops on no chain, first lost_9_flop1' $(SCAN_DIR)/routed-bad/renamed/trace.log
+	! python3 tests/scan_shift/trace_chains.py $(FLOW_DIR)/routed.v --spare-flops $$(($(SPARE_FLOPS) - 1)) \
+	  --include $(SCAN_DIR)/routed-bad/chains.svh --map $(SCAN_DIR)/routed-bad/chains.txt > $(SCAN_DIR)/routed-bad/count.log
+	grep '^trace_chains: FAIL $(SPARE_FLOPS) spare scan flops off the chains' $(SCAN_DIR)/routed-bad/count.log
+
 floorplan-check-routed: $(FLOW_DIR)/routed.odb
 	PLACED_DEF=$(FLOW_DIR)/routed.def openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+
+# The same check on a copy of the routed design with one spare flip-flop
+# renamed out of its group, one spare output connected, one spare clock
+# taken off its leaf and one spare left off the dont_touch list must fail
+# on each.
+floorplan-check-routed-bad: $(FLOW_DIR)/routed.odb
+	sed -f tests/cases/floorplan_routed_bad.sed $(FLOW_DIR)/routed.def > $(FLOW_DIR)/routed_bad.def
+	grep -v '^spare_20_mux1$$' $(FLOW_DIR)/routed_dont_touch.txt > $(FLOW_DIR)/routed_bad_dont_touch.txt
+	! PLACED_DEF=$(FLOW_DIR)/routed_bad.def openroad -no_init -no_splash -exit flow/check_floorplan.tcl \
+	  > $(FLOW_DIR)/floorplan_routed_bad.log 2>&1
+	grep 'spare group 9 holds 0 flop cells' $(FLOW_DIR)/floorplan_routed_bad.log
+	grep 'spare cell spare_12_nand1 output Y drives' $(FLOW_DIR)/floorplan_routed_bad.log
+	grep 'spare cell spare_30_flop1 clock is not on a leaf' $(FLOW_DIR)/floorplan_routed_bad.log
+	grep 'spare cell spare_20_mux1 is not dont_touch' $(FLOW_DIR)/floorplan_routed_bad.log
 
 # ----------------------------------------------------------------------------
 # ECO revision

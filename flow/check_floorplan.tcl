@@ -275,6 +275,53 @@ if {$read_pins == 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Port clock gates
+# ----------------------------------------------------------------------------
+
+# Each macro clock pin is driven by a clock gate of its own, which stands
+# within 50 um of the pin.
+set gate_limit 50.0
+set gate_pins 0
+set gate_faults 0
+set worst 0.0
+dict for {slot inst} $placed_slots {
+  foreach pin {clk0 clk1} {
+    incr gate_pins
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    set gate ""
+    if {$net ne "NULL"} {
+      set driver [net_driver $net]
+      if {$driver ne "NULL" && [string match *lclkp* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq ""} {
+      fail "$slot $pin is not driven by a clock gate"
+      incr gate_faults
+      continue
+    }
+    if {[llength [$net getITerms]] != 2} {
+      fail "$slot $pin shares its gate [$gate getName] with [expr {[llength [$net getITerms]] - 2}] other pins"
+      incr gate_faults
+    }
+    lassign [box_centre [$iterm getBBox]] x y
+    lassign [box_centre [$gate getBBox]] gx gy
+    set distance [expr {(abs($gx - $x) + abs($gy - $y)) / $dbu}]
+    set worst [expr {max($worst, $distance)}]
+    if {$distance > $gate_limit} {
+      fail [format "%s %s: clock gate %s %.0f um from its pin" $slot $pin [$gate getName] $distance]
+      incr gate_faults
+    }
+  }
+}
+if {$gate_pins == 0} {
+  fail "no macro clock pins found"
+} elseif {$gate_faults == 0} {
+  pass [format "%d macro clock pins on gates of their own within %.0f um (worst %.0f um)" $gate_pins $gate_limit $worst]
+}
+
+# ----------------------------------------------------------------------------
 # Blockages
 # ----------------------------------------------------------------------------
 
@@ -418,11 +465,15 @@ proc trace_chain {chain} {
   return [linsert $flops 0 BROKEN]
 }
 
+# Spare scan flops are left off the chains and counted with the spares
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    incr scan_flops
+  }
 }
 set chained 0
+set chain_flops [dict create]
 dict for {clock chain_ids} $scan_chain_clocks {
   set lengths {}
   foreach chain $chain_ids {
@@ -431,6 +482,7 @@ dict for {clock chain_ids} $scan_chain_clocks {
       fail "scan chain $chain does not reach scan_out\[$chain\]"
       continue
     }
+    foreach flop $flops { dict set chain_flops [$flop getName] $chain }
     set clocks [lsort -unique [lmap inst $flops { clock_source [$inst findITerm CLK] }]]
     if {$clocks ne [list $clock]} {
       fail "scan chain $chain is clocked by $clocks, planned $clock"
@@ -459,6 +511,187 @@ if {$chained != $scan_flops} {
   fail "$chained of $scan_flops scan flops are in chains"
 } else {
   pass "all $scan_flops scan flops in $scan_chain_count chains"
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The spares are placed with the clock tree, so a routed design holds them
+# all. Whether each is dont_touch is read from the list that the route
+# stage writes beside its DEF, since DEF does not carry it.
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match spare_* [$inst getName]]} { return 0 }
+  foreach pattern $::physical_cells {
+    if {[string match $pattern [$master getName]]} { return 0 }
+  }
+  return 1
+}
+
+# A leaf of a clock: a net driven by a buffer of that clock's tree, through
+# buffers and inverters alone, with register clock pins as its only loads
+proc is_leaf_of {net clock} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match *lclkp* [$master getName]]
+        || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      return 0
+    }
+  }
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] { return [expr {[$bterm getName] eq $clock}] }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {![is_buffer $inst] && ![is_inverter $inst]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
+if {$wired == 0} {
+  pass "spare cells not checked before routing"
+} else {
+  set planned [dict create]
+  foreach {function master count} $spare_group_cells {
+    dict set planned $function [list $master $count]
+  }
+  set group_size [tcl::mathop::+ {*}[lmap {function master count} $spare_group_cells { set count }]]
+
+  set dont_touch_file "[file rootname $placed_def]_dont_touch.txt"
+  set dont_touch [dict create]
+  if {![file exists $dont_touch_file]} {
+    fail "spare cells: $dont_touch_file is missing"
+  } else {
+    set file [open $dont_touch_file]
+    foreach name [split [read $file] \n] {
+      if {$name ne ""} { dict set dont_touch $name 1 }
+    }
+    close $file
+  }
+
+  # Cells of each group by function
+  set groups [dict create]
+  set spares {}
+  set spare_faults 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    lappend spares $inst
+    if {![regexp {^spare_(\d+)_([a-z]+)(\d+)$} $name -> group function index] || ![dict exists $planned $function]} {
+      fail "spare cell $name is not named by the plan"
+      incr spare_faults
+      continue
+    }
+    dict lappend groups $group $function
+    lassign [dict get $planned $function] master count
+    if {[[$inst getMaster] getName] ne $master} {
+      fail "spare cell $name is a [[$inst getMaster] getName], planned $master"
+      incr spare_faults
+    }
+    if {![dict exists $dont_touch $name]} {
+      fail "spare cell $name is not dont_touch"
+      incr spare_faults
+    }
+    if {[dict exists $chain_flops $name]} {
+      fail "spare cell $name is on scan chain [dict get $chain_flops $name]"
+      incr spare_faults
+    }
+
+    # Inputs on the group's tie cell but the flip-flop's clock, outputs open
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set pin [$mterm getName]
+      set net [$iterm getNet]
+      if {$function eq "flop" && $pin eq "CLK"} {
+        if {$net eq "NULL" || ![is_leaf_of $net $spare_clock]} {
+          fail "spare cell $name clock is not on a leaf of $spare_clock"
+          incr spare_faults
+        }
+      } elseif {[$iterm isInputSignal]} {
+        set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+        if {$driver eq "NULL" || [[$driver getInst] getName] ne "spare_${group}_tie1" || [[$driver getMTerm] getName] ne "LO"} {
+          fail "spare cell $name input $pin is not on its group's tie cell"
+          incr spare_faults
+        }
+      } elseif {$function ne "tie" || $pin ne "LO"} {
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          fail "spare cell $name output $pin drives [$net getName]"
+          incr spare_faults
+        }
+      } elseif {$net ne "NULL" && ![dict exists $dont_touch [$net getName]]} {
+        fail "spare tie net [$net getName] is not dont_touch"
+        incr spare_faults
+      }
+    }
+  }
+
+  set complete 0
+  dict for {group functions} $groups {
+    set counts [dict create]
+    foreach function $functions { dict incr counts $function }
+    set whole 1
+    dict for {function plan} $planned {
+      set found [expr {[dict exists $counts $function] ? [dict get $counts $function] : 0}]
+      if {$found != [lindex $plan 1]} {
+        fail "spare group $group holds $found $function cells, planned [lindex $plan 1]"
+        set whole 0
+        incr spare_faults
+      }
+    }
+    incr complete $whole
+  }
+  if {[dict size $groups] != $spare_groups || [llength $spares] != $spare_groups * $group_size} {
+    fail "[llength $spares] spare cells in [dict size $groups] groups, planned $spare_groups groups of $group_size"
+    incr spare_faults
+  }
+
+  if {$spare_faults == 0} {
+    pass "[llength $spares] spare cells in $complete groups, dont_touch, tied low, flip-flops on $spare_clock leaves, outputs open, on no chain"
+  }
+
+  # Reach of a spare NAND2 and a spare flip-flop from every logic cell
+  foreach {function label} {nand NAND2 flop flip-flop} {
+    set sites {}
+    foreach inst $spares {
+      if {[string match spare_*_${function}* [$inst getName]]} {
+        lappend sites [box_centre [$inst getBBox]]
+      }
+    }
+    if {[llength $sites] == 0} {
+      fail "no spare $label to reach"
+      continue
+    }
+    set worst 0.0
+    set worst_cell ""
+    set far 0
+    foreach inst [$block getInsts] {
+      if {![is_logic $inst]} continue
+      lassign [box_centre [$inst getBBox]] x y
+      set nearest 1e30
+      foreach site $sites {
+        lassign $site sx sy
+        set nearest [expr {min($nearest, abs($sx - $x) + abs($sy - $y))}]
+      }
+      set nearest [expr {$nearest / $dbu}]
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_cell [$inst getName]
+      }
+      if {$nearest > $spare_reach} { incr far }
+    }
+    if {$far} {
+      fail [format "%d logic cells beyond %.0f um of a spare %s, worst %.0f um at %s" $far $spare_reach $label $worst $worst_cell]
+    } else {
+      pass [format "every logic cell within %.0f um of a spare %s (worst %.0f um)" $spare_reach $label $worst]
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -128,6 +128,75 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM ports against their capture registers
+# ----------------------------------------------------------------------------
+
+# The half-cycle read runs from a macro's clock pin to the registers on its
+# dout1 pins, so each clock pin of a macro is measured against the mean of
+# that macro's own capture registers, and fails beyond the limit either way.
+source flow/netlist.tcl
+set port_limit [expr {[info exists ::env(CLOCK_PORT_LIMIT)] ? $::env(CLOCK_PORT_LIMIT) : 0.20}]
+
+set clock_pins [dict create]
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+    dict lappend clock_pins [get_full_name [$pin instance]] [list $pin [get_name $clock] [get_name [$pin port]]]
+  }
+}
+
+# The timer names instances without the database's escapes
+proc timer_name {inst} {
+  string map {\\ ""} [$inst getName]
+}
+
+set port_rows {}
+foreach macro [[ord::get_db_block] getInsts] {
+  if {[[$macro getMaster] getName] ne $sram_master} continue
+  set captures {}
+  foreach iterm [$macro getITerms] {
+    if {![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {$inst ne $macro && [[$inst getMaster] isSequential] && [dict exists $clock_pins [timer_name $inst]]} {
+        lappend captures [lindex [dict get $clock_pins [timer_name $inst]] 0]
+      }
+    }
+  }
+  foreach port {clk0 clk1} {
+    set name "[macro_slot [$macro getName]] $port"
+    set pin ""
+    if {[dict exists $clock_pins [timer_name $macro]]} {
+      foreach entry [dict get $clock_pins [timer_name $macro]] {
+        if {[lindex $entry 2] eq $port} { set pin [lindex $entry 0] }
+      }
+    }
+    if {[llength $captures] == 0 || $pin eq ""} {
+      puts "clock_report: FAIL $name has no capture registers or no clock pin in the timer"
+      incr failures
+      continue
+    }
+    set lags {}
+    foreach corner $corners {
+      set times [lmap capture $captures { sink_arrival [lindex $capture 0] [lindex $capture 1] $corner }]
+      set time [sink_arrival $pin [lindex $captures 0 1] $corner]
+      if {$time eq "" || "" in $times} {
+        puts "clock_report: FAIL $name at $corner, a clock pin without an arrival"
+        incr failures
+        lappend lags ""
+        continue
+      }
+      set lag [expr {$time - [mean $times]}]
+      lappend lags $lag
+      if {abs($lag) > $port_limit} {
+        puts [format "clock_report: FAIL %s at %s, %.3f ns from its capture registers, limit %.3f" $name $corner $lag $port_limit]
+        incr failures
+      }
+    }
+    lappend port_rows [list $name [llength $captures] $lags]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------------
 
@@ -140,12 +209,20 @@ foreach row $rows {
     $clock $corner $count $low $middle $high $skew $offset $gate_count $gate_low $macro_count $macro_lead]
 }
 puts ""
+puts [format "%-14s %9s  %s" "Port clock" Registers "Lag behind the capture registers (ns) by corner"]
+foreach row $port_rows {
+  lassign $row name count lags
+  set columns {}
+  foreach corner $corners lag $lags {
+    lappend columns [expr {$lag eq "" ? "$corner -" : [format "%s %+.3f" $corner $lag]}]
+  }
+  puts [format "%-14s %9d  %s" $name $count [join $columns ", "]]
+}
+puts ""
 
 # ----------------------------------------------------------------------------
 # Tree size and edges
 # ----------------------------------------------------------------------------
-
-source flow/netlist.tcl
 
 # The slowest edge at a set of pins at one corner, rising or falling
 proc worst_slew {pins corner} {

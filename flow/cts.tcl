@@ -16,23 +16,29 @@ set dbu   [$block getDbUnitsPerMicron]
 source flow/netlist.tcl
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins off the tree
+# Port clock gates
 # ----------------------------------------------------------------------------
 
-# The tree builder balances the SRAMs on a macro tree of their own, which
-# clocks them well ahead of the registers they talk to. Their clock pins are
-# taken off here and put at the level of the nearest register leaf once the
-# tree stands.
-set sram_clock_pins {}
+# Every SRAM clock pin is driven by its port's clock gate alone. The gates
+# stay on the tree as sinks of the register tree, and the tree builder
+# balances each macro pin behind its gate against the registers. Taken off
+# before the tree and hung on the input nets of leaf buffers after it, the
+# gates left the SRAM clocks out of the builder's timing, and it built a
+# tree 15 to 20 levels deep, 6.3 to 6.8 ns at ss against 4.4 to 4.9 ns with
+# them. Each gate also added up to 204 um of wire to a net feeding several
+# leaves.
+set port_gates 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
   foreach pin {clk0 clk1} {
-    set iterm [$inst findITerm $pin]
-    lappend sram_clock_pins $iterm [[$iterm getNet] getName]
-    $iterm disconnect
+    set driver [net_driver [[$inst findITerm $pin] getNet]]
+    if {$driver eq "NULL" || ![string match *lclkp* [[[$driver getInst] getMaster] getName]]} {
+      error "cts: [$inst getName]/$pin is not driven by a clock gate"
+    }
+    incr port_gates
   }
 }
-puts "cts: [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins taken off"
+puts "cts: $port_gates SRAM clock pins behind port clock gates"
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -165,90 +171,10 @@ foreach leaf $read_leaves {
 puts "cts: [llength $read_leaves] leaves hold read registers, $leaf_pieces buffers added"
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins at the register leaves
+# Spare cells
 # ----------------------------------------------------------------------------
 
-# The clock port behind a net through buffers and inverters alone, or
-# nothing behind a clock gate, whose leaves an SRAM must not share
-proc ungated_source {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] { return [$bterm getName] }
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} break
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL"} break
-    set net [$input getNet]
-  }
-  return ""
-}
-
-# Clock pin of a flip-flop or latch; clock gates (*lclkp*) do not count
-proc is_register_clock {iterm} {
-  set master [[$iterm getInst] getMaster]
-  expr {[$master isSequential] && ![$master isBlock] && ![string match *lclkp* [$master getName]]
-        && [[$iterm getMTerm] getSigType] eq "CLOCK"}
-}
-
-# Leaf nets of each clock: driven by a tree buffer, with register clock
-# pins as their only loads. Nets that also feed buffers or clock gates sit
-# higher in the tree and would clock an SRAM early.
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set registers 0
-  set others 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[is_register_clock $iterm]} {
-      incr registers
-    } else {
-      incr others
-    }
-  }
-  if {$driver eq "" || $registers == 0 || $others > 0} continue
-  lappend leaves [list $net {*}[$driver getLocation] [ungated_source $net]]
-}
-
-set sram_leaves 0
-foreach {iterm root} $sram_clock_pins {
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 1e30
-  foreach leaf $leaves {
-    lassign $leaf net lx ly source
-    if {$source ne $root} continue
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "cts: no leaf of $root for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-
-  # A copy of the leaf's buffer, beside it and fed from the same net, drives
-  # the SRAM pin alone. Hung on the leaf itself, a pin 700 um away slowed the
-  # edges of 47 registers on that leaf to 290 ps at tt.
-  set leaf_buffer [[net_driver $best] getInst]
-  incr sram_leaves
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$sram_leaves]
-  set net [odb::dbNet_create $block clknet_sram_$sram_leaves]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-  [$buffer findITerm X] connect $net
-  $iterm connect $net
-  $buffer setLocation {*}[$leaf_buffer getLocation]
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s/%s beside %s, %.0f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
-}
-global_connect
-detailed_placement
+source flow/spares.tcl
 
 # ----------------------------------------------------------------------------
 # Port budgets against the tree

@@ -23,6 +23,9 @@ proc npc_fill {pairs_file} {
     dict set right_edges "[$box yMin],[$box xMax]" $inst
   }
 
+  # A decap turned to fill earlier in the pass is gone, and its fill has no
+  # npc to break
+  set gone [dict create]
   set swapped 0
   set fill_1 [[ord::get_db] findMaster sky130_fd_sc_hd__fill_1]
   set fill_2 [[ord::get_db] findMaster sky130_fd_sc_hd__fill_2]
@@ -37,6 +40,7 @@ proc npc_fill {pairs_file} {
                                    right "[$box yMin],[$box xMin]" $right_edges] {
       if {![dict exists $edges $key]} continue
       set other [dict get $edges $key]
+      if {[dict exists $gone $other]} continue
       set other_mirrored [expr {[$other getOrient] in {MY R180}}]
       if {[dict exists $bad "$name,$mirrored,$side,[[$other getMaster] getName],$other_mirrored"]} {
         set hit 1
@@ -51,6 +55,7 @@ proc npc_fill {pairs_file} {
     set orient [$inst getOrient]
     set status [$inst getPlacementStatus]
     set base_name [$inst getName]
+    dict set gone $inst 1
     odb::dbInst_destroy $inst
     for {set index 0} {$sites > 0} {incr index} {
       set fill [expr {$sites >= 2 ? $fill_2 : $fill_1}]

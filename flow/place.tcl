@@ -50,6 +50,54 @@ if {[llength $read_registers] != 32 * $macros} {
 }
 
 # ----------------------------------------------------------------------------
+# Port clock gates
+# ----------------------------------------------------------------------------
+
+# The gate that drives a macro clock pin is held just off that pin, outside
+# the face strip where the pin is on a north or south face, so that the
+# gated clock stays a few um of wire.
+set gate_gap [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set port_gates {}
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getType] ne "BLOCK"} continue
+  set face [$macro getBBox]
+  foreach pin_name {clk0 clk1} {
+    set pin [$macro findITerm $pin_name]
+    set gate ""
+    if {[$pin getNet] ne "NULL"} {
+      foreach driver [[$pin getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match *sdlclkp* [[[$driver getInst] getMaster] getName]]} {
+          set gate [$driver getInst]
+        }
+      }
+    }
+    if {$gate eq ""} {
+      error "place: no clock gate drives [$macro getName]/$pin_name"
+    }
+    set width  [[$gate getMaster] getWidth]
+    set height [[$gate getMaster] getHeight]
+    set pin_box [$pin getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set side [lindex [lsort -integer -index 1 [list \
+      [list north [expr {[$face yMax] - $y}]] [list south [expr {$y - [$face yMin]}]] \
+      [list east  [expr {[$face xMax] - $x}]] [list west  [expr {$x - [$face xMin]}]]]] 0 0]
+    switch $side {
+      north { $gate setLocation [expr {$x - $width / 2}] [expr {[$face yMax] + $read_offset}] }
+      south { $gate setLocation [expr {$x - $width / 2}] [expr {[$face yMin] - $read_offset - $height}] }
+      east  { $gate setLocation [expr {[$face xMax] + $gate_gap}] [expr {$y - $height / 2}] }
+      west  { $gate setLocation [expr {[$face xMin] - $gate_gap - $width}] [expr {$y - $height / 2}] }
+    }
+    $gate setPlacementStatus FIRM
+    lappend port_gates $gate
+  }
+}
+puts "place: [llength $port_gates] port clock gates held at their macro pins"
+if {[llength $port_gates] != 2 * $macros} {
+  error "place: [llength $port_gates] port clock gates found, [expr {2 * $macros}] expected"
+}
+
+# ----------------------------------------------------------------------------
 # Tie cells
 # ----------------------------------------------------------------------------
 
@@ -89,8 +137,8 @@ puts "place: [llength $tie_buffers] buffers on constants removed"
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -density $place_density
-foreach register $read_registers {
-  $register setPlacementStatus PLACED
+foreach inst [concat $read_registers $port_gates] {
+  $inst setPlacementStatus PLACED
 }
 
 # ----------------------------------------------------------------------------

@@ -274,9 +274,11 @@ if {$stage eq "global"} {
   # margin repair kept before. Limits and timing are repaired on extracted
   # wires wherever they are broken, with the kit's slow-corner rules: the
   # platform's rules gave less capacitance, and a passing-bus input passed
-  # here while sign-off found it over its slew and load limits.
+  # here while sign-off found it over its slew and load limits. A slew
+  # margin of 10% keeps the diodes of a repair chain beside RX3 under the
+  # 0.5 ns limit, which they missed by 11 ps without one (run record r18).
   repair_routed_timing -extract_args [list -ext_model_file [dict get $corner_rc_rules slow]] \
-    -hold_margin 0.05 -route_args [list -droute_time_limit 1800]
+    -design_args {-slew_margin 10} -hold_margin 0.05 -route_args [list -droute_time_limit 1800]
 
   # --------------------------------------------------------------------------
   # Checks
@@ -296,9 +298,30 @@ if {$stage eq "global"} {
   close $report
   puts "route: $markers router markers, $antennas antenna violations, $wiring wiring faults"
 
+  # Spare cells
+  set group_size [tcl::mathop::+ {*}[lmap {function master count} $spare_group_cells { set count }]]
+  set spares 0
+  set held 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    incr spares
+    if {[$inst isDoNotTouch]} { incr held }
+  }
+  puts "route: $held of $spares spare cells dont_touch"
+  if {$held != $spare_groups * $group_size} {
+    error "route: $held spare cells dont_touch of $spares, [expr {$spare_groups * $group_size}] planned"
+  }
+
   write_db  $flow_dir/routed.odb
   write_def $flow_dir/routed.def
   write_verilog $flow_dir/routed.v
+
+  # DEF holds no dont_touch, so the floorplan check reads it from this list
+  set file [open $flow_dir/routed_dont_touch.txt w]
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[$object isDoNotTouch]} { puts $file [$object getName] }
+  }
+  close $file
 
   extract_parasitics -ext_model_file [dict get $corner_rc_rules slow] -for_timing
   set report_name routed

@@ -131,3 +131,30 @@ set scan_chain_clocks {
 }
 set scan_chain_max_spread 0.10
 set synchronizer_first_stage {*stage1*}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One group in every region of the core that holds logic, the rest shared
+# over the finer tiles by their logic cells. Every spare is named
+# spare_<group>_<function><index>, and the tie cell's low output net
+# spare_<group>_low.
+set spare_groups  54
+set spare_regions {8 6}
+set spare_tiles   {12 8}
+set spare_reach   400.0
+set spare_clock   core_clk
+set spare_group_cells {
+  inv     sky130_fd_sc_hd__inv_2     2
+  nand    sky130_fd_sc_hd__nand2_2   2
+  nor     sky130_fd_sc_hd__nor2_2    2
+  ao      sky130_fd_sc_hd__a21o_2    1
+  mux     sky130_fd_sc_hd__mux2_2    1
+  flop    sky130_fd_sc_hd__sdfrtp_2  1
+  buf     sky130_fd_sc_hd__buf_4     1
+  tie     sky130_fd_sc_hd__conb_1    1
+}
+
+# Cells without logic, left out of the logic cell counts
+set physical_cells {*__tapvpwrvgnd_* *__decap_* *__fill_* *__diode_*}

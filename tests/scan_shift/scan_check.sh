@@ -4,8 +4,10 @@
 # ============================================================================
 
 # Usage: scan_check.sh NETLIST OUT_DIR [CHAIN_DIR]
-# SCAN_SIM holds the simulator's command line. With CHAIN_DIR the chains
-# are taken from an earlier trace there instead of from NETLIST.
+# SCAN_SIM holds the simulator's command line, and SPARE_FLOPS the number
+# of spare scan flops that must be left off the chains (none unless set).
+# With CHAIN_DIR the chains are taken from an earlier trace there instead
+# of from NETLIST.
 
 netlist=$1
 out_dir=$2
@@ -20,7 +22,7 @@ mkdir -p "$out_dir"
 
 # Trace
 if [ -z "$3" ]; then
-  python3 "$here/trace_chains.py" "$netlist" \
+  python3 "$here/trace_chains.py" "$netlist" --spare-flops "${SPARE_FLOPS:-0}" \
     --include "$out_dir/chains.svh" --map "$out_dir/chains.txt" > "$out_dir/trace.log" 2>&1
   status=$?
   cat "$out_dir/trace.log"

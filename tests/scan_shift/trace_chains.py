@@ -9,6 +9,8 @@ Each link runs from a flop's Q (or the scan input) through buffers and
 inverters to the SCD pin of the next scan flop. The chains are written as a
 testbench include and as a plain map. A link that reaches no scan data pin,
 or more than one, stops the trace with the chain and bit where it broke.
+Spare scan flops (spare_<group>_...) stay off the chains and must number
+exactly as many as --spare-flops gives.
 """
 
 import argparse
@@ -22,6 +24,7 @@ INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^(){},\s]+)\s*\)")
 PORT = re.compile(r"^\s*output\s+\[(\d+):(\d+)\]\s+scan_out\s*$")
+SPARE = re.compile(r"spare_\d+_")
 
 
 class ChainError(Exception):
@@ -90,7 +93,7 @@ def next_stop(net, cells, loads, scan_out):
     return stops
 
 
-def trace(cells, loads, chain_count):
+def trace(cells, loads, chain_count, spare_flops):
     chains = []
     owner = {}
     for chain in range(chain_count):
@@ -120,11 +123,17 @@ def trace(cells, loads, chain_count):
                 raise ChainError("%s: %s has no Q connection" % (where, name))
         chains.append((flops, parity))
 
-    orphans = sorted(name for name, (master, _) in cells.items()
-                     if SCAN_FLOP.match(master) and name not in owner)
+    scan_flops = sorted(name for name, (master, _) in cells.items() if SCAN_FLOP.match(master))
+    spares = [name for name in scan_flops if SPARE.match(name)]
+    orphans = [name for name in scan_flops if name not in owner and not SPARE.match(name)]
     if orphans:
         raise ChainError("%d scan flops on no chain, first %s" % (len(orphans), orphans[0]))
-    return chains
+    for name in spares:
+        if name in owner:
+            raise ChainError("spare flop %s is bit %d of chain %d" % (name, owner[name][1], owner[name][0]))
+    if len(spares) != spare_flops:
+        raise ChainError("%d spare scan flops off the chains, %d expected" % (len(spares), spare_flops))
+    return chains, len(spares)
 
 
 # ----------------------------------------------------------------------------
@@ -169,11 +178,12 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--include", required=True)
     parser.add_argument("--map", required=True)
+    parser.add_argument("--spare-flops", type=int, default=0)
     args = parser.parse_args()
 
     try:
         cells, loads, chain_count = read_netlist(args.netlist)
-        chains = trace(cells, loads, chain_count)
+        chains, spares = trace(cells, loads, chain_count, args.spare_flops)
     except ChainError as error:
         print("trace_chains: FAIL %s" % error)
         return 1
@@ -182,7 +192,8 @@ def main():
     write_map(args.map, chains)
     for chain, (flops, parity) in enumerate(chains):
         print("trace_chains: chain %2d  %5d flops  %s" % (chain, len(flops), "inverting" if parity else "direct"))
-    print("trace_chains: %d flops in %d chains" % (sum(len(flops) for flops, _ in chains), len(chains)))
+    print("trace_chains: %d flops in %d chains, %d spare flops off them"
+          % (sum(len(flops) for flops, _ in chains), len(chains), spares))
     return 0
 
 
