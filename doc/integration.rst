@@ -145,3 +145,34 @@ period of core_clk grows with the ECO's longest internal path. The ECO revision'
 against +1.8 ns for the base, inside the block, and hold is +0.103 ns in
 both (run records r14 to r16). A top timed with either revision's models
 must be timed again with the other's before the ECO is taken.
+
+7. Spare cells
+==============
+
+The base and the ECO revision hold 54 groups of spare cells (specification,
+section 13.6) for a change after masks. A group holds two inverters, two
+NAND2, two NOR2, an AND-OR (a21o), a mux, a scan flip-flop with reset, a
+buffer and its tie cell. The cells are named ``spare_<group>_<function>``,
+and every input is tied low to the group's tie cell. The flip-flop is
+clocked by the nearest core_clk leaf and held in reset, so its output is 0.
+
+A metal-only change rewires the spares in the metal and via layers alone.
+The front-end layers and li1 stay as they are, with every cell, spare or
+not, in its place. Such a change:
+
+- cuts the tie of each spare input that it uses, and connects the input to
+  the new net on met1 to met4, through mcon, via, via2 and via3 as needed;
+- connects the spare's output where the fix needs it, cutting the old
+  driver's wire there;
+- for the flip-flop, ties RESET_B to the domain's reset net and D to the new
+  logic, and puts the flip-flop on a chain by rewiring SCD, SCE and the
+  next flop's SCD, so that the chain keeps every flop;
+- is checked by sign-off with a [frozen] table whose start is the released
+  routed DEF and whose keep holds ``base_layers``, ``ports``, ``pins``,
+  ``pin_order`` and ``outline``. base_layers holds the same cells in the
+  same places, fill included, so only the metal and via masks change.
+
+Spares are counted apart from the cell estimate. Each group takes about
+96 um2, and the 54 groups 5,203 um2, 0.9% of the placed cell area. 21
+spare flip-flops that stand more than 100 um from a leaf buffer have a
+copy of that buffer of their own (``clkbuf_spare_<group>``).

@@ -635,6 +635,15 @@ The design-wide transition limit of 0.5 ns (section 14.1) that came later
 makes synthesis buffer more: the same RTL then gives 38,808 cells and
 0.379 mm2, 45.2% by the formula inside the frozen outline.
 
+For release 1.1 the freeze moved to commit 887649b. Sign-off's power
+report of release 1.0 (run record r17) gave 170.1 mW on the workload
+against the goal of 140 mW, 41.6 mW of it in the SRAM clock pins, which are
+clocked in every cycle. The port clock gates of section 14.2 changed
+rtl/sram_512x32.sv, and rtl/vc_buffers.sv and rtl/retry_ctrl.sv, which
+pass reset and scan_en to it. The RTL then synthesizes to 38,707 cells,
+9,479 of them registers (18 more, the gates' closing registers), inside
+the same outline.
+
 12.5 Base freeze
 ----------------
 
@@ -646,6 +655,11 @@ cells there now become fill (run record r15). The ECO revision is built on
 the routed database that make rebuilds from that commit, so a later change
 to the base needs a reason from a report, a review or a failing test, and
 a new build of the ECO.
+
+For release 1.1 the base freeze moved to commit 66d65d3, for the port
+clock gates of section 14.2, which the power report of run record r17
+called for, and for the spare cells of section 13.6. The ECO revision is
+built again on the routed database of that commit.
 
 .. table:: Outline of the frozen netlist
 
@@ -849,8 +863,15 @@ logic gets one group at the logic cell nearest its centre. The groups left
 over are shared out among 12 x 8 tiles in proportion to the logic cells
 placed in each, by largest remainder, so that the receive and transmit
 managers, the arbiter and the framers get the most, each at the centre of
-its tile's logic cells. A group's flip-flop stands beside the clock leaf
-buffer nearest to the group. The groups are placed after the clock tree,
+its tile's logic cells. The corners of a region lie about 375 um from its
+centre, and a group may stand off the centre where the logic does, so a
+last step moves a density group, never a region's, to the centre of the
+cells still out of reach wherever that brings more cells within 400 um. A
+group's flip-flop stands beside the clock leaf buffer nearest to the group
+and is clocked from it, if one lies within 100 um. Otherwise it stays with
+its group and is clocked by a copy of that leaf buffer placed beside it,
+fed from the leaf's own input net, since a wire of 400 um on a leaf took
+its registers' clock slew to 256 ps at tt. The groups are placed after the clock tree,
 marked dont_touch, and legalized with the rest, so that repair, antenna
 repair and fill keep them. They are on no scan chain and drive nothing, so
 the function and the scan chains are as without them.
@@ -879,11 +900,18 @@ sources for the IR-drop analysis. Every SRAM is counted as 10 mW, and the
 static drop limit is 2% of each rail.
 
 Each clock gets a balanced tree. Every SRAM port is clocked through a clock
-gate of its own (section 14.2). The gates' clock pins are kept off the tree
-builder's macro tree and hung on the register tree, so that each gate takes
-the place of a leaf buffer and its macro pin sees about the insertion delay
-of the capture registers, with the SRAMs allowed to lead them slightly. The
-project's own scripts measure skew and insertion delay at every corner.
+gate of its own (section 14.2), which stands beside the macro's clock pin.
+The tree builder takes each gate's clock pin as a sink of the register
+tree and balances it with the registers, and the gate then drives its
+macro pin alone. The macro pin sees the registers' insertion delay plus
+the gate's, with the SRAMs allowed to lead or lag their capture registers
+by up to 0.2 ns. Gates taken off the tree and hung on the net that feeds
+the nearest leaf buffer came out as close at first, but with the closing
+registers of section 14.2 in the netlist the tree builder then made a tree
+15 to 20 levels deep, 6.4 ns at ss, with four macro pins beyond the limit
+and overflow at two macro corners (run record r18). The project's own
+scripts measure skew and insertion delay at every corner, and each macro
+pin against its own capture registers.
 
 Sign-off limits the slew at register clock pins to 150 ps at the typical
 corner. The tree is built at the slow corner, where the routed pins' edges
@@ -989,9 +1017,8 @@ The timing that the gates add or change is listed below.
                            about 50 um of wire.
    Half-cycle read         the macro's clock pin to dout1 after the falling
                            edge, to the capture register at the next rising
-                           edge. The gate's delay takes the place of a leaf
-                           buffer's, so the macro pin may lag or lead its
-                           capture registers by at most 0.2 ns at ss and ff.
+                           edge. The macro pin may lag or lead its capture
+                           registers by at most 0.2 ns at ss, tt and ff.
    Hold at the macro       address, data and chip select against the gated
                            edge, repaired like any register input.
    ======================  ====================================================
