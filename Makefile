@@ -731,9 +731,11 @@ $(ECO_EQUIV_DIR)/passed: $(ECO_DIR)/routed.odb $(EQUIV_JOB)
 	touch $@
 
 # The same job on the ECO's routed netlist with one spliced gate changed
-# must fail. The AND that clears wr_data[0] while an EEP is committed
-# becomes an OR. A trace reaches it only through a frame and a link reset,
-# so the job ends undecided rather than with a trace, which fails as well.
+# must be refuted. The NAND that sets wr_en[0] for an EEP commit becomes an
+# AND, so the register takes the complement of its next state, and the
+# write port of the first receive macro differs within a few cycles of
+# reset. The check must end with a difference at a pin of that macro, and
+# an undecided job, a time-out or a pass fails the target.
 ECO_EQUIV_BAD_DIR := $(ECO_DIR)/equiv_bad
 
 eco-equiv-bad: $(ECO_EQUIV_DIR)/passed
@@ -741,11 +743,11 @@ eco-equiv-bad: $(ECO_EQUIV_DIR)/passed
 	mkdir -p $(ECO_EQUIV_BAD_DIR)/in
 	cp -r $(ECO_EQUIV_DIR)/in/ref.v* $(ECO_EQUIV_DIR)/in/stages $(ECO_EQUIV_BAD_DIR)/in/
 	cp $(ECO_EQUIV_DIR)/job.yml $(ECO_EQUIV_BAD_DIR)/
-	gate=eco_gate_$$(sed -n 's/.*{{u_vc_buffers.u_rx_buffers.wr_data\[0\]\$$_DFFE_PP_} D {new \([0-9]*\)}}.*/\1/p' $(ECO_DIR)/edit.tcl); \
-	perl -pe "s/sky130_fd_sc_hd__and2_(\d+) $$gate /sky130_fd_sc_hd__or2_\$$1 $$gate /" \
+	gate=eco_gate_$$(sed -n 's/.*{{u_vc_buffers\.u_rx_buffers\.wr_en\[0\]\$$[^}]*} D {new \([0-9]*\)}}.*/\1/p' $(ECO_DIR)/edit.tcl); \
+	perl -0pe "s/sky130_fd_sc_hd__nand2b_(\d+) $$gate \(([^;]*?)\.Y\(/sky130_fd_sc_hd__and2b_\$$1 $$gate (\$$2.X(/" \
 	  $(ECO_EQUIV_DIR)/in/placed.v > $(ECO_EQUIV_BAD_DIR)/in/placed.v
 	! cmp -s $(ECO_EQUIV_DIR)/in/placed.v $(ECO_EQUIV_BAD_DIR)/in/placed.v
-	! ( $(call RUN_ECO_EQUIV,$(ECO_EQUIV_BAD_DIR)) ) > $(ECO_EQUIV_BAD_DIR)/check.log 2>&1
+	$(call ECO_EQUIV_REFUTED,$(ECO_EQUIV_BAD_DIR),u_vc_buffers\.g_rx\[0\]\.u_rx_ram\.u_macro\.)
 
 # Every chain of the ECO's routed netlist, traced and shifted
 eco-scan-check: $(ECO_DIR)/routed.odb

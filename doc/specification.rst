@@ -804,12 +804,9 @@ repair still leave some cells of other nets in the corridor, so after
 placement, after the clock tree's repair and after the repair on global
 routes the flow moves each of them past the nearer corridor edge. Cells at
 the edges can be set back up to 5 um into the corridor when the margin
-beside it is full. Two hard blockages of 50 x 50 um reserve the ECO space
-in street A/B, centred on the channel between the middle and east columns,
-one 10 um below and one 10 um above the street's middle line. The receive
-manager's write, frame-count, free-count and FCT registers settle around
-them (x from about 1,650 to 2,000 um). At first they stood 30 um east of
-the east column, 700 um and more from that logic.
+beside it is full. No placement area is reserved for the ECO revision,
+whose cells take free sites beside the logic that they connect to
+(section 15.4.6).
 
 13.5 Placement
 --------------
@@ -1453,11 +1450,16 @@ Three further edits make the base's next-state logic that of the patched
 RTL. Each load of start_at_write[v] moves to a new OR of start_at_write[v]
 and link_restart, which holds the link-reset discard off. The remaining
 loads of the 82 removed flops are tied to 0, through one tie cell for each
-removed flop. The loads of a register move as whole repeater trees, but a
-repeater that leads to a scan-data pin is followed, and a load behind an
-inverter of that path reads the new signal through a new inverter. The
-discard's logic then stays in the base with constant inputs, and what
-only the removed flops read is swept.
+removed flop. The loads of a masked or removed register move as whole
+repeater trees, but a repeater that leads to a scan-data pin is followed,
+and a load behind an inverter of that path reads the new signal through a
+new inverter. The loads that rx_eep takes over from rxw_commit and the
+out_ready synchronizer are the logic pins behind every repeater of the
+register, and the sweep removes the repeaters. Their trees were built from
+the register's place, and the out_ready synchronizer can stand several
+hundred um from the drain logic that it feeds, so the drain hold would
+otherwise drive a tree that runs back past it. The discard's logic then stays in the
+base with constant inputs, and what only the removed flops read is swept.
 
 The cone search of the earlier edit compares the synthesis of the whole
 patched copy with the base by random simulation (section 15.4.7). The
@@ -1508,71 +1510,87 @@ pins, the power grid and the clock tree's buffers stay as they are. Every
 cell of the base is locked through the edit, so no cell of the base moves
 and repair may size and buffer only the new cells and the nets whose pins
 changed. The limit of 300 moved cells is checked after each round of
-repair.
+repair. The cells that the base marks dont_touch, the spare cells of
+section 13.6 among them, are neither used nor swept, and the stage fails
+unless each keeps its master, place, connections and mark.
 
-The ECO removes both hard blockages of section 13.4 and puts back the
-taps that the floorplan took out from under them, on the pitch of the
-taps to either side in each row (76 taps), before it places any new cell.
-Each new cell starts at the mean place of the cells and ports that it
-connects to, nets of more than 16 pins aside. The spliced cells, ties
-aside, then go into the two freed areas beside the receive manager. Each
-takes the area nearest its start while the cells of that area cover less
-than 60% of it, and otherwise the other area, and a cell that finds both
-full would stay nearest its loads. The places are estimated again with
-each such cell held inside its area, and legalization keeps the cells of
-the areas inside them through a placement region of both areas, which is
-removed once they are placed. Ties are placed beside their loads. A base
-net that new logic reads through more than four pins, from more than
-150 um away or as a net of more than 16 pins is read through a branch
-buffer beside its driver, so that the base net gains a single load.
-Repair then keeps margins of 20% on slew and load. Further rounds of
-repair on wires extracted with the kit's slow rules follow while setup,
-hold, slew or load misses, up to three rounds in all.
+No room is reserved for the new cells. The registers that ``rx_eep`` reads
+and drives spread over about 1,000 um of street A/B, from the out_ready
+synchronizer to the write data registers, and their places change with
+every build of the base, so any one room leaves some of the cut points far
+off. The two rooms of release 1.0 lay 150 to 450 um from the registers that
+``rx_eep`` drives, and each cut point crossed that distance twice, which
+cost 1.39 ns of setup at ss (run record r14). The base uses about 47.5% of
+the core's sites, so free sites lie beside nearly every register, and the
+new cells take those.
 
-The new cells of r14's fourth layout and their distance from the freed
-areas are listed below. All 256 spliced cells lay inside the areas, 1,320
-um2 in the first and 478 um2 in the second. The cells outside are the 86
-ties, the 98 branch buffers beside their drivers, the 62 buffers of
-closed scan links and the buffers of repair, up to 631 um away. In the
-layout that stands (r14, fifth layout) the 11 new flops have left the
-areas for their clock leaves, as below, and 245 spliced cells remain.
+Each new cell starts at the mean of its nets, each net taken at the mean
+place of the other cells and ports on it, with new cells at their last
+estimate, over 30 rounds. Nets of more than 16 pins do not count, since
+reset and scan enable would pull every cell to their middle. A new gate
+that drives the D pin of a base register starts beside that register
+instead, because its input from the base is the register's own next state,
+which arrives late, while its inputs from rx_eep start at rx_eep's flops.
+Legalization then moves each new cell to the nearest free site, while the
+cells of the base stay locked. Ties are placed beside their loads. A base
+net that new logic reads through more than four pins, from more than 150 um
+away or as a net of more than 16 pins is read through a branch buffer
+beside its driver, so that the base net gains a single load.
 
-.. table:: New cells against the freed areas, taps aside (run record r14, fourth layout)
+Repair then keeps margins of 20% on slew and load and aims at the base's
+own worst setup slack at ss, taken on wires extracted with the kit's slow
+rules before the edit, so that new cells are sized and buffered until they
+no longer set the block's worst path. The first round runs on placement
+estimates and aims 0.15 ns higher. Further rounds on extracted wires follow
+while setup falls short of the target by more than 0.1 ns, hold misses, or
+slew and load miss in more places than in the base, up to three rounds in
+all. Repair may restructure the spliced gates, so some of them carry
+repair's names in the routed netlist.
 
-   ======================================  =====
-   Place                                   Cells
-   ======================================  =====
-   inside the two freed areas              295
-   outside, up to 50 um away               99
-   outside, 50 to 200 um away              115
-   outside, further                        152
-   Total                                   661
-   ======================================  =====
+The new cells are listed below by their distance from the nearest cell of
+the base that they connect to, new buffers and inverters looked through
+(``make eco-report``, on the base of release 1.1 without its spare cells).
+The cells of ``rx_eep`` are those that repair left under their spliced
+names. Their median distance is 8 um.
+
+.. table:: New cells against the cells of the base that they connect to, taps and ties aside
+
+   ================================  =======  =====
+   Distance                          rx_eep   Other
+   ================================  =======  =====
+   up to 10 um                       96       123
+   10 to 25 um                       16       51
+   25 to 50 um                       28       40
+   50 to 100 um                      26       16
+   100 to 200 um                     9        18
+   further                           1        7
+   connected to new cells only       38       88
+   Total                             214      343
+   ================================  =======  =====
 
 Each new flop is a scan flop with asynchronous reset from the core reset.
 It joins the nearest core_clk leaf that has fewer registers than the
-largest leaf of the base (27), and enters the scan chain just ahead of the
-nearest scan flop of core_clk. Each removed flop leaves its leaf, and its
-chain is closed behind it. A leaf takes at most two new flops, and each
-new flop is moved from its area to the buffer of its leaf and legalized
-there, since in the area the leaf wire to it took the clock slew at tt
-over 150 ps (run record r14). The next flop's scan-data pin can sit behind
-repeaters on the removed flop's Q net, and it is then moved as well. A new
-buffer drives each closed link, because the base cell that drove the
-removed flop's scan input is held and cannot be sized for the longer
-wire. The ECO's [frozen] table lists the 82 removed
+largest leaf of the base, and enters the scan chain just ahead of the
+nearest scan flop of core_clk that is on a chain, so never ahead of a spare
+flop. Each removed flop leaves its leaf, and its chain is closed behind it.
+A leaf that the removals leave with no register would drop out of the
+frozen clock tree, so it takes the nearest new flop within 400 um first. A
+leaf takes at most two new flops, and each new flop is moved to the buffer
+of its leaf and legalized there, since 79 um of leaf wire to a flop took
+the clock slew at tt over 150 ps (run record r14). The next flop's
+scan-data pin can sit behind repeaters on the removed flop's Q net, and it
+is then moved as well. A new buffer drives each closed link, because the
+base cell that drove the removed flop's scan input is held and cannot be
+sized for the longer wire. The ECO's [frozen] table lists the 82 removed
 flops and the 11 new ones as expected changes of the clock tree.
 
-The worst setup slack at ss falls from +1.537 ns in the base to
-+0.209 ns after the ECO, by the flow's timer with the kit's maximum
-extraction rules on the r14 layouts, and tt, ff and hold are unchanged
-within 0.04 ns (run record r14). Sign-off gives +0.425 ns at ss on the
-fifth layout. The worst paths run from the out_ready
-synchronizer through the drain hold and the drain's logic to the
-free-count mask and free_count. The freed areas lie 150 to 450 um from the
-registers that ``rx_eep`` drives, so each cut point crosses that distance
-twice, and the drain hold and the free-count mask both sit on that path.
-Sign-off's timing of the ECO layout is given in run record r14.
+Sign-off gives a worst setup slack at ss of +1.851 ns for the base and for
+the ECO alike, and tt, ff and hold within 0.003 ns of the base, on the base
+of release 1.1 without its spare cells. The flow's timer, with the kit's
+slow extraction rules, gives +1.732 and +1.683 ns. In release 1.0 the ECO
+took sign-off's figure from +1.811 to +0.425 ns. The worst paths through
+new logic now run through the base's own credit logic into the free-count
+and FCT masks, which stand beside free_count and fct.
 
 15.4.7 Checks of the patch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1606,16 +1624,17 @@ fail.
                          one new flop renamed and one removal left out, which must
                          fail
    eco-match,            the routed ECO netlist against the patched synthesis by the
-   eco-match-bad         cone search's simulation on random values of its own, which
-                         must find nothing to change, and the base's netlist, which
-                         must not pass
+   eco-match-bad         cone search's simulation on random values of its own, spare
+                         cells left out, which must find nothing to change, and the
+                         base's netlist, which must not pass
    eco-equiv,            the routed ECO netlist against the patched RTL, scan_en at
-   eco-equiv-bad         0, and a copy in which the spliced AND that clears
-                         wr_data[0] during an EEP commit is an OR, which must fail
+   eco-equiv-bad         0, and a copy in which the spliced NAND that sets wr_en[0]
+                         for an EEP commit is an AND, which must be refuted with a
+                         difference at a pin of the first receive macro
    eco-scan-check        every chain traced and shifted
    eco-four-state        the patched RTL from reset, no control output unknown
    eco-clock-report      skew, insertion delay and the clock check at ss, tt and ff
-   eco-floorplan-check   the floorplan check of the base, with no ECO blockage left
+   eco-floorplan-check   the floorplan check of the base on the ECO layout
    eco-frozen-check,     macros and every supply shape and via as in the base, and a
    eco-frozen-check-bad  copy with one macro moved and one strap gone, which must fail
    eco-magic-drc         Magic's full rules on the ECO's GDS in flat 100 um tiles,

@@ -590,7 +590,7 @@
 +endmodule
 --- a/rtl/vc_buffers.sv
 +++ b/rtl/vc_buffers.sv
-@@ -109,8 +109,7 @@
+@@ -111,8 +111,7 @@
    logic [NUM_VC*2-1:0] slot_head;
    logic [NUM_VC*6-1:0] slot_last;
    logic [NUM_VC-1:0]   drain_done;
@@ -600,7 +600,7 @@
  
    logic                out_push;
    logic [32:0]         out_word;
-@@ -142,8 +141,8 @@
+@@ -144,8 +143,8 @@
      .slot_head      (slot_head),
      .slot_last      (slot_last),
      .drain_done     (drain_done),
@@ -611,7 +611,7 @@
    );
  
    rx_drain #(.NUM_VC(NUM_VC)) u_rx_drain (
-@@ -154,13 +153,11 @@
+@@ -156,13 +155,11 @@
      .slot_head      (slot_head),
      .slot_last      (slot_last),
      .drain_done     (drain_done),

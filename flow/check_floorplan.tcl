@@ -3,7 +3,9 @@
 # ============================================================================
 
 source flow/settings.tcl
-set reserved_blockages 2
+# No hard blockage reserves ECO space: the ECO places its cells in free
+# sites beside the logic they connect to (specification, section 15.4.5)
+set reserved_blockages 0
 if {[info exists ::env(CHECK_SETTINGS)]} {
   source $::env(CHECK_SETTINGS)
 }
@@ -332,9 +334,9 @@ foreach blockage [$block getBlockages] {
 }
 if {$soft < 6} { fail "$soft soft blockages at the street mouths, 6 planned" } else { pass "$soft soft blockages" }
 if {$hard != $reserved_blockages} {
-  fail "$hard hard blockages reserve ECO space, $reserved_blockages planned"
+  fail "$hard hard blockages, $reserved_blockages planned"
 } else {
-  pass "$hard ECO blockages"
+  pass "$hard hard blockages"
 }
 
 # ----------------------------------------------------------------------------

@@ -32,6 +32,47 @@ foreach inst [$block getInsts] {
   dict set base_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
+# Setup, hold, slew and load on wires extracted with the kit's slow-corner
+# rules
+proc extracted_slack {label} {
+  extract_parasitics -ext_model_file [dict get $::corner_rc_rules slow] -for_timing
+  write_spef $::eco_dir/routed_slow.spef
+  read_spef $::eco_dir/routed_slow.spef
+  foreach delay {max min} {
+    with_output_to_variable text [list report_worst_slack -$delay -digits 3]
+    regexp {(-?[0-9]+\.[0-9]+)} $text -> slack($delay)
+  }
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "eco: $label, extracted worst slack, setup $slack(max) ns, hold $slack(min) ns, $limits slew and load violations"
+  list $slack(max) $slack(min) $limits
+}
+
+# Repair aims at the base's own worst setup slack, so that the new logic
+# does not set the block's worst path where it can be sized or buffered
+lassign [extracted_slack base] base_setup base_hold base_limits
+set setup_target [expr {max($base_setup, 0.0)}]
+
+# Cells and nets that the base holds, the spare cells among them, with
+# their places and pins. The edit neither uses nor sweeps them, and repair
+# gives them back their hold.
+proc pin_nets {inst} {
+  lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    list [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+}
+set held_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    dict set held_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [pin_nets $inst]]
+  }
+}
+set held_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} { dict set held_nets [$net getName] 1 }
+}
+puts "eco: [dict size $held_cells] cells and [dict size $held_nets] nets held in the base"
+
 # Cells of the base stay locked through the edit, its repair and the
 # legalization of new cells, so that only new cells move. They are placed
 # again before the database is written.
@@ -76,7 +117,7 @@ while {[gets $lef line] >= 0} {
 close $lef
 
 # ----------------------------------------------------------------------------
-# Fill out, reserved space freed
+# Fill out
 # ----------------------------------------------------------------------------
 
 # Decap and fill come out everywhere and go back in after the edit, as the
@@ -89,50 +130,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $removed_fill fill and decap cells taken out"
-
-# The hard blockages are the ECO reservation. Each row through them gets
-# back the taps that the floorplan took out, on the pitch of the taps to
-# either side in the same row.
-set reserved {}
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} continue
-  set box [$blockage getBBox]
-  lappend reserved [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  odb::dbBlockage_destroy $blockage
-}
-if {[llength $reserved] != $reserved_areas} {
-  error "eco: [llength $reserved] hard blockages found, $reserved_areas planned"
-}
-
-set tap [[ord::get_db] findMaster $tap_master]
-set taps_added 0
-foreach area $reserved {
-  lassign $area x0 y0 x1 y1
-  set row_taps [dict create]
-  foreach inst [$block getInsts] {
-    if {[$inst getMaster] ne $tap} continue
-    lassign [$inst getLocation] x y
-    if {$y >= $y0 - [$tap getHeight] && $y < $y1} {
-      dict lappend row_taps $y [list $x [$inst getOrient]]
-    }
-  }
-  dict for {y row} $row_taps {
-    if {[llength $row] < 2} continue
-    set row [lsort -integer -index 0 $row]
-    set xs [lmap entry $row { lindex $entry 0 }]
-    set pitch [tcl::mathfunc::min {*}[lmap a [lrange $xs 0 end-1] b [lrange $xs 1 end] { expr {$b - $a} }]]
-    set first [lindex $xs 0]
-    for {set x $first} {$x < $x1} {incr x $pitch} {
-      if {$x < $x0 || $x + [$tap getWidth] > $x1 || $x in $xs} continue
-      set inst [odb::dbInst_create $block $tap "ECO_TAP_$taps_added"]
-      $inst setOrient [lindex $row 0 1]
-      $inst setLocation $x $y
-      $inst setPlacementStatus LOCKED
-      incr taps_added
-    }
-  }
-}
-puts "eco: [llength $reserved] reserved areas freed, $taps_added taps put back"
 
 # ----------------------------------------------------------------------------
 # Clock leaves
@@ -357,13 +354,14 @@ foreach name $eco_removed {
       set master [[$load getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SCD" || ![dict exists $base_cells [$load getName]]} {
         lappend links [list $iterm $inverted]
-      } elseif {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)\w*_\d+$} $master -> repeater]} {
-        set out [[$load findITerm [expr {[string match *inv $repeater] ? "Y" : "X"}]] getNet]
+      } elseif {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)\w*_\d+$} $master]} {
+        set inverting [regexp {inv\w*_\d+$} $master]
+        set out [[$load findITerm [expr {$inverting ? "Y" : "X"}]] getNet]
         if {$out eq "NULL"} continue
         if {[llength [$out getBTerms]]} {
           lappend links [list $iterm $inverted]
         } else {
-          lappend pending [list $out [expr {$inverted ^ [string match *inv $repeater]}]]
+          lappend pending [list $out [expr {$inverted ^ $inverting}]]
         }
       }
     }
@@ -393,7 +391,9 @@ foreach name $eco_removed {
   touch $scan_in
   touch $old
   lappend dead_nets [$old getName]
-  puts "eco: removed $name from leaf [[[$inst findITerm CLK] getNet] getName], chain bridged from $previous to $next"
+  set leaf [[$inst findITerm CLK] getNet]
+  if {[dict exists $leaf_sinks $leaf]} { dict incr leaf_sinks $leaf -1 }
+  puts "eco: removed $name from leaf [$leaf getName], chain bridged from $previous to $next"
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -423,7 +423,8 @@ while {[llength $dead_nets]} {
   set driver [net_driver $net]
   if {$driver ne "NULL"} {
     set inst [$driver getInst]
-    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || ![dict exists $base_cells [$inst getName]]} continue
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || ![dict exists $base_cells [$inst getName]]
+        || [dict exists $held_cells [$inst getName]]} continue
     if {[$net getSigType] ne "SIGNAL"} continue
 
     # A cell with two outputs, such as a full adder, stays while the other
@@ -474,10 +475,10 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
-# Each new cell starts at the mean of the cells and ports it connects to,
-# new ones at their last estimate, over a few rounds. Reset, scan enable
-# and other wide nets would pull every cell to their middle, so nets of more
-# than wide_net_pins pins do not count.
+# Each new cell starts at the mean of its nets, each net taken at the mean
+# of the other cells and ports on it, new ones at their last estimate, over
+# 30 rounds. Reset, scan enable and other wide nets would pull every cell
+# to their middle, so nets of more than wide_net_pins pins do not count.
 set new_set [dict create]
 foreach inst $new_cells { dict set new_set $inst 1 }
 set anchors {}
@@ -496,88 +497,56 @@ set start [list [expr {[tcl::mathop::+ {*}[lmap a $anchors { lindex $a 0 }]] / [
 set position [dict create]
 foreach inst $new_cells { dict set position $inst $start }
 
-# A cell that has an area of its own is held inside it in every round
-set area_of [dict create]
-proc settle {rounds} {
-  global new_cells new_set position area_of reserved wide_net_pins
-  for {set round 0} {$round < $rounds} {incr round} {
-    foreach inst $new_cells {
-      set sum_x 0.0
-      set sum_y 0.0
-      set count 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $wide_net_pins} continue
-        foreach other [$net getITerms] {
-          set cell [$other getInst]
-          if {$cell eq $inst} continue
-          lassign [expr {[dict exists $new_set $cell] ? [dict get $position $cell] : [centre $cell]}] x y
-          set sum_x [expr {$sum_x + $x}]
-          set sum_y [expr {$sum_y + $y}]
-          incr count
-        }
-        foreach bterm [$net getBTerms] {
-          set box [$bterm getBBox]
-          set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-          set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-          incr count
-        }
+# A new gate that drives the D pin of a register of the base stands beside
+# that register. Its input from the base is the register's own next state,
+# which arrives late, while its inputs from rx_eep start at rx_eep's flops.
+set anchor_of [dict create]
+foreach inst $new_cells {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set cell [$load getInst]
+      if {![dict exists $new_set $cell] && [[$cell getMaster] isSequential] && [[$load getMTerm] getName] eq "D"} {
+        lappend points [centre $cell]
       }
-      if {$count == 0} continue
-      set point [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-      if {[dict exists $area_of $inst]} {
-        set point [clamp $inst $point [lindex $reserved [dict get $area_of $inst]]]
-      }
-      dict set position $inst $point
     }
+  }
+  if {[llength $points]} {
+    dict set anchor_of $inst [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+                                   [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
+    dict set position $inst [dict get $anchor_of $inst]
   }
 }
 
-# Centre of a cell held inside an area
-proc clamp {inst point area} {
-  lassign $area x0 y0 x1 y1
-  lassign $point x y
-  set half_width  [expr {[[$inst getMaster] getWidth] / 2.0}]
-  set half_height [expr {[[$inst getMaster] getHeight] / 2.0}]
-  list [expr {min(max($x, $x0 + $half_width), $x1 - $half_width)}] \
-       [expr {min(max($y, $y0 + $half_height), $y1 - $half_height)}]
-}
-
-proc area_distance {point area} {
-  lassign $area x0 y0 x1 y1
-  lassign $point x y
-  expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}
-}
-
-settle 30
-
-# The spliced logic, ties aside, goes into the freed areas. Each cell takes
-# the area nearest its estimate while that area's new cells cover less than
-# reserved_fill of it, and the other area after that. A cell that finds
-# both full stays nearest its loads.
-set area_used [lrepeat [llength $reserved] 0.0]
-set by_distance [lsort -real -index 1 [lmap inst $spliced_cells {
-  list $inst [tcl::mathfunc::min {*}[lmap area $reserved { area_distance [dict get $position $inst] $area }]]
-}]]
-foreach entry $by_distance {
-  set inst [lindex $entry 0]
-  set size [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
-  set order [lsort -real -index 1 [lmap index [lsearch -all $reserved *] {
-    list $index [area_distance [dict get $position $inst] [lindex $reserved $index]]
-  }]]
-  foreach choice $order {
-    set index [lindex $choice 0]
-    lassign [lindex $reserved $index] x0 y0 x1 y1
-    if {[lindex $area_used $index] + $size <= $reserved_fill * ($x1 - $x0) * ($y1 - $y0)} {
-      lset area_used $index [expr {[lindex $area_used $index] + $size}]
-      dict set area_of $inst $index
-      break
+for {set round 0} {$round < 30} {incr round} {
+  foreach inst $new_cells {
+    if {[dict exists $anchor_of $inst]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $wide_net_pins} continue
+      set points {}
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell eq $inst} continue
+        lappend points [expr {[dict exists $new_set $cell] ? [dict get $position $cell] : [centre $cell]}]
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+      }
+      if {[llength $points] == 0} continue
+      set sum_x [expr {$sum_x + [tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+      set sum_y [expr {$sum_y + [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+      incr count
     }
+    if {$count == 0} continue
+    dict set position $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   }
 }
-puts "eco: [dict size $area_of] of [llength $spliced_cells] spliced cells assigned to the freed areas,\
-  [join [lmap used $area_used { format %.0f [expr {$used / $dbu / $dbu}] }] " and "] um2"
-settle 30
 
 # A base net that new logic reads through many pins, from far off, or as
 # one of its wide nets gets one new buffer beside its driver, which takes
@@ -665,31 +634,24 @@ foreach inst $new_cells {
   }
 }
 
-# Legalization keeps the cells of the areas inside them through a region
-# of both, which goes again once they are placed
-set region [odb::dbRegion_create $block eco_reserved]
-$region setRegionType INCLUSIVE
-foreach area $reserved { odb::dbBox_create $region {*}$area }
-set group [odb::dbGroup_create $region eco_spliced]
-foreach inst [dict keys $area_of] { $group addInst $inst }
-
+# New cells take the free sites nearest their starts, while every cell of
+# the base stays locked
 set_placement_padding -global -right $cell_padding
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
-
-odb::dbGroup_destroy $group
-odb::dbRegion_destroy $region
 
 
 # ----------------------------------------------------------------------------
 # Clock and scan of the new registers
 # ----------------------------------------------------------------------------
 
-# Scan flops of the base by the root of their clock
+# Scan flops of the base by the root of their clock. Held cells, the spare
+# flops among them, are on no chain.
 set root_of_net [dict create]
 set scan_flops {}
 foreach other [$block getInsts] {
-  if {![string match sky130_fd_sc_hd__sdf* [[$other getMaster] getName]] || [dict exists $new_set $other]} continue
+  if {![string match sky130_fd_sc_hd__sdf* [[$other getMaster] getName]] || [dict exists $new_set $other]
+      || [dict exists $held_cells [$other getName]]} continue
   set clock_net [[$other findITerm CLK] getNet]
   if {$clock_net eq "NULL"} continue
   if {![dict exists $root_of_net $clock_net]} { dict set root_of_net $clock_net [clock_root_of $clock_net] }
@@ -710,19 +672,40 @@ proc nearest {candidates x y} {
   list $best [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# A leaf whose registers were all removed would drive nothing, and its
+# buffer would drop out of the frozen clock tree. Each such leaf takes the
+# nearest new flop of its root within empty_leaf_reach um first.
+set leaf_of [dict create]
+foreach leaf $leaves {
+  lassign $leaf net driver root
+  if {[dict get $leaf_sinks $net] > 0} continue
+  set candidates {}
+  foreach entry $new_registers {
+    lassign $entry inst clock
+    if {$clock eq $root && ![dict exists $leaf_of $inst]} { lappend candidates [list $inst {*}[centre $inst]] }
+  }
+  lassign [nearest $candidates {*}[centre $driver]] inst distance
+  if {$inst ne "" && $distance <= $empty_leaf_reach} {
+    dict set leaf_of $inst $net
+  } else {
+    puts "eco: leaf [$net getName] left with no register"
+  }
+}
+
 set leaf_added [dict create]
 foreach entry $new_registers {
   lassign $entry inst clock connections
   lassign [centre $inst] x y
 
-  # Nearest leaf of the same root with room for one more register. A leaf
-  # takes at most leaf_additions new flops, because flops packed into the
-  # freed areas all lie nearest the same few leaves, and nine on one leaf
-  # took its slew to 195 ps at tt.
+  # Otherwise the nearest leaf of the same root with room for one more
+  # register. A leaf takes at most leaf_additions new flops, because flops
+  # packed into one area all lay nearest the same few leaves, and nine on
+  # one leaf took its slew to 195 ps at tt.
   set candidates {}
   foreach leaf $leaves {
     lassign $leaf net driver root
-    if {$root eq $clock && [dict get $leaf_sinks $net] < $largest_leaf
+    if {[dict exists $leaf_of $inst] ? $net eq [dict get $leaf_of $inst] :
+        $root eq $clock && [dict get $leaf_sinks $net] < $largest_leaf
         && (![dict exists $leaf_added $net] || [dict get $leaf_added $net] < $leaf_additions)} {
       lappend candidates [list $net {*}[centre $driver]]
     }
@@ -734,9 +717,9 @@ foreach entry $new_registers {
   dict incr leaf_added $leaf
   touch $leaf
 
-  # The flop moves from the area to its leaf buffer, and repair's
-  # legalization puts it on the nearest free site. In the area, 79 um of
-  # leaf wire took the clock slew to 160 ps at tt, over the 150 ps limit.
+  # The flop moves to its leaf buffer, and repair's legalization puts it
+  # on the nearest free site. 79 um of leaf wire to a flop took the clock
+  # slew to 160 ps at tt, over the 150 ps limit.
   set driver [[net_driver $leaf] getInst]
   lassign [centre $driver] x y
   $inst setLocation [expr {round($x - [[$inst getMaster] getWidth] / 2.0)}] \
@@ -765,7 +748,7 @@ foreach entry $new_registers {
 foreach entry $new_registers {
   set inst [lindex $entry 0]
   set net [[$inst findITerm SCD] getNet]
-  set position 1
+  set rank 1
   set port ""
   for {set steps 0} {$steps < 100000 && $port eq ""} {incr steps} {
     if {[llength [$net getBTerms]]} {
@@ -776,7 +759,7 @@ foreach entry $new_registers {
     if {$driver eq "NULL"} break
     set cell [$driver getInst]
     if {[[$cell getMaster] isSequential]} {
-      incr position
+      incr rank
       set net [[$cell findITerm SCD] getNet]
     } elseif {[$cell findITerm A] ne "NULL"} {
       set net [[$cell findITerm A] getNet]
@@ -785,20 +768,49 @@ foreach entry $new_registers {
     }
   }
   if {$port eq ""} { error "eco: no scan input behind [$inst getName]" }
-  puts "eco: [$inst getName] is flop $position of the chain from $port"
+  puts "eco: [$inst getName] is flop $rank of the chain from $port"
 }
 
-set inside 0
-foreach inst $spliced_cells {
-  lassign [centre $inst] x y
-  foreach area $reserved {
-    if {[area_distance [list $x $y] $area] == 0} {
-      incr inside
-      break
+# Spliced cells against the base cells that they connect to, and against
+# their starts
+proc base_mean {inst} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $::wide_net_pins} continue
+    foreach other [$net getITerms] {
+      if {![dict exists $::new_set [$other getInst]]} { lappend points [centre [$other getInst]] }
     }
   }
+  if {[llength $points] == 0} { return "" }
+  list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+       [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
 }
-puts "eco: $inside of [llength $spliced_cells] spliced cells inside the freed areas, the new flops beside their leaf buffers"
+
+set register_set [dict create]
+foreach entry $new_registers { dict set register_set [lindex $entry 0] 1 }
+set to_base {}
+set to_start {}
+foreach inst $spliced_cells {
+  lassign [centre $inst] x y
+  if {![dict exists $register_set $inst]} {
+    lassign [dict get $position $inst] sx sy
+    lappend to_start [expr {(abs($x - $sx) + abs($y - $sy)) / $dbu}]
+  }
+  set mean [base_mean $inst]
+  if {$mean ne ""} {
+    lassign $mean mx my
+    lappend to_base [expr {(abs($x - $mx) + abs($y - $my)) / $dbu}]
+  }
+}
+proc spread {values} {
+  set values [lsort -real $values]
+  format "median %.0f um, at most %.0f um" [lindex $values [expr {[llength $values] / 2}]] [lindex $values end]
+}
+puts "eco: [llength $to_base] of [llength $spliced_cells] spliced cells connect to the base,\
+  [spread $to_base] from the mean of those cells"
+puts "eco: [llength $to_start] spliced gates legalized [spread $to_start] from their starts,\
+  the new flops beside their leaf buffers"
 
 global_connect
 
@@ -813,14 +825,16 @@ proc hold_base {hold} {
   set free [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $::base_cells [$inst getName]]} {
-      $inst setDoNotTouch $hold
+      $inst setDoNotTouch [expr {$hold || [dict exists $::held_cells [$inst getName]]}]
     } else {
       foreach iterm [$inst getITerms] { dict set free [$iterm getNet] 1 }
     }
   }
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
-    if {!$hold || [dict exists $free $net] || [dict exists $::changed_nets [$net getName]]} {
+    if {[dict exists $::held_nets [$net getName]]} {
+      $net setDoNotTouch 1
+    } elseif {!$hold || [dict exists $free $net] || [dict exists $::changed_nets [$net getName]]} {
       $net setDoNotTouch 0
     } else {
       $net setDoNotTouch 1
@@ -897,43 +911,29 @@ proc route_changes {} {
     -droute_time_limit 3600 -verbose 1
 }
 
-# Setup, hold, slew and load on wires extracted with the kit's slow-corner
-# rules
-proc extracted_slack {} {
-  extract_parasitics -ext_model_file [dict get $::corner_rc_rules slow] -for_timing
-  write_spef $::eco_dir/routed_slow.spef
-  read_spef $::eco_dir/routed_slow.spef
-  foreach delay {max min} {
-    with_output_to_variable text [list report_worst_slack -$delay -digits 3]
-    regexp {(-?[0-9]+\.[0-9]+)} $text -> slack($delay)
-  }
-  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts "eco: extracted worst slack, setup $slack(max) ns, hold $slack(min) ns, $limits slew and load violations"
-  list $slack(max) $slack(min) $limits
-}
-
 if {[info exists ::env(ECO_REPAIR_HOOK)]} {
   source $::env(ECO_REPAIR_HOOK)
 }
 
 # First round on placement estimates
 estimate_parasitics -placement
-repair "by placement estimate" 0.20 0.10
+repair "by placement estimate" [expr {$setup_target + $estimate_allowance}] 0.10
 count_moves
 route_changes
 
-# Further rounds on extracted wires while setup, hold, slew or load misses,
-# and the figures of the last round
+# Further rounds on extracted wires while setup falls short of the target,
+# hold misses, or slew and load miss in more places than in the base, and
+# the figures of the last round
 for {set round 2} {1} {incr round} {
-  lassign [extracted_slack] setup hold limits
-  if {($setup >= 0.0 && $hold >= 0.0 && $limits == 0) || $round > $repair_rounds} break
+  lassign [extracted_slack ECO] setup hold limits
+  if {($setup >= $setup_target - $setup_tolerance && $hold >= 0.0 && $limits <= $base_limits) || $round > $repair_rounds} break
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $fill_masters && ![$inst isFixed]} { odb::dbInst_destroy $inst }
   }
   set_placement_padding -global -right $cell_padding
   set_placement_padding -masters $tie_master -left 1 -right 1
   global_route -start_incremental
-  repair "round $round, on extracted wires" 0.05 0.05
+  repair "round $round, on extracted wires" $setup_target 0.05
   count_moves
   route_changes
 }
@@ -958,8 +958,26 @@ foreach name $locked {
   if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
 }
 
+# Held cells as the base left them
+dict for {name state} $held_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: held cell $name of the base is gone" }
+  if {[list [[$inst getMaster] getName] [$inst getLocation] [pin_nets $inst]] ne $state || ![$inst isDoNotTouch]} {
+    error "eco: held cell $name of the base changed"
+  }
+}
+puts "eco: [dict size $held_cells] held cells of the base kept as they were"
+
 write_db      $eco_dir/routed.odb
 write_def     $eco_dir/routed.def
 write_verilog $eco_dir/routed.v
+
+# The DEF holds no dont_touch, so the floorplan check reads it from this
+# list, as for the base
+set file [open $eco_dir/routed_dont_touch.txt w]
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[$object isDoNotTouch]} { puts $file [$object getName] }
+}
+close $file
 
 puts [format "eco: stage took %d s" [expr {[clock seconds] - $started}]]

@@ -178,6 +178,17 @@ class Netlist:
                 else:
                     pins[pin] = plain(net)
             self.cells[name] = (master, pins)
+        # Spare cells, every output open and every input tied but a clock,
+        # drive nothing and are left out
+        ties = {net for master, pins in self.cells.values() if master == TIE for net in pins.values()}
+        self.spares = [name for name, (master, pins) in self.cells.items()
+                       if master != TIE and pins and "OUTPUT" in self.directions[master].values()
+                       and all(self.direction(master, pin) != "OUTPUT" and (net in ties or pin in CLOCK_PINS)
+                               for pin, net in pins.items())
+                       and any(net in ties for net in pins.values())]
+        for name in self.spares:
+            del self.cells[name]
+        for name, (master, pins) in self.cells.items():
             for pin, net in pins.items():
                 if self.direction(master, pin) == "OUTPUT":
                     if net in self.driver:
@@ -481,6 +492,7 @@ def main():
     print(f"eco_cones: {len(added)} registers added, {len(removed)} removed, "
           f"{len(changed)} inputs changed, {len(gates)} gates to copy")
     print(f"eco_cones: {unsure} unchanged inputs with rare patterns, left to the equivalence check")
+    print(f"eco_cones: {len(routed.spares)} spare cells of {args.routed} left out")
     for register, pin in changed:
         print(f"eco_cones: changed {register}/{pin}")
     for key in added:

@@ -2,5 +2,5 @@
 # eco_floorplan_settings.tcl : floorplan check settings of the ECO layout
 # ============================================================================
 
-# The ECO stage removes the two hard blockages when it takes the space
+# No hard blockage reserves space for the ECO, in the base or after it
 set reserved_blockages 0

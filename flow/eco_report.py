@@ -14,20 +14,27 @@ PLACEMENT = re.compile(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\
 DRIVE = re.compile(r"_\d+$")
 
 
-HARD_BLOCKAGE = re.compile(r"- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
 UNITS = re.compile(r"^UNITS DISTANCE MICRONS (\d+)")
+CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
 
-# Bands of distance from the nearest freed area, in um, for new cells
-# outside both
-BANDS = (25, 50, 100, 200)
+# Bands of distance, in um, from a new cell to the nearest cell of the
+# base that it connects to. Nets of more pins than WIDE_NET_PINS, such as
+# resets, do not count, as in the ECO stage's placement.
+BANDS = (10, 25, 50, 100, 200)
+WIDE_NET_PINS = 16
+
+# Cells of rx_eep under the names that the ECO stage gives them, against
+# branch, scan-link and repair cells
+SPLICED = re.compile(r"^eco_gate_|\.u_eep\.")
+GROUPS = ("rx_eep", "other")
 
 
 def read_def(path):
-    """Cells with master and place, each net's routing as text, the hard
-    placement blockages and the database units."""
+    """Cells with master and place, each net's routing as text and its
+    cells, and the database units."""
     cells = {}
     nets = {}
-    blockages = []
+    members = {}
     units = 1000
     section = None
     name = None
@@ -42,17 +49,10 @@ def read_def(path):
             if line.startswith("NETS"):
                 section = "nets"
                 continue
-            if line.startswith("BLOCKAGES"):
-                section = "blockages"
-                continue
             if line.startswith("END "):
                 section = None
                 continue
-            if section == "blockages":
-                found = HARD_BLOCKAGE.search(line)
-                if found:
-                    blockages.append(tuple(int(value) for value in found.groups()))
-            elif section == "cells" and line.lstrip().startswith("- "):
+            if section == "cells" and line.lstrip().startswith("- "):
                 words = line.split()
                 found = PLACEMENT.search(line)
                 cells[words[1]] = (words[2], found.groups() if found else None)
@@ -61,15 +61,14 @@ def read_def(path):
                 if stripped.startswith("- "):
                     name = stripped.split()[1]
                     nets[name] = []
-                elif name is not None and not stripped.startswith("("):
+                    members[name] = []
+                if name is None:
+                    continue
+                if stripped.startswith("- ") or stripped.startswith("("):
+                    members[name] += [cell for cell, _ in CONNECTION.findall(stripped.split(" + ")[0]) if cell != "PIN"]
+                else:
                     nets[name].append(stripped)
-    return cells, {name: "\n".join(lines) for name, lines in nets.items()}, blockages, units
-
-
-def distance(point, box):
-    x, y = point
-    x0, y0, x1, y1 = box
-    return max(x0 - x, 0, x - x1) + max(y0 - y, 0, y - y1)
+    return cells, {name: "\n".join(lines) for name, lines in nets.items()}, members, units
 
 
 def kind(master):
@@ -110,10 +109,8 @@ def main():
     parser.add_argument("--move-limit", type=int, default=300)
     args = parser.parse_args()
 
-    base_cells, base_nets, reserved, units = read_def(args.base)
-    eco_cells, eco_nets, _, _ = read_def(args.eco)
-    if not reserved:
-        sys.exit(f"eco_report: no hard blockage in {args.base}, so no freed area to place against")
+    base_cells, base_nets, _, units = read_def(args.base)
+    eco_cells, eco_nets, eco_members, _ = read_def(args.eco)
     corners = args.corners.split()
     base_timing = read_timing(args.timing, "base", corners)
     eco_timing = read_timing(args.timing, "eco", corners)
@@ -174,30 +171,60 @@ def main():
         print(f"  {corner:<9} {before[0]:>9.3f} {after[0]:>9.3f} {before[1]:>10.3f} {after[1]:>10.3f}"
               f" {before[2]:>8.3f} {after[2]:>8.3f} {before[3]:>9.3f} {after[3]:>9.3f}")
     print()
-    # New cells by their origin against the areas that the ECO freed
-    placed = [(name, tuple(int(value) for value in eco_logic[name][1][:2])) for name in eco_logic
-              if name not in base_logic and eco_logic[name][1] and kind(eco_logic[name][0]) != "taps"]
-    inside = [0] * len(reserved)
-    bands = Counter()
-    farthest = 0.0
-    for name, point in placed:
-        gaps = [distance(point, box) / units for box in reserved]
-        nearest = min(range(len(reserved)), key=lambda index: gaps[index])
-        if gaps[nearest] == 0:
-            inside[nearest] += 1
+    # New cells by their origin against the nearest cell of the base that
+    # they connect to. New buffers and inverters, branch and repair buffers
+    # among them, are looked through.
+    nets_of = {}
+    for net, cells in eco_members.items():
+        if len(cells) <= WIDE_NET_PINS:
+            for cell in cells:
+                nets_of.setdefault(cell, []).append(net)
+
+    def base_neighbours(name):
+        found = set()
+        seen = {name}
+        pending = [name]
+        while pending:
+            cell = pending.pop()
+            for net in nets_of.get(cell, []):
+                for other in eco_members[net]:
+                    if other in seen or other not in eco_logic or not eco_logic[other][1]:
+                        continue
+                    seen.add(other)
+                    if other in base_logic:
+                        if eco_logic[other][0].startswith("sky130_fd_sc_"):
+                            found.add(other)
+                    elif kind(eco_logic[other][0]) == "buffers and inverters":
+                        pending.append(other)
+        return found
+
+    placed = [name for name in eco_logic
+              if name not in base_logic and eco_logic[name][1] and kind(eco_logic[name][0]) not in ("taps", "ties")]
+    bands = {group: Counter() for group in GROUPS}
+    gaps = {group: [] for group in GROUPS}
+    for name in placed:
+        group = "rx_eep" if SPLICED.search(name) else "other"
+        x, y = (int(value) for value in eco_logic[name][1][:2])
+        others = base_neighbours(name)
+        if not others:
+            bands[group]["new"] += 1
             continue
-        farthest = max(farthest, gaps[nearest])
-        band = next((limit for limit in BANDS if gaps[nearest] <= limit), None)
-        bands[band] += 1
-    print("New cells, taps aside, against the freed areas:")
+        gap = min(abs(x - int(eco_logic[other][1][0])) + abs(y - int(eco_logic[other][1][1]))
+                  for other in others) / units
+        gaps[group].append(gap)
+        bands[group][next((limit for limit in BANDS if gap <= limit), None)] += 1
+    print("New cells, taps and ties aside, by the distance to the nearest cell of the base that they connect to:")
     print()
-    for index, box in enumerate(reserved):
-        corners = " ".join(f"{value / units:.1f}" for value in box)
-        print(f"  inside area {index + 1} ({corners} um)   {inside[index]}")
-    for limit in BANDS:
-        print(f"  outside, up to {limit:>3} um away           {bands[limit]}")
-    print(f"  outside, further                  {bands[None]} (farthest {farthest:.0f} um)")
-    print(f"  total                             {len(placed)}")
+    print(f"  {'Distance':<28} {'rx_eep':>8} {'Other':>8}")
+    rows = [(f"up to {limit} um", limit) for limit in BANDS]
+    rows += [("further", None), ("connected to new cells only", "new")]
+    for label, key in rows:
+        print(f"  {label:<28} {bands['rx_eep'][key]:>8} {bands['other'][key]:>8}")
+    print(f"  {'total':<28} {sum(bands['rx_eep'].values()):>8} {sum(bands['other'].values()):>8}")
+    for group in GROUPS:
+        values = sorted(gaps[group])
+        if values:
+            print(f"  {group}: median {values[len(values) // 2]:.1f} um, farthest {values[-1]:.0f} um")
     print()
 
     for name in sorted(moved)[:20]:

@@ -7,11 +7,14 @@
 # ----------------------------------------------------------------------------
 
 set move_limit      300
-set reserved_areas  2
 
 # Rounds of repair, the first on placement estimates and any further one on
-# extracted wires while setup or hold misses
-set repair_rounds   3
+# extracted wires while setup falls short of the base's worst slack by more
+# than setup_tolerance ns, or hold, slew or load misses. The first round
+# aims estimate_allowance ns above the base's worst slack.
+set repair_rounds      3
+set setup_tolerance    0.10
+set estimate_allowance 0.15
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -19,12 +22,10 @@ set repair_rounds   3
 
 set wide_net_pins   16
 
-# New flops that one clock leaf may take
-set leaf_additions  2
-
-# Share of each freed area that the spliced cells may cover before the
-# rest go beside it
-set reserved_fill   0.6
+# New flops that one clock leaf may take, and the reach in um of a leaf
+# that the removed flops emptied, for the nearest new flop
+set leaf_additions   2
+set empty_leaf_reach 400.0
 
 # A base net read by more new pins than branch_loads, or from further than
 # branch_reach um, is read through a branch buffer

@@ -14,8 +14,8 @@ from collections import defaultdict
 CELL_PREFIX = "sky130_fd_sc_hd__"
 FLOP = re.compile(r"^sky130_fd_sc_hd__(s?)(df[rsx]tp)_(\d+)$")
 STATE = re.compile(r"^sky130_fd_sc_hd__(s?df|s?edf|dlx|dlr|s?dlclkp)")
-REPEATER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv)_\d+$")
-INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv)_\d+$")
+REPEATER = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|bufinv|clkinv)_\d+$")
+INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|bufinv|clkinv)_\d+$")
 TIE = "sky130_fd_sc_hd__conb_1"
 MASK_GATE = "sky130_fd_sc_hd__or2_1"
 INVERTER_GATE = "sky130_fd_sc_hd__inv_1"
@@ -300,19 +300,19 @@ class Base:
             return ["gate", register_key(name)]
         fail(f"clock of {key} comes from {kind} {name}")
 
-    def load_groups(self, net, inverted=0):
+    def load_groups(self, net, inverted=0, through=False):
         """Loads of a net as the subtrees to move: a pin outside the scan
         path, or a repeater whose own loads hold none of it. Repeaters that
-        lead to a scan-data pin or a port are followed. Each entry is
-        (cell, pin, inverted)."""
+        lead to a scan-data pin or a port are followed, and with through
+        every repeater is. Each entry is (cell, pin, inverted)."""
         groups = []
         for name, pin in self.netlist.loads.get(net, []):
             master = self.netlist.cells[name][0]
             if pin in SCAN_PINS:
                 continue
-            if REPEATER.match(master) and self.reaches_scan(name):
+            if REPEATER.match(master) and (through or self.reaches_scan(name)):
                 out = next(iter(self.netlist.output_pins(name).values()))
-                groups += self.load_groups(out, inverted ^ bool(INVERTER.match(master)))
+                groups += self.load_groups(out, inverted ^ bool(INVERTER.match(master)), through)
             else:
                 groups.append((name, pin, inverted))
         return groups
@@ -597,9 +597,13 @@ def main():
         rewire.append([name, "D", reference(d_bit)])
         counts["D pins"] += 1
 
+    # The loads of a taken-over register are the logic behind its repeater
+    # tree, which the sweep then removes. That tree was built from the
+    # register's place, and the new driver stands where its other inputs
+    # meet, so the tree's first buffers could lie hundreds of um behind it.
     for register, out_bit in q_cuts:
         source = reference(out_bit)
-        groups = base.load_groups(base.pin_net(register, "Q"))
+        groups = base.load_groups(base.pin_net(register, "Q"), through=True)
         if not groups:
             fail(f"register {register} has no load to take over")
         for name, pin, inverted in groups:

@@ -207,34 +207,6 @@ foreach inst [$block getInsts] {
   [odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $strip}] [$box xMax] [$box yMin]] setSoft
 }
 
-# ECO space in street A/B, where the receive write, frame-count and FCT
-# registers settle: around the channel between the middle and east
-# columns, one box below and one above the street's middle line. The
-# blockages are hard, and removed by the ECO script, which tells them from
-# the soft ones. At the east end of the street (r09) they lay 700 um and
-# more from that logic.
-lassign $eco_blockage_size eco_width eco_height
-set eco_x [expr {[dict get $column_x east] - $channel_width / 2.0 - $eco_width / 2.0}]
-set street_middle [expr {([dict get $row_y A] + [dict get $row_y B] + $macro_height) / 2.0}]
-foreach y [list [expr {$street_middle - $eco_gap / 2.0 - $eco_height}] [expr {$street_middle + $eco_gap / 2.0}]] {
-  odb::dbBlockage_create $block [um $eco_x] [um $y] [um [expr {$eco_x + $eco_width}]] [um [expr {$y + $eco_height}]]
-}
-
-# Taps under the ECO blockages would fail the placement check. They go, and
-# the cells around keep the taps of the neighbouring columns; the ECO script
-# puts them back when it frees the space.
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} continue
-  set area [$blockage getBBox]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $tap_master} continue
-    set box [$inst getBBox]
-    if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-}
-
 # ----------------------------------------------------------------------------
 # Passing-bus stages
 # ----------------------------------------------------------------------------

@@ -97,12 +97,6 @@ set pin_sides {
 # Blockages
 # ----------------------------------------------------------------------------
 
-# ECO reservation in street A/B beside the receive write, frame-count and
-# FCT logic, removed by the ECO script: two boxes 20 um apart, 5,000 um2
-# for a patch of about 1,600 um2 of cells
-set eco_blockage_size  {50.0 50.0}
-set eco_gap            20.0
-
 # Soft strip along the north and south face of each macro
 set face_strip_height  7.0
 
