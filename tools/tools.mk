@@ -38,6 +38,12 @@ EQUIV_JOB := tools/equiv.yml
 RUN_EQUIV  = cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yml
 RUN_ECO_EQUIV = cd $$(realpath $(1)) && eqcheck --config job.yml
 
+# A job that must be refuted: exit 1, its verdict of a difference, and a
+# differing point that matches $(2). The verdict line is shown in any case.
+ECO_EQUIV_REFUTED = cd $$(realpath $(1)) || exit 1; eqcheck --config job.yml > check.log 2>&1; status=$$?; \
+                    grep -F 'Verdict:' check.log; test $$status -eq 1 \
+                    && grep -q -F 'Verdict: NOT-EQUIVALENT (exit 1)' check.log && grep -E 'Found difference for PO: $(2)' check.log
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
