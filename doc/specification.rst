@@ -866,12 +866,21 @@ last step moves a density group, never a region's, to the centre of the
 cells still out of reach wherever that brings more cells within 400 um. A
 group's flip-flop stands beside the clock leaf buffer nearest to the group
 and is clocked from it, if one lies within 100 um. Otherwise it stays with
-its group and is clocked by a copy of that leaf buffer placed beside it,
-fed from the leaf's own input net, since a wire of 400 um on a leaf took
-its registers' clock slew to 256 ps at tt. The groups are placed after the clock tree,
-marked dont_touch, and legalized with the rest, so that repair, antenna
-repair and fill keep them. They are on no scan chain and drive nothing, so
-the function and the scan chains are as without them.
+its group on a leaf of its own, driven by a clkbuf_16 placed beside the
+nearest leaf buffer and fed from that buffer's input net, since a wire of
+400 um on a leaf took its registers' clock slew to 256 ps at tt, and a
+copy of a clkbuf_4 leaf buffer took its own flop to 236 ps over 609 um
+(run record r18). Where a flip-flop moved to its leaf buffer would leave
+logic out of reach of every spare flip-flop, its group keeps it on such a
+leaf of its own instead.
+
+The groups are placed at the clock-tree stage, after the tree's timing
+repair, on the logic as that repair leaves it. Placed before it, they
+missed the repeaters that repair put on the scan-in net along the south
+edge, 508 um from the nearest group (run record r18). They are marked
+dont_touch and legalized with the rest, so that the routing stage's
+repair, antenna repair and fill keep them. They are on no scan chain and
+drive nothing, so the function and the scan chains are as without them.
 
 The floorplan check of the routed design holds the set by name: 54 groups
 of 11 cells, every input on a tie cell's output, every output unconnected
@@ -901,14 +910,17 @@ gate of its own (section 14.2), which stands beside the macro's clock pin.
 The tree builder takes each gate's clock pin as a sink of the register
 tree and balances it with the registers, and the gate then drives its
 macro pin alone. The macro pin sees the registers' insertion delay plus
-the gate's, with the SRAMs allowed to lead or lag their capture registers
-by up to 0.2 ns. Gates taken off the tree and hung on the net that feeds
+the gate's, with each read clock pin allowed to lead or lag its capture
+registers by up to 0.2 ns. Gates taken off the tree and hung on the net that feeds
 the nearest leaf buffer came out as close at first, but with the closing
 registers of section 14.2 in the netlist the tree builder then made a tree
 15 to 20 levels deep, 6.4 ns at ss, with four macro pins beyond the limit
 and overflow at two macro corners (run record r18). The project's own
-scripts measure skew and insertion delay at every corner, and each macro
-pin against its own capture registers.
+scripts measure skew and insertion delay at every corner, and each macro's
+read clock pin (clk1) against its own capture registers. Port 0 only
+writes, so its clock pin times no read; its lag behind the capture
+registers is listed beside clk1's, and its inputs are timed against the
+gated edge by sign-off's setup and hold.
 
 Sign-off limits the slew at register clock pins to 150 ps at the typical
 corner. The tree is built at the slow corner, where the routed pins' edges
@@ -1012,9 +1024,9 @@ The timing that the gates add or change is listed below.
                            as its chip select.
    Gate to macro pin       the gate drives its macro pin alone over at most
                            about 50 um of wire.
-   Half-cycle read         the macro's clock pin to dout1 after the falling
-                           edge, to the capture register at the next rising
-                           edge. The macro pin may lag or lead its capture
+   Half-cycle read         the macro's read clock pin (clk1) to dout1 after
+                           the falling edge, to the capture register at the
+                           next rising edge. clk1 may lag or lead its capture
                            registers by at most 0.2 ns at ss, tt and ff.
    Hold at the macro       address, data and chip select against the gated
                            edge, repaired like any register input.

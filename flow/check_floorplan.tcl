@@ -533,11 +533,20 @@ proc is_logic {inst} {
 
 # A leaf of a clock: a net driven by a buffer of that clock's tree, through
 # buffers and inverters alone, with register clock pins as its only loads
+# A cell whose outputs are all open is a load alone, such as the inverter
+# that antenna repair hangs on a long net for its gate area
+proc load_only {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 0 }
+  }
+  return 1
+}
+
 proc is_leaf_of {net clock} {
   set driver [net_driver $net]
   if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} { return 0 }
   foreach iterm [$net getITerms] {
-    if {$iterm eq $driver} continue
+    if {$iterm eq $driver || [load_only [$iterm getInst]]} continue
     set master [[$iterm getInst] getMaster]
     if {![$master isSequential] || [$master isBlock] || [string match *lclkp* [$master getName]]
         || [[$iterm getMTerm] getSigType] ne "CLOCK"} {

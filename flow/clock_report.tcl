@@ -131,9 +131,13 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
 # SRAM ports against their capture registers
 # ----------------------------------------------------------------------------
 
-# The half-cycle read runs from a macro's clock pin to the registers on its
-# dout1 pins, so each clock pin of a macro is measured against the mean of
-# that macro's own capture registers, and fails beyond the limit either way.
+# The half-cycle read runs from a macro's read clock pin (clk1) to the
+# registers on its dout1 pins, so clk1 is measured against the mean of that
+# macro's own capture registers, and fails beyond the limit either way
+# (specification, section 14.2). Port 0 only writes: its dout0 is unread,
+# so clk0 times no read, and its lag is listed beside clk1's for the record.
+# Its paths are the address, data and chip-select inputs against the gated
+# edge, which sign-off's setup and hold time.
 source flow/netlist.tcl
 set port_limit [expr {[info exists ::env(CLOCK_PORT_LIMIT)] ? $::env(CLOCK_PORT_LIMIT) : 0.20}]
 
@@ -187,7 +191,7 @@ foreach macro [[ord::get_db_block] getInsts] {
       }
       set lag [expr {$time - [mean $times]}]
       lappend lags $lag
-      if {abs($lag) > $port_limit} {
+      if {$port eq "clk1" && abs($lag) > $port_limit} {
         puts [format "clock_report: FAIL %s at %s, %.3f ns from its capture registers, limit %.3f" $name $corner $lag $port_limit]
         incr failures
       }
@@ -216,7 +220,8 @@ foreach row $port_rows {
   foreach corner $corners lag $lags {
     lappend columns [expr {$lag eq "" ? "$corner -" : [format "%s %+.3f" $corner $lag]}]
   }
-  puts [format "%-14s %9d  %s" $name $count [join $columns ", "]]
+  set note [expr {[string match "* clk0" $name] ? "  (write port, listed)" : ""}]
+  puts [format "%-14s %9d  %s%s" $name $count [join $columns ", "] $note]
 }
 puts ""
 

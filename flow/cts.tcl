@@ -171,12 +171,6 @@ foreach leaf $read_leaves {
 puts "cts: [llength $read_leaves] leaves hold read registers, $leaf_pieces buffers added"
 
 # ----------------------------------------------------------------------------
-# Spare cells
-# ----------------------------------------------------------------------------
-
-source flow/spares.tcl
-
-# ----------------------------------------------------------------------------
 # Port budgets against the tree
 # ----------------------------------------------------------------------------
 
@@ -198,6 +192,16 @@ set_case_analysis 0 $test_ports
 repair_timing -setup_margin 0.05 -hold_margin 0.10
 source flow/corridor.tcl
 clear_corridor "clock tree"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The groups are placed on the logic as repair leaves it, since repair's
+# repeaters on long nets (the scan-in chain along the south edge, up to
+# 2.8 mm) are logic that a later fix may need to reach. Repair at the
+# routing stage then leaves them alone, as dont_touch.
+source flow/spares.tcl
 
 # ----------------------------------------------------------------------------
 # Detailed placement

@@ -274,11 +274,12 @@ if {$stage eq "global"} {
   # margin repair kept before. Limits and timing are repaired on extracted
   # wires wherever they are broken, with the kit's slow-corner rules: the
   # platform's rules gave less capacitance, and a passing-bus input passed
-  # here while sign-off found it over its slew and load limits. A slew
-  # margin of 10% keeps the diodes of a repair chain beside RX3 under the
-  # 0.5 ns limit, which they missed by 11 ps without one (run record r18).
+  # here while sign-off found it over its slew and load limits. The slew
+  # margin is 20%: with 10%, a buf_2 on a 390 um passing-bus net read
+  # 0.061 pF here and 0.067 pF in sign-off's extraction, and came out at
+  # 0.533 ns there against the limit of 0.5 (run record r18).
   repair_routed_timing -extract_args [list -ext_model_file [dict get $corner_rc_rules slow]] \
-    -design_args {-slew_margin 10} -hold_margin 0.05 -route_args [list -droute_time_limit 1800]
+    -design_args {-slew_margin 20} -hold_margin 0.05 -route_args [list -droute_time_limit 1800]
 
   # --------------------------------------------------------------------------
   # Checks

@@ -139,6 +139,12 @@ set spare_regions {8 6}
 set spare_tiles   {12 8}
 set spare_reach   400.0
 set spare_clock   core_clk
+
+# A spare flip-flop without a leaf buffer within 100 um gets a leaf of its
+# own, driven from beside the nearest leaf buffer by the tree's largest
+# buffer: one copy of a clkbuf_4 leaf buffer took 236 ps of slew at tt over
+# 609 um of wire to its flop (run record r18)
+set spare_clock_copy sky130_fd_sc_hd__clkbuf_16
 set spare_group_cells {
   inv     sky130_fd_sc_hd__inv_2     2
   nand    sky130_fd_sc_hd__nand2_2   2

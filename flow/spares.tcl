@@ -171,7 +171,8 @@ if {[llength $spare_leaves] == 0} {
 # A group's flip-flop stands beside the leaf buffer nearest to the group,
 # within 100 um, and its clock pin joins that leaf. A flip-flop with no
 # leaf buffer that near stays in its group, on a leaf of its own driven by a
-# copy of the nearest leaf buffer, beside it and fed from the same net. Hung
+# clock buffer of $spare_clock_copy beside the nearest leaf buffer and fed
+# from the same net. Hung
 # on the nearest leaf itself, 22 clock wires of up to 420 um took the
 # leaves' registers to 256 ps of slew at tt.
 set flop_reach [expr {100.0 * $dbu}]
@@ -230,6 +231,14 @@ dict for {key cells} $bins {
   dict set bin_edges $key $edges
 }
 
+# A group's flip-flop beside its leaf buffer, or in the group where the
+# reach below keeps it there
+set own_flops [dict create]
+proc site_flop {site} {
+  if {[dict exists $::own_flops $site]} { return [list {*}$site ""] }
+  flop_place {*}$site
+}
+
 proc all_sites {} {
   set sites $::region_sites
   dict for {tile count} $::shares {
@@ -242,7 +251,7 @@ proc all_sites {} {
 # Cells beyond reach, by tile: a bin is beyond reach when its farthest cell
 # from every group, or from every flip-flop, is
 proc beyond_reach {sites} {
-  set flops [lmap site $sites { lrange [flop_place {*}$site] 0 1 }]
+  set flops [lmap site $sites { lrange [site_flop $site] 0 1 }]
   set far [dict create]
   dict for {key edges} $::bin_edges {
     lassign $edges sum difference rise fall
@@ -304,6 +313,29 @@ for {set round 0} {$round < $spare_groups && [dict size $far]} {incr round} {
 }
 set sites [all_sites]
 puts "spares: $moved groups moved for reach, [far_count $far] logic cells still beyond it"
+
+# A flip-flop moved to its leaf buffer, up to 100 um from its group, can
+# leave logic beyond the reach of every spare flip-flop where the group
+# itself would not. Such a group keeps its flip-flop, on a leaf copy, when
+# that leaves fewer cells beyond reach.
+set kept 0
+while {[dict size $far]} {
+  set found 0
+  foreach site $sites {
+    if {[dict exists $own_flops $site]} continue
+    dict set own_flops $site 1
+    set trial [beyond_reach $sites]
+    if {[far_count $trial] < [far_count $far]} {
+      set far $trial
+      set found 1
+      incr kept
+      break
+    }
+    dict unset own_flops $site
+  }
+  if {!$found} break
+}
+puts "spares: $kept flip-flops kept in their groups for reach, [far_count $far] logic cells still beyond it"
 if {[llength $sites] != $spare_groups} {
   error "spares: [llength $sites] group sites for $spare_groups groups"
 }
@@ -335,13 +367,13 @@ foreach site $sites {
         if {[$iterm isInputSignal]} { $iterm connect $low }
       }
       if {$function eq "flop"} {
-        lassign [flop_place {*}$site] flop_x flop_y buffer
+        lassign [site_flop $site] flop_x flop_y buffer
         if {$buffer ne ""} {
           set leaf [[$buffer findITerm X] getNet]
         } else {
           lassign [nearest_leaf $flop_x $flop_y] entry distance
           set buffer [lindex $entry 1]
-          set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_spare_$group]
+          set copy [odb::dbInst_create $block [$db findMaster $spare_clock_copy] clkbuf_spare_$group]
           set leaf [odb::dbNet_create $block clknet_spare_$group]
           $leaf setSigType CLOCK
           [$copy findITerm A] connect [[$buffer findITerm A] getNet]
