@@ -306,14 +306,36 @@ the row says otherwise.
    R27   pass (r16): bench case eco_eep (full VC with a head slot of one word)
          passes on the RTL, on the patched synthesis and on the routed ECO netlist
          in sign-off's bench and gatesim checks of the ECO level
-   R28   pass (r14, fifth layout): sign-off setup at ss +0.425 ns, against +1.811 ns
-         for the base; the splice's paths go to the freed areas and back, and the
-         group slacks of specification section 15.4.6 were not measured again
+   R28   release 1.0 (r14, fifth layout): sign-off setup at ss +0.425 ns, against
+         +1.811 ns for the base, the splice's paths going to the freed areas and
+         back; release 1.1 (r18): no rooms, new cells beside their logic (median
+         9 um), sign-off setup at ss +1.693 ns against +1.694 ns
+         for the base
    R29   specification corrected; bench case eco_cut (first frame refused before a
          restart) passes on commit 75fc83a, the packet lost whole
    R30   interface corrected; bench case eco_cut (restarts 1 to 4 lane slots after
          an EOF) passes on commit 75fc83a, with the frame left out at 1 and 2
          slots and taken at 3 and 4
    R31   pass (r12): 76 taps put back; sign-off placement check and the floorplan check
-         pass on the ECO layout
+         pass on the ECO layout; release 1.1 has no hard blockages and removes no
+         taps, and the floorplan check counts 0 hard blockages on both layouts (r18)
+   R32   pass (r18): wr_closes and rd_closes hold in every bench run of sign-off's
+         bench check on both levels; with the closing register taken out of the
+         write enable, three bench runs fail on wr_closes
+   R33   pass (r18): the clock-tree and routing stages run with the 54 spare
+         flip-flops on core_clk leaves; sign-off's clocks and constrained checks
+         pass on both levels
+   R34   pass (r18): every logic cell within 400 um of a spare NAND2 (worst 369 um)
+         and of a spare flip-flop (worst 371 um) on the routed base; the bad input
+         without group 9's flip-flop fails
+   R35   pass (r18): the base's routing stage counts 594 of 594 spares dont_touch,
+         and the ECO stage keeps all 594 held cells as the base left them
+   R36   pass (r18): the scan check of the routed netlist traces 16 chains and
+         finds the 54 spare flip-flops on none; the bad inputs fail
+   R37   pass (r18): .ci/run on a clean clone of d9279bf took 680 s in three
+         lanes, 9 of 9 steps passed
+   R38   pass (r18): each macro's read clock pin within 0.2 ns of its capture
+         registers at ss, tt and ff (worst TX0 clk1, +0.181 ns at ss); the write
+         port's clk0 is listed, up to +0.261 ns (RX3, ss), since it times no read;
+         sign-off's clocks check passes at tt on both levels
    ====  ===========================================================================

@@ -58,8 +58,9 @@ straps only.
 VDD and VSS are met5 straps, 1.6 um wide, in pairs every 27.2 um, that end
 on the east and west edges as block pins. The chip's met5 straps must join
 them there, on both edges. Fed from those ends, with each SRAM taken as
-10 mW, the block's static drop is 0.56% on VDD, and the workload draws
-170.1 mW (run record r11). The drop of the chip's own grid
+10 mW, the base's static drop is 0.42% on VDD, and the workload draws
+132.9 mW, of which 90 mW is the SRAMs' 10 mW each (run record r18). The
+ECO revision draws 132.4 mW with a drop of 0.42%. The drop of the chip's own grid
 down to the block's edges adds to the block's, and the two must share the
 2% of each rail.
 
@@ -69,17 +70,17 @@ down to the block's edges adds to the block's, and the two must share the
 core_clk, model_clk and ring_clk are asynchronous to each other. The
 block's own trees start at the clock pins, and their insertion delay is in
 the timing models. The table below gives the mean insertion delay at the
-registers, from the project's clock report on the routed block (run record
-r10, the layout of r11).
+registers, from the project's clock report on the routed base of release
+1.1 (run record r18).
 
 .. table:: Mean clock insertion delay (ns)
 
    =========  ======  ======  ======
    Clock      ss      tt      ff
    =========  ======  ======  ======
-   core_clk   4.049   2.237   1.486
-   model_clk  1.526   0.860   0.585
-   ring_clk   1.431   0.802   0.535
+   core_clk   4.655   2.560   1.697
+   model_clk  1.338   0.748   0.506
+   ring_clk   1.504   0.839   0.563
    =========  ======  ======  ======
 
 Sign-off's timing reads the block flat, as it is laid out, so for this
@@ -173,6 +174,10 @@ not, in its place. Such a change:
   same places, fill included, so only the metal and via masks change.
 
 Spares are counted apart from the cell estimate. Each group takes about
-96 um2, and the 54 groups 5,203 um2, 0.9% of the placed cell area. 21
-spare flip-flops that stand more than 100 um from a leaf buffer have a
-copy of that buffer of their own (``clkbuf_spare_<group>``).
+96 um2, and the 54 groups 5,203 um2, 0.9% of the placed cell area; the
+594 cells are 1.0% of the 59,575 placed cells of the base (run record
+r18). The 23 spare flip-flops that stand more than 100 um from a leaf
+buffer, or that stay in their group for reach, are clocked by a leaf of
+their own, driven by a clkbuf_16 beside the nearest leaf buffer
+(``clkbuf_spare_<group>``). Every logic cell of the base lies within
+400 um of a spare NAND2 and of a spare flip-flop (worst 369 and 371 um).

@@ -656,10 +656,12 @@ the routed database that make rebuilds from that commit, so a later change
 to the base needs a reason from a report, a review or a failing test, and
 a new build of the ECO.
 
-For release 1.1 the base freeze moved to commit 66d65d3, for the port
+For release 1.1 the base freeze moved to commit d9279bf, for the port
 clock gates of section 14.2, which the power report of run record r17
-called for, and for the spare cells of section 13.6. The ECO revision is
-built again on the routed database of that commit.
+called for, for the spare cells of section 13.6, and for the ECO's cells,
+which now take free sites beside the logic that they connect to, so that
+the base keeps no reserved room (section 15.4.6). The ECO revision is
+built again on the routed database of that commit (run record r18).
 
 .. table:: Outline of the frozen netlist
 
@@ -1561,23 +1563,23 @@ repair's names in the routed netlist.
 
 The new cells are listed below by their distance from the nearest cell of
 the base that they connect to, new buffers and inverters looked through
-(``make eco-report``, on the base of release 1.1 without its spare cells).
-The cells of ``rx_eep`` are those that repair left under their spliced
-names. Their median distance is 8 um.
+(``make eco-report`` on the base of release 1.1, run record r18). The
+cells of ``rx_eep`` are those that repair left under their spliced names.
+Their median distance is 9 um.
 
 .. table:: New cells against the cells of the base that they connect to, taps and ties aside
 
    ================================  =======  =====
    Distance                          rx_eep   Other
    ================================  =======  =====
-   up to 10 um                       96       123
-   10 to 25 um                       16       51
-   25 to 50 um                       28       40
-   50 to 100 um                      26       16
-   100 to 200 um                     9        18
-   further                           1        7
-   connected to new cells only       38       88
-   Total                             214      343
+   up to 10 um                       106      103
+   10 to 25 um                       17       54
+   25 to 50 um                       28       23
+   50 to 100 um                      18       11
+   100 to 200 um                     25       29
+   further                           5        15
+   connected to new cells only       38       74
+   Total                             237      309
    ================================  =======  =====
 
 Each new flop is a scan flop with asynchronous reset from the core reset.
@@ -1596,13 +1598,11 @@ base cell that drove the removed flop's scan input is held and cannot be
 sized for the longer wire. The ECO's [frozen] table lists the 82 removed
 flops and the 11 new ones as expected changes of the clock tree.
 
-Sign-off gives a worst setup slack at ss of +1.851 ns for the base and for
-the ECO alike, and tt, ff and hold within 0.003 ns of the base, on the base
-of release 1.1 without its spare cells. The flow's timer, with the kit's
-slow extraction rules, gives +1.732 and +1.683 ns. In release 1.0 the ECO
-took sign-off's figure from +1.811 to +0.425 ns. The worst paths through
-new logic now run through the base's own credit logic into the free-count
-and FCT masks, which stand beside free_count and fct.
+Sign-off gives a worst setup slack at ss of +1.694 ns for the base of
+release 1.1 and +1.693 ns for the ECO, with tt, ff and hold within
+0.003 ns of the base (run record r18). The flow's timer, with the kit's
+slow extraction rules, gives +1.541 and +1.451 ns. In release 1.0 the ECO
+took sign-off's figure from +1.811 to +0.425 ns.
 
 15.4.7 Checks of the patch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

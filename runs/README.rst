@@ -26,8 +26,10 @@ figure. r14 is the ECO revision as a splice of rx_eep on the same base,
 with sign-off's slacks from the same checks; its row gives the fifth
 layout, on the base of r15. r15 and r16 are the whole sign-off runs of
 the base and of the ECO revision from clean clones, and r17 is one
-``make signoff`` of both levels and their release runs, release 1.0. The record of each
-run stands beside this table under its name.
+``make signoff`` of both levels and their release runs, release 1.0. r18
+is one ``make signoff`` of both levels of release 1.1, whose ECO sign-off
+run was ended for want of memory and made again in the same checkout. The
+record of each run stands beside this table under its name.
 
 .. table:: Run table
 
@@ -52,4 +54,6 @@ run stands beside this table under its name.
    r16_eco_signoff           74f090b                     sign-off      +0.425    0         +0.103     none      0      6.745
    r17_release               419c4b7                     sign-off      +1.811    0         +0.103     0         0      6.745
    r17_release, ECO          419c4b7                     sign-off      +0.425    0         +0.103     none      0      6.745
+   r18_release_1_1           d9279bf                     sign-off      +1.694    0         +0.100     0         0      6.745
+   r18_release_1_1, ECO      d9279bf                     sign-off      +1.693    0         +0.100     none      0      6.745
    ========================  ==========================  ============  ========  ========  =========  ========  =====  ==========
