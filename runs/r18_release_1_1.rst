@@ -146,6 +146,10 @@ kill after every check but drc, lvs and rtl had passed; its run again by
            error run: magic had not finished after 120 minutes
    SIGNOFF OPEN carme_lsa_eco (not signed off): 29 passed; open: drc; not applicable: rebuilt, levels, faults, record
 
+In both runs the KLayout deck and its density rules, which the drc check
+runs beside Magic, left no marker (main.lyrdb and density.lyrdb of each
+level's drc folder, read here), and LVS passed its 10 items.
+
 The base's own checks (7) and the ECO's (14), all from ``make signoff``,
 passed:
 
