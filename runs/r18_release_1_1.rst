@@ -323,6 +323,9 @@ time-out. The steps run in three lanes side by side:
            floorplan-check                                          9 s
            floorplan-check-bad                                      6 s
 
+A second run, on a clean clone of ee8d1dc with nothing else on the
+machine, took 645 s (10 minutes 45 seconds), 9 of 9 steps passed.
+
 CI took 33 minutes in release 1.0 beside other runs, with its steps one
 after another; its steps are the same as then.
 
