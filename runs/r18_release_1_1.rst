@@ -122,8 +122,8 @@ stage at 4):
   r17's (170.09 and 169.72 mW, +1.8106 and +0.42533 ns of setup at ss,
   +0.10296 ns of hold). These give the "before" columns below.
 
-Two Magic processes of ended sign-off runs outlived them and were stopped
-by hand. The release runs of 1.1 were not made: each takes over two hours
+Two Magic processes of ended sign-off runs outlived them and were
+stopped. The release runs of 1.1 were not made: each takes over two hours
 with Magic's 120-minute wait, and two whole sign-off runs are what the
 machine's memory holds at a time.
 
