@@ -65,16 +65,17 @@ capture registers and overflow at two macro corners, so the gates stay
 sinks of the register tree (specification, section 14).
 
 The layouts of commit 66d65d3 and of its successor without the rooms
-failed three of the project's checks and one of sign-off's:
+failed two of the project's checks and two of sign-off's:
 
 - The spare groups, placed before the tree's timing repair, missed the 20
   repeaters that repair then put on the scan-in net along the south edge,
   up to 2.8 mm long: the routed floorplan check found two cells 508 um
   from a spare NAND2 and four 514 um from a spare flip-flop. The groups are
   now placed after that repair. Two repeaters at the north edge were then
-  409 um from the nearest spare flip-flop, which had moved 60 um to its
-  leaf buffer, so a group now keeps its flip-flop where that closes the
-  reach (one group in this layout).
+  409 um from the nearest spare flip-flop, since the flip-flops of the
+  groups there stood beside leaf buffers up to 100 um from their groups,
+  so a group now keeps its flip-flop where that closes the reach (one
+  group in this layout).
 - A spare flip-flop with no leaf within 100 um got a copy of the nearest
   leaf buffer, a clkbuf_4, over 609 um of wire: 236 ps of clock slew at
   tt in sign-off's clocks check, against 150. Such leaves are now driven
@@ -111,7 +112,7 @@ stage at 4):
 
 - ``make signoff RECORD=1`` on a clean clone: both levels from
   synthesis, in one run. Its ECO level's sign-off process was ended by the
-  kernel 1 hour 50 minutes in, for want of memory: a rebuild of release
+  kernel within its first hour, for want of memory: a rebuild of release
   1.0 and the ECO's own checks of a second build shared the machine with
   the two sign-off runs. Every other step of the run went on.
 - ``make eco-signoff-run RECORD=1`` in the same checkout and build folder,
@@ -137,7 +138,7 @@ machine's memory holds at a time.
    SIGNOFF OPEN carme_lsa (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
 
 The ECO level's sign-off run of ``make signoff`` ended at the kernel's
-kill after every check but drc, lvs and rtl had passed; its run again by
+kill after every check but drc and lvs had passed; its run again by
 ``make eco-signoff-run RECORD=1`` took 141 minutes:
 
 .. code-block:: text
