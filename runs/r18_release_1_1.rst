@@ -256,7 +256,9 @@ on each of its four faults. The routing stage counted 594 of 594 spares
 dont_touch in the database, and the ECO stage kept all 594 as the base
 left them. The scan check of the routed base traces 16 chains of 9,416
 flops with the 54 spare flip-flops off them, and shifts them; its bad
-inputs fail.
+inputs fail. Sign-off's structure check passes on both levels with the
+spares in and no entry for them in either configuration, so none is
+listed there.
 
 9. ECO revision
 ===============
