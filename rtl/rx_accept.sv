@@ -69,12 +69,16 @@ module rx_accept
   logic       skip;
 
   logic [15:0] slot_free_wide;
+  logic        slot_back;
   logic        slot_free;
   logic        seq_match;
   logic        open_frame;
 
+  // The slot of a frame aborted in this cycle shows in rx_slot_free only in
+  // the next, so a SOF right behind the abort takes that slot as free.
   assign slot_free_wide = 16'(rx_slot_free);
-  assign slot_free      = slot_free_wide[vc];
+  assign slot_back      = rxw_abort && rxw_vc == vc;
+  assign slot_free      = slot_free_wide[vc] || slot_back;
   assign seq_match      = seq == expected;
   assign open_frame     = word_sof && link_run && vc_ok && slot_free && seq_match && !ahead_kill;
 
