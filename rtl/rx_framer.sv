@@ -125,7 +125,7 @@ module rx_framer
 
   assign take_data   = word_data && in_frame && !full;
   assign over_length = word_data && in_frame && full;
-  assign stray       = (word_data || word_eof) && frame_state == FRAME_IDLE;
+  assign stray       = (word_data || word_eof) && frame_state == FRAME_IDLE && link_run;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -133,7 +133,7 @@ module rx_framer
       word_count  <= 7'd0;
       scrambler   <= SCRAMBLE_SEED;
     end else if (link_restart) begin
-      frame_state <= FRAME_DISCARD;
+      frame_state <= FRAME_IDLE;
     end else if (word_sof) begin
       frame_state <= FRAME_OPEN;
       word_count  <= 7'd0;
