@@ -235,9 +235,14 @@ module tx_framer
       rb_wr_word <= txr_word;
   end
 
-  assign tx_release      = link_run && t2_valid_q && t2_last_q && !t2_replay_q;
-  assign tx_release_vc   = 4'(t2_vc_q);
-  assign tx_release_slot = t2_slot_q;
+  logic               last_read;
+  logic               frame_sent;
+  logic               eof_first_q;
+  logic [VC_BITS-1:0] eof_vc_q;
+  logic               eof_slot_q;
+  logic               eof_open_q;
+
+  assign last_read = link_run && t2_valid_q && t2_last_q && !t2_replay_q;
 
   // slots whose first-transmission words are not yet in the replay buffer
   always_comb begin
@@ -256,9 +261,11 @@ module tx_framer
   // Continuation flag
   // ==========================================================================
 
-  // A first transmission is complete once its slot is released. Its flag is
-  // fixed when its first word reaches t2 and kept by sequence number for the
-  // replays, and a release in the cycle before already counts.
+  // A frame's flag is fixed when its first word reaches t2 and kept by
+  // sequence number for the replays. The flag of the next frame on the VC
+  // already counts the frame whose last word was read in the cycle before.
+  // After a link restart the flag follows the last frame whose EOF was sent,
+  // since a frame cut before its EOF is sent again whole.
   logic [NUM_VC-1:0] ends_open_q;
   logic [NUM_VC-1:0] cont_pending_q;
   logic [NUM_VC-1:0] cont_pending_d;
@@ -285,7 +292,7 @@ module tx_framer
   always_comb begin
     for (int v = 0; v < NUM_VC; v++)
       cont_pending_d[v] = cont_pending_q[v]
-                          && !(tx_release && t2_vc_q == VC_BITS'(v) && frame_end);
+                          && !(last_read && t2_vc_q == VC_BITS'(v) && frame_end);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -301,8 +308,8 @@ module tx_framer
         cont_pending_q <= cont_pending_d;
 
       for (int v = 0; v < NUM_VC; v++)
-        if (tx_release && t2_vc_q == VC_BITS'(v))
-          ends_open_q[v] <= !word_end;
+        if (frame_sent && eof_vc_q == VC_BITS'(v))
+          ends_open_q[v] <= eof_open_q;
 
       if (first_tx_word)
         end_seen_q <= frame_end;
@@ -326,6 +333,8 @@ module tx_framer
   logic [VC_BITS-1:0] q_vc_q    [QUEUE_DEPTH];
   logic [7:0]         q_seq_q   [QUEUE_DEPTH];
   logic               q_cont_q  [QUEUE_DEPTH];
+  logic               q_replay_q[QUEUE_DEPTH];
+  logic               q_slot_q  [QUEUE_DEPTH];
   logic [1:0]         q_head_q;
   logic [1:0]         q_tail_q;
   logic               push;
@@ -341,6 +350,8 @@ module tx_framer
       q_vc_q[q_tail_q]    <= t2_vc_q;
       q_seq_q[q_tail_q]   <= t2_seq_q;
       q_cont_q[q_tail_q]  <= t2_cont_q;
+      q_replay_q[q_tail_q] <= t2_replay_q;
+      q_slot_q[q_tail_q]  <= t2_slot_q;
     end
   end
 
@@ -606,6 +617,36 @@ module tx_framer
         eof_pending_q <= 1'b1;
       else if (send_eof)
         eof_pending_q <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Slot release
+  // ==========================================================================
+
+  // A first transmission frees its transmit slot only once its EOF is sent.
+  // A link reset before that returns the slot to CLOSED, and the frame is
+  // sent again whole.
+  always_ff @(posedge clk) begin
+    if (send_data && q_last_q[q_head_q]) begin
+      eof_first_q <= !q_replay_q[q_head_q];
+      eof_vc_q    <= q_vc_q[q_head_q];
+      eof_slot_q  <= q_slot_q[q_head_q];
+      eof_open_q  <= !has_end(q_word_q[q_head_q]);
+    end
+  end
+
+  assign frame_sent = send_eof && eof_first_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_release      <= 1'b0;
+      tx_release_vc   <= 4'd0;
+      tx_release_slot <= 1'b0;
+    end else begin
+      tx_release      <= frame_sent;
+      tx_release_vc   <= 4'(eof_vc_q);
+      tx_release_slot <= eof_slot_q;
     end
   end
 
