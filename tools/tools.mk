@@ -57,6 +57,7 @@ SIM_OPTIONS     = --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THR
 
 RUN_SCAN_SIM       = $(RUN_SIM) --top scan_shift_tb $(SIM_OPTIONS) -nospecify -DUNIT_DELAY=\#1 $(SIM_CELL_MODELS)
 RUN_FOUR_STATE_SIM = $(RUN_SIM) --top four_state_tb $(SIM_OPTIONS) -DUNIT_DELAY= $(SIM_CELL_MODELS)
+RUN_CROSSING_SIM   = $(RUN_SIM) --top crossing_tb $(SIM_OPTIONS)
 
 # The bench starts its registers at 0, as sign-off's two-state runs do.
 # In four states the model port reads unknown at its first reset check.
