@@ -3,28 +3,30 @@
 // ============================================================================
 
 module model_fifo_half (
-  input  logic clk,
-  input  logic rst_n,
-  input  logic peer_rst_raw_n,
-  input  logic scan_mode,
-  input  logic peer_closed,
-  input  logic peer_ready,
-  output logic port_open,
-  output logic pointer_clear,
-  output logic closed,
-  output logic ready,
-  output logic cut
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       peer_rst_raw_n,
+  input  logic       scan_mode,
+  input  logic [1:0] peer_state,
+  output logic       port_open,
+  output logic       pointer_clear,
+  output logic [1:0] state,
+  output logic       cut
 );
+
+  // Each step changes one bit, so that a sample taken by the other half
+  // while the state changes is the old or the new state.
+  localparam logic [1:0] OPEN    = 2'b01;
+  localparam logic [1:0] CLOSING = 2'b00;
+  localparam logic [1:0] CLOSED  = 2'b10;
+  localparam logic [1:0] ZEROED  = 2'b11;
 
   logic       peer_flag;
   logic       peer_flag_sync;
   logic       peer_down;
   logic [1:0] peer_status;
-  logic       peer_closed_seen;
-  logic       peer_ready_sync;
-  logic       peer_ready_seen;
-  logic       closed_next;
-  logic       ready_next;
+  logic       peer_zeroed_seen;
+  logic [1:0] state_next;
 
   // ==========================================================================
   // Peer-in-reset flag
@@ -50,62 +52,60 @@ module model_fifo_half (
   // Peer state
   // ==========================================================================
 
-  // Reset to "open and not ready", so that stale values from before a reset
-  // of this domain are never taken for the peer's answer.
-  sync_2ff #(.WIDTH(2)) u_status_sync (
+  // Reset to OPEN, which never moves a closed half on, so that a value from
+  // before a reset of this domain is never taken for the peer's progress.
+  sync_2ff #(.WIDTH(2), .RESET_VALUE(OPEN)) u_status_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({peer_closed, peer_ready}),
+    .d     (peer_state),
     .q     (peer_status)
   );
 
-  assign peer_closed_seen = peer_status[1];
-  assign peer_ready_sync  = peer_status[0];
-
-  // One more stage on ready: the peer clears its pointers on the edge that
-  // raises ready, and a pointer bit may take one cycle longer to resolve.
+  // One more stage before opening: the peer clears its pointers on the edge
+  // that enters ZEROED, and a pointer bit may take one cycle longer to resolve.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      peer_ready_seen <= 1'b0;
+      peer_zeroed_seen <= 1'b0;
     else
-      peer_ready_seen <= peer_ready_sync;
+      peer_zeroed_seen <= peer_status[0];
   end
 
   // ==========================================================================
-  // Port state: closed (1,0), zeroed (1,1), open (0,1)
+  // Port state: OPEN, CLOSING, CLOSED, ZEROED
   // ==========================================================================
 
   always_comb begin
-    closed_next   = closed;
-    ready_next    = ready;
+    state_next    = state;
     pointer_clear = 1'b0;
     cut           = 1'b0;
-    if (!closed) begin
-      if (peer_down) begin
-        closed_next = 1'b1;
-        ready_next  = 1'b0;
-        cut         = 1'b1;
+    case (state)
+      OPEN: begin
+        if (peer_down) begin
+          state_next = CLOSING;
+          cut        = 1'b1;
+        end
       end
-    end else if (!ready) begin
-      if (peer_closed_seen) begin
-        ready_next    = 1'b1;
-        pointer_clear = 1'b1;
+      CLOSING: state_next = CLOSED;
+      CLOSED: begin
+        if (peer_status != OPEN) begin
+          state_next    = ZEROED;
+          pointer_clear = 1'b1;
+        end
       end
-    end else if (!peer_down && peer_ready_seen) begin
-      closed_next = 1'b0;
-    end
+      ZEROED: begin
+        if (!peer_down && peer_zeroed_seen)
+          state_next = OPEN;
+      end
+    endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      closed <= 1'b1;
-      ready  <= 1'b0;
-    end else begin
-      closed <= closed_next;
-      ready  <= ready_next;
-    end
+    if (!rst_n)
+      state <= CLOSED;
+    else
+      state <= state_next;
   end
 
-  assign port_open = !closed;
+  assign port_open = state == OPEN;
 
 endmodule

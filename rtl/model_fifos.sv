@@ -44,14 +44,12 @@ module model_fifos #(
 
   import carme_pkg::*;
 
-  logic core_clear;
-  logic core_closed;
-  logic core_ready;
-  logic model_open;
-  logic model_clear;
-  logic model_closed;
-  logic model_ready;
-  logic core_cut;
+  logic       core_clear;
+  logic [1:0] core_state;
+  logic       model_open;
+  logic       model_clear;
+  logic [1:0] model_state;
+  logic       core_cut;
 
   // ==========================================================================
   // Crossing control
@@ -62,12 +60,10 @@ module model_fifos #(
     .rst_n          (core_rst_n),
     .peer_rst_raw_n (model_rst_raw_n),
     .scan_mode      (scan_mode),
-    .peer_closed    (model_closed),
-    .peer_ready     (model_ready),
+    .peer_state     (model_state),
     .port_open      (core_open),
     .pointer_clear  (core_clear),
-    .closed         (core_closed),
-    .ready          (core_ready),
+    .state          (core_state),
     .cut            (model_cut)
   );
 
@@ -76,12 +72,10 @@ module model_fifos #(
     .rst_n          (model_rst_n),
     .peer_rst_raw_n (core_rst_raw_n),
     .scan_mode      (scan_mode),
-    .peer_closed    (core_closed),
-    .peer_ready     (core_ready),
+    .peer_state     (core_state),
     .port_open      (model_open),
     .pointer_clear  (model_clear),
-    .closed         (model_closed),
-    .ready          (model_ready),
+    .state          (model_state),
     .cut            (core_cut)
   );
 
