@@ -67,8 +67,8 @@ reason = "Gray pointers of the two model FIFOs, through two-flop synchronizers (
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_vc_buffers.u_model_fifos.u_core_half.closed", "u_vc_buffers.u_model_fifos.u_core_half.ready", "u_vc_buffers.u_model_fifos.u_model_half.closed", "u_vc_buffers.u_model_fifos.u_model_half.ready", "u_vc_buffers.u_tx_buffers.tx_space_ok"]
-reason = "static levels: port-closed flags of the FIFO halves and per-VC transmit readiness (specification, sections 2.2 and 10.1)"
+from = ["u_vc_buffers.u_model_fifos.u_core_half.state", "u_vc_buffers.u_model_fifos.u_model_half.state", "u_vc_buffers.u_tx_buffers.tx_space_ok"]
+reason = "two-bit port state of each FIFO half, which changes one bit a step so that every sample is the old or the new state, and per-VC transmit readiness, a static level (specification, sections 2.2 and 10.1)"
 
 [[crossing]]
 scheme = "synchroniser"
