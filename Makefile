@@ -38,7 +38,7 @@ FLOW_SCRIPTS := flow/settings.tcl flow/read_design.tcl flow/netlist.tcl flow/cor
 STAMP_DIR    ?= $(FLOW_DIR)/stamps
 
 .PHONY: synth floorplan pdn place ci-flow equiv early floorplan-check floorplan-check-bad stamp-check picture doc-picture ci signoff-ci clean-flow FORCE
-.PHONY: scan-check scan-check-bad four-state four-state-bad magic-drc magic-drc-bad
+.PHONY: scan-check scan-check-bad four-state four-state-bad magic-drc magic-drc-bad crossing-check crossing-check-bad
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -312,6 +312,32 @@ four-state-bad:
 	grep -m1 'lane_out_valid is unknown' $(FOUR_STATE_DIR)/bad/sim.log
 
 # ----------------------------------------------------------------------------
+# Model crossing
+# ----------------------------------------------------------------------------
+
+CROSSING_DIR   ?= $(BUILD_DIR)/crossing
+CROSSING_FILES := rtl/carme_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/async_fifo.sv rtl/model_fifo_half.sv \
+                  rtl/model_fifos.sv
+
+# Short core and model resets after traffic, one with a split sample of the
+# other half's port state forced in: no stale word may cross
+crossing-check:
+	mkdir -p $(CROSSING_DIR)
+	$(RUN_CROSSING_SIM) $(CROSSING_FILES) tests/crossing/crossing_tb.sv > $(CROSSING_DIR)/sim.log 2>&1; status=$$?; \
+	grep '^crossing:' $(CROSSING_DIR)/sim.log; \
+	test $$status -eq 0 && grep -q '^crossing: PASS' $(CROSSING_DIR)/sim.log
+
+# The same with a port that closes in one two-bit step
+crossing-check-bad:
+	mkdir -p $(CROSSING_DIR)/bad
+	sed -f tests/cases/crossing_two_bit_bad.sed rtl/model_fifo_half.sv > $(CROSSING_DIR)/bad/model_fifo_half.sv
+	! cmp -s rtl/model_fifo_half.sv $(CROSSING_DIR)/bad/model_fifo_half.sv
+	! $(RUN_CROSSING_SIM) $(subst rtl/model_fifo_half.sv,$(CROSSING_DIR)/bad/model_fifo_half.sv,$(CROSSING_FILES)) \
+	  tests/crossing/crossing_tb.sv > $(CROSSING_DIR)/bad/sim.log 2>&1
+	grep '^crossing:' $(CROSSING_DIR)/bad/sim.log
+	grep -m1 '^crossing: FAIL.* stale words popped at the core side' $(CROSSING_DIR)/bad/sim.log
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
@@ -420,8 +446,8 @@ SIGNOFF_DIR      ?= $(BUILD_DIR)/signoff
 SIGNOFF_LOG_DIR  ?= $(BUILD_DIR)/signoff-logs
 SIGNOFF_FLAGS    := $(if $(filter 1,$(RECORD)),--record)
 SIGNOFF_FIRST    := gds views
-SIGNOFF_STEPS    := signoff-run magic-drc scan-check-routed scan-check-routed-bad four-state clock-report \
-                    floorplan-check-routed floorplan-check-routed-bad
+SIGNOFF_STEPS    := signoff-run magic-drc scan-check-routed scan-check-routed-bad four-state crossing-check \
+                    crossing-check-bad clock-report floorplan-check-routed floorplan-check-routed-bad
 
 .PHONY: signoff signoff-run scan-check-routed scan-check-routed-bad floorplan-check-routed floorplan-check-routed-bad
 
@@ -805,7 +831,7 @@ eco-bench-bad: eco-src
 # one lane because each rewrites the patched copy. Logs are printed in step
 # order once all lanes end, and the summary line counts the steps.
 CI_LANES   := signoff-ci \
-              signoff-ci-eco+early-eco \
+              signoff-ci-eco+early-eco+crossing-check+crossing-check-bad \
               ci-flow+stamp-check+equiv+early+floorplan-check+floorplan-check-bad
 CI_STEPS   := $(subst +, ,$(CI_LANES))
 CI_LOG_DIR := $(BUILD_DIR)/ci-logs
