@@ -74,13 +74,19 @@ module model_fifo_half (
   // Port state: OPEN, CLOSING, CLOSED, ZEROED
   // ==========================================================================
 
+  // An open half also closes when it sees the peer closing or closed. When a
+  // second reset falls in a reopening, the peer can open on a sample from
+  // before this domain's reset and be cut by the peer-in-reset flag just as
+  // this half opens. It then waits in CLOSED for this half, which would
+  // otherwise stay open.
+
   always_comb begin
     state_next    = state;
     pointer_clear = 1'b0;
     cut           = 1'b0;
     case (state)
       OPEN: begin
-        if (peer_down) begin
+        if (peer_down || !peer_status[0]) begin
           state_next = CLOSING;
           cut        = 1'b1;
         end
