@@ -327,7 +327,8 @@ crossing-check:
 	grep '^crossing:' $(CROSSING_DIR)/sim.log; \
 	test $$status -eq 0 && grep -q '^crossing: PASS' $(CROSSING_DIR)/sim.log
 
-# The same with a port that closes in one two-bit step
+# The same with a port that closes in one two-bit step, and with an open
+# half that does not follow its peer's close
 crossing-check-bad:
 	mkdir -p $(CROSSING_DIR)/bad
 	sed -f tests/cases/crossing_two_bit_bad.sed rtl/model_fifo_half.sv > $(CROSSING_DIR)/bad/model_fifo_half.sv
@@ -336,6 +337,13 @@ crossing-check-bad:
 	  tests/crossing/crossing_tb.sv > $(CROSSING_DIR)/bad/sim.log 2>&1
 	grep '^crossing:' $(CROSSING_DIR)/bad/sim.log
 	grep -m1 '^crossing: FAIL.* stale words popped at the core side' $(CROSSING_DIR)/bad/sim.log
+	mkdir -p $(CROSSING_DIR)/bad-follow
+	sed -f tests/cases/crossing_no_follow_bad.sed rtl/model_fifo_half.sv > $(CROSSING_DIR)/bad-follow/model_fifo_half.sv
+	! cmp -s rtl/model_fifo_half.sv $(CROSSING_DIR)/bad-follow/model_fifo_half.sv
+	! $(RUN_CROSSING_SIM) $(subst rtl/model_fifo_half.sv,$(CROSSING_DIR)/bad-follow/model_fifo_half.sv,$(CROSSING_FILES)) \
+	  tests/crossing/crossing_tb.sv > $(CROSSING_DIR)/bad-follow/sim.log 2>&1
+	grep '^crossing:' $(CROSSING_DIR)/bad-follow/sim.log
+	grep -m1 '^crossing: FAIL.* later: the crossing does not' $(CROSSING_DIR)/bad-follow/sim.log
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -406,6 +406,83 @@ module crossing_tb;
     down_expect = down_next;
   endtask
 
+  // Two 20 ns resets, one of each domain, the second one gap later, so that
+  // the second falls while the crossing reopens from the first
+  task automatic double_trial(bit core_first, realtime gap);
+    string name;
+    bit    ok;
+    int    stale_before;
+
+    trials++;
+    name = $sformatf("%s reset, then %s reset %0.0f ns later", core_first ? "core" : "model",
+                     core_first ? "model" : "core", gap);
+
+    wait_open(ok);
+    if (!ok) begin
+      reset_both();
+      wait_open(ok);
+    end
+    if (!ok) begin
+      fail(name, "the crossing does not open");
+      return;
+    end
+
+    send_up(3, ok);
+    if (ok)
+      send_down(3, ok);
+    if (ok)
+      wait_delivered(ok);
+    if (!ok) begin
+      fail(name, "words before the resets not delivered");
+      return;
+    end
+    stale_before = up_stale + down_stale;
+
+    @(posedge model_clk);
+    #1;
+    if (core_first)
+      core_rst_raw_n = 1'b0;
+    else
+      model_rst_raw_n = 1'b0;
+    #20;
+    core_rst_raw_n  = 1'b1;
+    model_rst_raw_n = 1'b1;
+    #(gap);
+    if (core_first)
+      model_rst_raw_n = 1'b0;
+    else
+      core_rst_raw_n = 1'b0;
+    #20;
+    core_rst_raw_n  = 1'b1;
+    model_rst_raw_n = 1'b1;
+
+    wait_open(ok);
+    if (!ok) begin
+      fail(name, "the crossing does not open again");
+      reset_both();
+    end else begin
+      repeat (20) @(posedge model_clk);
+      send_up(WORDS_AFTER, ok);
+      if (ok)
+        send_down(WORDS_AFTER, ok);
+      if (ok)
+        wait_delivered(ok);
+      if (up_stale + down_stale != stale_before)
+        fail(name, $sformatf("%0d stale words popped", up_stale + down_stale - stale_before));
+      else if (up_order + down_order != 0)
+        fail(name, "words lost or out of order");
+      else if (!ok)
+        fail(name, "the crossing does not carry words after the resets");
+      else
+        $display("crossing_tb: %s: pass", name);
+    end
+
+    up_order    = 0;
+    down_order  = 0;
+    up_expect   = up_next;
+    down_expect = down_next;
+  endtask
+
   initial begin
     static realtime widths [4]  = '{5.0, 20.0, 80.0, 300.0};
     static realtime offsets [3] = '{1.0, 19.0, 37.0};
@@ -430,6 +507,12 @@ module crossing_tb;
         trial(1'b1, widths[w], offsets[o], SPLIT_NONE, 0);
         trial(1'b0, widths[w], offsets[o], SPLIT_NONE, 0);
       end
+    end
+
+    // a second reset while the crossing reopens
+    for (int gap = 100; gap <= 300; gap += 8) begin
+      double_trial(1'b0, realtime'(gap));
+      double_trial(1'b1, realtime'(gap));
     end
 
     if (failures == 0) begin
