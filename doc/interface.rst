@@ -165,12 +165,22 @@ that is not listed returns the error flag, and a read returns zero.
    0088              TIMEOUTS    RC      replays started by the timer
    0089              TOKEN_ERR   RC      ordered sets dropped for their check byte or code
    008A              CREDIT_ERR  RC      good frames on a VC without a free slot
-   008B              LINK_INITS  RC      entries into REQUEST
+   008B              LINK_INITS  RC      link-reset writes and INIT requests received in RUN
    ================  ==========  ======  ====================================================
 
 Counters (RC) are 16 bits, stop at FFFF, and are cleared by any write.
-LINK_INITS counts entries into REQUEST from a link-reset write or an INIT
-request received in RUN; the entry at core reset is not counted.
+LINK_INITS does not count the entry into REQUEST at core reset, nor the
+return to REQUEST after 4096 cycles in ACKNOWLEDGE.
+
+FRAMES_TX counts a frame at its grant, and REPLAYED counts a frame when the
+transmitter starts to read it for a replay. A frame cut by a link reset is
+therefore counted even if its SOF was never sent, and a first transmission
+sent again after the link reset is counted again.
+
+A run of words outside a frame is a sequence of data words received outside
+any frame, together with the EOF that ends it. An EOF or a SOF ends a run,
+while IDLE, tokens and cycles with lane_in_valid low do not. An EOF outside
+a frame with no data word before it is a run of its own.
 
 3. Where requests meet
 ======================
@@ -200,7 +210,19 @@ is given below.
    A token and a frame word in one lane slot   The token is sent and the frame word waits for the next slot.
    Several tokens in one lane slot             INIT, then NACK, then ACK, then FCT; only the latest ACK of a
                                                run of pending ACKs is sent, since ACKs are cumulative.
-   A link reset and a frame being received     The frame is discarded and not acknowledged.
+   A NACK or the replay timer and a new        The new frame is sent first, and the replay follows it and
+   frame's grant in one cycle                  sends it again.
+   The replay timer's expiry and an ACK of     Nothing is sent again, and TIMEOUTS counts 1.
+   every frame in flight in one cycle
+   A link reset and a frame being received     The frame is discarded and not acknowledged. Counted back from
+                                               an INIT request at lane_in, a frame whose EOF arrives one cycle
+                                               before it is also discarded and not counted, one whose EOF
+                                               arrives two cycles before it is counted in FRAMES_RX but
+                                               neither committed nor acknowledged, and one whose EOF arrives
+                                               three or more cycles before it is committed. A committed frame
+                                               is acknowledged if its EOF arrives five or more cycles before
+                                               the request, or four when lane_out_valid is high three cycles
+                                               after the request.
    A link reset and a frame being sent         The frame stops without EOF. A first transmission is sent again
                                                whole from its transmit slot once the link runs; frames in the
                                                replay buffer are dropped.
@@ -231,9 +253,9 @@ the specification, section 15.
 A VC has an open packet at a link reset when a frame that the block
 accepted before the link reset holds a word of the packet, and no accepted
 frame holds its end. In this section a frame is accepted when the block
-commits it to its receive buffer and acknowledges it. A frame whose EOF
-arrives in the cycle before a link reset takes effect is counted in
-FRAMES_RX but is neither committed nor acknowledged, so FRAMES_RX can
+commits it to its receive buffer, whether or not its ACK is sent before the
+link stops. A frame whose EOF arrives just before a link reset can be
+counted in FRAMES_RX without being committed (section 3), so FRAMES_RX can
 count one frame more than were accepted at each link reset. For each VC
 with an open packet, model_out delivers one EEP word that ends the packet.
 N-char 0 of that word is EEP (01 with bit 8 set), and N-chars 1 to 3 are

@@ -259,14 +259,21 @@ result.
 ----------
 
 The transmitter holds lane_out_valid low in one cycle of every 16, counted
-by a free-running counter from reset, and high in the other 15. A valid
-cycle with nothing to send carries IDLE. The receiver accepts a word in
-every cycle in which lane_in_valid is high and never stalls the lane.
+by a free-running counter from reset, and high in the other 15. It is low
+while the core is in reset and in the first cycle out of reset, and every
+16th cycle after that is low again. A valid cycle with nothing to send
+carries IDLE. The receiver accepts a word in every cycle in which
+lane_in_valid is high and never stalls the lane.
 
 The transmitter sends, in falling precedence: INIT while the link is not
 running, NACK, ACK, FCT, then the words of the current frame. A token may
 stand between two words of a frame. Within a frame the data words follow
 the SOF without gaps other than tokens and the pacing cycle.
+
+The ACK or NACK that a frame calls for reaches lane_out 7 cycles after the
+frame's EOF reaches lane_in, or 8 when the seventh is the pacing cycle. A
+NACK for a framing error (section 4.2) follows the word that makes the
+error in the same time.
 
 5. Link initialisation
 ======================
@@ -349,9 +356,10 @@ The receiver holds E, the next sequence number that it expects. A frame is
 good if its CRC matches, it has 1 to 64 data words and its VC is below
 NUM_VC. A good frame with sequence number E is accepted only if its VC has a
 free receive slot; a duplicate is acknowledged whether or not a slot is
-free.
+free. The receiver's action on each frame, and on each run of words outside
+a frame (interface description, section 2), is given below.
 
-.. table:: Receiver actions on an EOF
+.. table:: Receiver actions
 
    ================================================  ===============================================
    Frame                                             Action
@@ -362,6 +370,8 @@ free.
    good, (E - sequence number) mod 256 in 1 to 128   duplicate: discard, send ACK(E-1)
    any other (bad CRC, length, VC, gap, or number    discard; send NACK(E-1) unless the NACK-sent
    E without a free slot)                            flag is set, then set it
+   run of words outside a frame                      as for a bad frame, send NACK(E-1) unless the
+                                                     NACK-sent flag is set, then set it
    ================================================  ===============================================
 
 6.2 Transmitter
@@ -376,8 +386,16 @@ Any other ACK is stale and ignored. A NACK(s) acknowledges in the same way
 and then starts a replay from A+1. A NACK with s outside A to N-1 is ignored.
 The replay timer restarts at each acknowledgment progress and at each
 replay start; after 1024 cycles with frames in flight it starts a replay.
-A replay that is running is restarted by a new NACK only after its current
-frame has ended.
+
+An ACK or NACK takes effect two cycles after it reaches lane_in, in cycle 2
+of the turnaround pipeline (section 12.1). The transmitter reads frames up
+to four words ahead of lane_out, and the frames that it has read by then
+still go out. When the frames are of one word, up to five of them can
+start at lane_out after the ACK or NACK reaches lane_in, the first with its
+SOF already on its way. A NACK's replay follows them, and a replay that is
+running is restarted by a new NACK once the frame being read has been read
+to its end. In the same way, frames that an ACK acknowledges during a
+replay still go out if they were read before it took effect.
 
 During a replay, frames A+1 to N-1 are sent again in order, each with its
 own VC and sequence number, unchanged data and a freshly computed CRC.
@@ -418,9 +436,9 @@ the replay window has room, no replay is running, and the schedule allows it
 in the current slot.
 
 The schedule has 64 slots, each SLOT_LEN core cycles long, and a table that
-gives for each slot the set of VCs that may send in it. After link
-initialisation the slot counter starts at 0 and advances every SLOT_LEN
-cycles, wrapping after 63.
+gives for each slot the set of VCs that may send in it. The slot counter
+starts at 0 when the link enters RUN and advances every SLOT_LEN cycles,
+wrapping after 63.
 
 Each VC has a 3-bit priority (0 highest) and an 8-bit bandwidth reservation
 R. A reservation counter B for each VC (10 bits, saturating at 1023) gains R
@@ -465,8 +483,10 @@ written into the VC's next free slot as its words arrive, and the slot is
 committed at a good EOF, or freed again at a bad one. Committed slots are
 drained in order. The drain takes a VC's words only while that VC's
 model_out_ready level is high (section 10), one word a cycle at most over
-all VCs, by round robin between VCs at frame boundaries. A slot becomes
-free when its last word has been read, which raises F for its VC.
+all VCs, by round robin between VCs at frame boundaries. If a VC's level
+falls in mid-frame, the drain goes on with the other VCs and finishes that
+frame later, so that a VC without room does not block the others. A slot
+becomes free when its last word has been read, which raises F for its VC.
 
 The receive manager records for each VC where its open packet starts (the
 first word after the last packet end committed). A link reset discards the
@@ -567,9 +587,11 @@ A node stores the whole frame. A frame with bit 7 of byte 1 set passes
 unchanged. Otherwise a frame with a hop count of zero is executed here: a
 write stores the data, a read replaces the data with the register's value,
 and bit 7 is set, with bit 6 also set for an unknown address or while the
-core is in reset. A frame with a non-zero hop count passes with the count
-lowered by one. The node sends the frame on within 24 ring cycles of its
-last byte. The register file and its map are in the interface description.
+core is in reset. Such a frame whose command has neither or both of bits 0
+and 1 set is not executed, and returns with bits 7 and 6 set. A frame with a
+non-zero hop count passes with the count lowered by one. The node sends the
+frame on within 24 ring cycles of its last byte. The register file and its
+map are in the interface description.
 
 12. Timing and size
 ===================
@@ -1767,6 +1789,11 @@ workload run prints the figures below, which the sign-off limits bound.
    turnaround_cycles                largest count of cycles from an FCT, ACK or NACK at lane_in to  8 max
                                     the SOF of the frame it releases at lane_out (section 12.1)
    ===============================  ==============================================================  =========
+
+Both windows are 1024 cycles at every NUM_VC of the accepted range. The
+transmit window is tightest at NUM_VC = 6, where the full transmit slots and
+the model side's one word a model cycle behind them keep lane_out busy for
+just over 1024 cycles from the first SOF.
 
 The bench also asserts that lane_out is never IDLE while a frame is
 eligible, and prints the frame-word and token counts beside the figures.
