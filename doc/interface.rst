@@ -177,8 +177,8 @@ transmitter starts to read it for a replay. A frame cut by a link reset is
 therefore counted even if its SOF was never sent, and a first transmission
 sent again after the link reset is counted again.
 
-A run of words outside a frame is a sequence of data words received outside
-any frame, together with the EOF that ends it. An EOF or a SOF ends a run,
+A run of words outside a frame is a sequence of data words received in RUN
+outside any frame, together with the EOF that ends it. An EOF or a SOF ends a run,
 while IDLE, tokens and cycles with lane_in_valid low do not. An EOF outside
 a frame with no data word before it is a run of its own.
 

@@ -83,8 +83,11 @@ Crossings are of two kinds only. Data between core_clk and model_clk passes
 through the two asynchronous FIFOs of section 10. Register accesses between
 ring_clk and core_clk use a four-phase request and acknowledge handshake,
 with address, data and command held stable while the request is high.
-Every other signal that crosses is a static level taken through ``sync_2ff``:
-the peer-in-reset flags and the per-VC readiness levels of section 10.
+The port state of each FIFO half crosses through ``sync_2ff`` as a two-bit
+code that changes one bit a step (section 2.2), so every sample of it is the
+old or the new state. Every other signal that crosses is a static level taken
+through ``sync_2ff``: the peer-in-reset flags and the per-VC readiness levels
+of section 10.
 
 2.2 Reset of one domain alone
 -----------------------------
@@ -97,6 +100,29 @@ running domain, and only the synchronized copy closes the port, on an edge of
 the running domain's clock, so that a port signal never changes between two
 of its own clock edges. Each half reopens only when both halves are out of
 reset and the other half's pointers are known to be zero.
+
+Each FIFO half steps through four port states, which the table below gives
+with their codes. Each step changes one bit, and the other half sees the
+state through ``sync_2ff`` and, before opening, one more register. A half
+resets to CLOSED, and its copy of the other half's state resets to OPEN, so
+that no value from before the reset moves it on.
+
+.. table:: Port states of a FIFO half
+
+   ========  ====  ===========================================================
+   State     Code  Left when
+   ========  ====  ===========================================================
+   OPEN      01    the peer-in-reset flag is set, or the other half is seen
+                   CLOSING or CLOSED; the open packets are cut (section 10.3)
+   CLOSING   00    on the next edge
+   CLOSED    10    the other half is seen in any state but OPEN; the half
+                   clears its pointers on this step
+   ZEROED    11    the flag is clear and the other half is seen ZEROED or OPEN
+   ========  ====  ===========================================================
+
+An open half follows the other half when that half closes for any reason,
+so both pass through CLOSED and ZEROED again. A second reset that falls in
+a reopening therefore cannot leave one half open and the other waiting.
 
 The half that is reset clears its pointers only after the running half has
 closed its port. Until then the FIFO storage and the running half keep
@@ -239,7 +265,10 @@ and IDLE may stand between any two words of a frame and are not part of it,
 and lane_in_valid may be low in any cycle. A data word outside a frame, an
 EOF outside a frame, a frame of more than 64 data words, and a SOF inside a
 frame are framing errors: the open frame is discarded as if its CRC had
-failed, and a SOF starts a new frame.
+failed, and a SOF starts a new frame. Words outside a frame are framing
+errors only while the link runs. The receiver takes every word before RUN
+as outside any frame and ignores it, so the first run of words outside a
+frame in RUN is counted and answered like every later one.
 
 Data bytes are scrambled and K characters are not. The scrambler is a 16-bit
 Fibonacci shift register s[15:0], set to FFFF by each SOF. One step outputs
@@ -330,8 +359,9 @@ the receiver. The transmitter therefore records for each VC whether the last
 frame that it completed for the first time ended inside a packet, that is,
 whether that frame's last word holds no packet end. After link
 initialisation, each such VC's frames carry the continuation flag until a
-frame that holds a packet end has been sent. A frame cut by the
-initialisation does not count as completed.
+frame that holds a packet end has been sent. A first transmission counts as
+completed once its EOF has been sent, so a frame cut by the initialisation
+does not, even when all its words had been read.
 
 The receiver discards the words of a frame with the continuation flag up to
 and including its first word that holds a packet end, or all of them if
@@ -480,7 +510,9 @@ On the model side, a word is four N-chars of 9 bits, N-char i in bits
 Receive macro m holds VCs 2m and 2m+1. Each VC owns four slots of 64 words
 (VC 2m+j, slot k at addresses 256j + 64k to 256j + 64k + 63). A frame is
 written into the VC's next free slot as its words arrive, and the slot is
-committed at a good EOF, or freed again at a bad one. Committed slots are
+committed at a good EOF, or freed again at a bad one. A SOF in the next
+lane word, or a SOF that cuts the open frame, finds the freed slot free.
+Committed slots are
 drained in order. The drain takes a VC's words only while that VC's
 model_out_ready level is high (section 10), one word a cycle at most over
 all VCs, by round robin between VCs at frame boundaries. If a VC's level
@@ -504,8 +536,12 @@ model are written into the VC's open slot. A slot closes, and its frame
 becomes ready, when it holds 64 words, or when it holds a packet end and the
 VC's other slot is empty. So a frame carries one or more packets, or part of
 one, and short packets share frames while the VC's other slot waits. A
-closed slot is freed when its frame has been read for its first
-transmission, since the replay buffer then holds a copy.
+closed slot is freed in the cycle after the EOF of its frame's first
+transmission is loaded for lane_out, since the replay buffer then holds a
+whole copy. A link reset before that EOF returns the slot to closed, and
+the frame is sent again whole as a first transmission once the link runs,
+before any later frame of its VC and with the continuation flag of the last
+frame whose EOF was sent (section 5.1).
 
 A VC's readiness for model words (section 10) is high while its other slot is
 empty, or while its open slot has at least 16 free words. Section 10 bounds
