@@ -61,9 +61,14 @@ set max_slew 0.22
 set leaf_size 32
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
+# Tree wires of at most 800 um between two of its cells. Without a bound, one
+# clkbuf_16 drove two level-4 buffers 1.7 mm away, and their inputs came out
+# at 0.53 ns at ss in sign-off's extraction, over the design's 0.5 ns.
+set tree_wire_max 800
+
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew -buf_list $clock_buffers \
-  -sink_clustering_size $leaf_size
+  -sink_clustering_size $leaf_size -distance_between_buffers $tree_wire_max
 
 # ----------------------------------------------------------------------------
 # Read-capture leaves
@@ -202,6 +207,32 @@ clear_corridor "clock tree"
 # 2.8 mm) are logic that a later fix may need to reach. Repair at the
 # routing stage then leaves them alone, as dont_touch.
 source flow/spares.tcl
+
+# ----------------------------------------------------------------------------
+# Feeds of copied leaves
+# ----------------------------------------------------------------------------
+
+# The read-leaf and spare-leaf copies hang clkbuf_16 inputs on the net that
+# feeds the leaf buffer they copy, after the tree has sized its cells. One
+# clkbuf_4 fed six of them and came out at 0.55 ns at ss, so the driver of
+# every such net becomes a clkbuf_16.
+set feed_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set feeds_sized 0
+set feeds_seen {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_read_* [$inst getName]] && ![string match clkbuf_spare_* [$inst getName]]} continue
+  set feed [[$inst findITerm A] getNet]
+  if {[dict exists $feeds_seen [$feed getName]]} continue
+  dict set feeds_seen [$feed getName] 1
+  set driver [net_driver $feed]
+  if {$driver eq "NULL"} continue
+  set feeder [$driver getInst]
+  if {![string match sky130_fd_sc_hd__clkbuf_* [[$feeder getMaster] getName]]} continue
+  if {[$feeder getMaster] eq $feed_master} continue
+  $feeder swapMaster $feed_master
+  incr feeds_sized
+}
+puts "cts: [dict size $feeds_seen] nets feed leaf copies, $feeds_sized drivers made clkbuf_16"
 
 # ----------------------------------------------------------------------------
 # Detailed placement

@@ -145,7 +145,7 @@ if {$stage eq "global"} {
   # holds back 0.25: at 0.35 single vertical tracks ran short at the macro
   # corners, where no cell pins need them (run record r07).
   set_global_routing_layer_adjustment met1 0.20
-  set_global_routing_layer_adjustment met2 0.25
+  set_global_routing_layer_adjustment met2 0.22
   set_global_routing_layer_adjustment met3 0.10
   set_global_routing_layer_adjustment met4 0.10
 
@@ -277,9 +277,13 @@ if {$stage eq "global"} {
   # here while sign-off found it over its slew and load limits. The slew
   # margin is 20%: with 10%, a buf_2 on a 390 um passing-bus net read
   # 0.061 pF here and 0.067 pF in sign-off's extraction, and came out at
-  # 0.533 ns there against the limit of 0.5 (run record r18).
+  # 0.533 ns there against the limit of 0.5 (run record r18). The extra
+  # rounds take the limits again where a first pass made more nets miss than
+  # it mended: one such pass left a clkbuf_4 behind ten diodes on a
+  # passing-bus net at 0.54 ns (run record r19).
   repair_routed_timing -extract_args [list -ext_model_file [dict get $corner_rc_rules slow]] \
-    -design_args {-slew_margin 20} -hold_margin 0.05 -route_args [list -droute_time_limit 1800]
+    -design_args {-slew_margin 20} -hold_margin 0.05 -route_args [list -droute_time_limit 1800] \
+    -more_rounds
 
   # --------------------------------------------------------------------------
   # Checks
