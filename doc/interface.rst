@@ -150,7 +150,7 @@ that is not listed returns the error flag, and a read returns zero.
    0010 + v          VC_CFG      RW      [2:0] priority, 0 highest, reset 0;
                                          [15:8] bandwidth reservation R, reset 0
    0020 + v          VC_STAT     R       [2:0] credits, [6:4] free receive slots,
-                                         [9:8] closed transmit slots, [23:16] count F
+                                         [9:8] transmit slots in use, [23:16] count F
    0040 + s          SCHED       RW      [NUM_VC-1:0] VCs allowed in slot s (0 to 63),
                                          reset all ones
    0080              FRAMES_TX   RC      first transmissions
@@ -179,7 +179,8 @@ sent again after the link reset is counted again.
 
 A run of words outside a frame is a sequence of data words received in RUN
 outside any frame, together with the EOF that ends it. An EOF or a SOF ends a run,
-while IDLE, tokens and cycles with lane_in_valid low do not. An EOF outside
+while IDLE, tokens and cycles with lane_in_valid low do not. A link reset
+also ends a run. An EOF outside
 a frame with no data word before it is a run of its own.
 
 3. Where requests meet

@@ -85,7 +85,11 @@ ring_clk and core_clk use a four-phase request and acknowledge handshake,
 with address, data and command held stable while the request is high.
 The port state of each FIFO half crosses through ``sync_2ff`` as a two-bit
 code that changes one bit a step (section 2.2), so every sample of it is the
-old or the new state. Every other signal that crosses is a static level taken
+old or the new state. The exception is a reset of the half, which takes it
+to CLOSED from any state at once. A sample of that step that reads as
+CLOSING or CLOSED is true, and one that reads as ZEROED can open the other
+half only until the peer-in-reset flag, which the same reset sets, closes
+it again within three cycles (section 2.2). Every other signal that crosses is a static level taken
 through ``sync_2ff``: the peer-in-reset flags and the per-VC readiness levels
 of section 10.
 
@@ -310,8 +314,8 @@ error in the same time.
 The link has three states: REQUEST, ACKNOWLEDGE and RUN. It enters REQUEST
 when the core leaves reset, when the link-reset register bit is written, and
 when an INIT request arrives in RUN. Entering REQUEST clears sequence
-numbers, credits, FCT counts, replay state and the receive VCs' partial
-packets. In the ECO revision it ends each receive VC's open packet with an
+numbers, credits, FCT counts, replay state, the NACK-sent flag and the
+receive VCs' partial packets, and ends a run of words outside a frame. In the ECO revision it ends each receive VC's open packet with an
 EEP instead of clearing it (section 15.1).
 
 .. table:: Link states
@@ -384,9 +388,9 @@ order of their first transmission.
 
 The receiver holds E, the next sequence number that it expects. A frame is
 good if its CRC matches, it has 1 to 64 data words and its VC is below
-NUM_VC. A good frame with sequence number E is accepted only if its VC has a
-free receive slot; a duplicate is acknowledged whether or not a slot is
-free. The receiver's action on each frame, and on each run of words outside
+NUM_VC. A good frame with sequence number E is accepted only if its VC had a
+free receive slot at its SOF (section 9.2); a duplicate is acknowledged
+whether or not a slot is free. The receiver's action on each frame, and on each run of words outside
 a frame (interface description, section 2), is given below.
 
 .. table:: Receiver actions
@@ -508,10 +512,12 @@ On the model side, a word is four N-chars of 9 bits, N-char i in bits
 -------------------
 
 Receive macro m holds VCs 2m and 2m+1. Each VC owns four slots of 64 words
-(VC 2m+j, slot k at addresses 256j + 64k to 256j + 64k + 63). A frame is
-written into the VC's next free slot as its words arrive, and the slot is
-committed at a good EOF, or freed again at a bad one. A SOF in the next
-lane word, or a SOF that cuts the open frame, finds the freed slot free.
+(VC 2m+j, slot k at addresses 256j + 64k to 256j + 64k + 63). Only a frame
+whose SOF carries sequence number E and finds a free slot on its VC is
+written, so duplicates and frames out of sequence take no slot. The slot
+is taken at the SOF and filled as the words arrive. It is committed at a
+good EOF, or freed again at a bad one or at the SOF that cuts the frame,
+and a SOF in the next lane word finds it free.
 Committed slots are
 drained in order. The drain takes a VC's words only while that VC's
 model_out_ready level is high (section 10), one word a cycle at most over
@@ -538,10 +544,12 @@ VC's other slot is empty. So a frame carries one or more packets, or part of
 one, and short packets share frames while the VC's other slot waits. A
 closed slot is freed in the cycle after the EOF of its frame's first
 transmission is loaded for lane_out, since the replay buffer then holds a
-whole copy. A link reset before that EOF returns the slot to closed, and
-the frame is sent again whole as a first transmission once the link runs,
-before any later frame of its VC and with the continuation flag of the last
-frame whose EOF was sent (section 5.1).
+whole copy. An EOF loaded in the last cycle of RUN still frees its slot. A
+link reset before the EOF is loaded returns the slot to closed, and the
+frame is sent again whole as a first transmission once the link runs,
+before any later frame of its VC, with the continuation flag that section
+5.1 gives it. VC_STAT[9:8] counts every slot that is not free, the one
+being sent included.
 
 A VC's readiness for model words (section 10) is high while its other slot is
 empty, or while its open slot has at least 16 free words. Section 10 bounds
