@@ -19,9 +19,13 @@ three, the per-VC model readiness, link initialisation with its hold-off and
 continuation flag, cumulative FCTs, and the synchronized close of the model
 ports. Rows R22 and R23 come from a reading of the signed-off layout's
 reports, rows R25 to R31 from the review of the ECO plan
-(specification, section 15), and rows R32 to R38 from the review of the
+(specification, section 15), rows R32 to R38 from the review of the
 port clock gates and spare cells of release 1.1 (specification, sections
-13.6 and 14.2). Each row gives the failing
+13.6 and 14.2), and rows R39 to R44 from the review of the four mends of
+release 1.2: the FIFO halves' two-bit port state, words outside a frame
+counted only in RUN, transmit slots freed after the EOF, and a bad frame's
+slot free for the next SOF (specification, sections 2, 4.2, 5.1, 9.2 and
+9.3). Each row gives the failing
 case, its severity, the fix now in the design or the reason for none, and
 the test or run that covers it. The bench runs are named as in the bench's
 plusargs, and their state is given in section 2.
@@ -226,6 +230,36 @@ plusargs, and their state is given in section 2.
      - A gate's clock pin hung on the net above a leaf adds the wire to the gate, up to about 230 um, to a net that feeds several leaf buffers.
      - The tree builder takes each gate's clock pin as a sink of the register tree, as its own leaves, and the clock report measures each macro pin against the registers' mean.
      - make clock-report (macro lead within 0.2 ns at ss, tt and ff) and sign-off's clocks check at tt
+   * - R39
+     - serious
+     - A frame cut by a link reset is sent again "with the continuation flag of the last frame whose EOF was sent". Read literally, the frame that ends packet P after a frame that carried flag 0 is sent again with flag 0, and the far end delivers P's tail as a packet of its own; a frame that starts packet R after a frame that carried flag 1 is sent again with flag 1, and the far end discards R.
+     - The resent frame carries the flag that section 5.1 gives it, from whether the last frame whose EOF was sent ended inside a packet (specification section 9.3).
+     - bench reset_link: link resets in the last words of 64-word and 8-word first transmissions, checking the resent frame's flag and every packet at the far end
+   * - R40
+     - serious
+     - The text freed a slot again only after a bad frame. A duplicate or a frame out of sequence written into the last free slot would keep it, and the next good frame, for which the far end holds credit, would be refused.
+     - Only a frame whose SOF carries number E and finds a free slot is written; duplicates and frames out of sequence take no slot, and the slot test is made at the SOF (specification sections 6.1 and 9.2).
+     - bench retry, whose duplicates are acknowledged with CREDIT_ERR 0; bench retry: a good frame right behind a bad one on a VC with one free slot
+   * - R41
+     - minor
+     - A reset of a FIFO half takes its port state from OPEN (01) to CLOSED (10) at once, so a sample taken then can read 00 or 11, against the rule of one bit a step.
+     - Stated as the one exception: 00 or 10 is true, and 11 can open the other half only until the peer-in-reset flag of the same reset closes it (specification section 2.1).
+     - make crossing-check, resets of 5 to 300 ns at three phases in both domains
+   * - R42
+     - minor
+     - A run of words outside a frame in RUN, a link reset, and another word outside a frame before any SOF: interface section 2 made it one run, section 4.2 a new one, and section 5 did not say that the NACK-sent flag is cleared.
+     - Entering REQUEST ends the run and clears the NACK-sent flag (specification section 5).
+     - bench reset_link: the first run of words outside a frame after each kind of link restart is counted once and answered with a NACK
+   * - R43
+     - minor
+     - The text gave model_in_ready six model cycles after a model reset's release, while the verification section said that no reopening time is specified.
+     - The two-bit port state keeps the time: model_in_ready rises on the eighth model_clk edge after the reset pin rises, in the released and the mended RTL at every phase tried. The verification section no longer says otherwise.
+     - bench reset_model, an access in the first cycle after the reset; the crossing unit testbench at 5 to 300 ns
+   * - R44
+     - minor
+     - The text left open whether an EOF loaded in the last cycle of RUN frees its slot, and what VC_STAT[9:8] counts while a slot is being sent.
+     - The EOF frees its slot in the next cycle whatever the link does, and VC_STAT[9:8] counts every slot that is not free (specification section 9.3, interface section 2).
+     - none at that exact cycle; bench reset_link cuts the last five to eight words
 
 That review also recomputed the outline (3,075 x 2,198 um by the formula),
 the street capacity (about 345 met3 tracks a street against under 100 nets
@@ -244,6 +278,16 @@ gate's 0.41 ns and a lag of up to 0.2 ns) and ff, the enable's setup at the
 gate (about 0.7 ns less slack than the chip select's, against a worst path
 of 1.5 ns), the power (about 134.5 mW) and IR drop, the ECO's sweep, which
 never reaches the spares, and the tie cells' loads, and found them sound.
+
+The review of release 1.2 worked short and long resets of the core and
+model domains in every order and phase, two resets close together and a
+second reset in each state of a reopening, with the FIFO pointers and their
+synchronizers, and link resets at the grant, the SOF, each data word, the
+last read, the EOF and one to four cycles after it, with NACKs and ACKs
+across the reset, one-word frames and both slots of a VC in use. It found
+no half left open or waiting, no pointer cleared before the other port had
+closed, no frame both committed at the far end and sent again, and the
+16-word readiness margin and the 8-cycle turnaround unchanged.
 
 2. State of the tests
 =====================

@@ -710,6 +710,15 @@ pass reset and scan_en to it. The RTL then synthesizes to 38,707 cells,
 9,479 of them registers (18 more, the gates' closing registers), inside
 the same outline.
 
+For release 1.2 the freeze moved to commit 9572c33, for four defects that
+tests at the ports showed in both revisions: a frame right behind a bad
+frame on the same VC refused although the far end held credit
+(rtl/rx_accept.sv), a first transmission lost when a link reset cut its
+last words (rtl/tx_framer.sv), the first run of words outside a frame after
+link initialisation not counted (rtl/rx_framer.sv), and a FIFO half that a
+short reset could reopen before the other half had cleared its pointers
+(rtl/model_fifo_half.sv and rtl/model_fifos.sv, section 2.2).
+
 12.5 Base freeze
 ----------------
 
@@ -728,6 +737,14 @@ called for, for the spare cells of section 13.6, and for the ECO's cells,
 which now take free sites beside the logic that they connect to, so that
 the base keeps no reserved room (section 15.4.6). The ECO revision is
 built again on the routed database of that commit (run record r18).
+
+For release 1.2 the base freeze moved to commit 279ca0e, for the mended
+RTL of section 12.4 and for four changes to the layout scripts that its
+first layout called for: tree wires of at most 800 um, the driver of each
+net that feeds a copied leaf sized to clkbuf_16, the routed repair's extra
+rounds, and 22% of met2's tracks held back from the global router instead
+of 25% (run record r19). The ECO revision is built again on the
+routed database of that commit.
 
 .. table:: Outline of the frozen netlist
 
