@@ -738,7 +738,7 @@ which now take free sites beside the logic that they connect to, so that
 the base keeps no reserved room (section 15.4.6). The ECO revision is
 built again on the routed database of that commit (run record r18).
 
-For release 1.2 the base freeze moved to commit 279ca0e, for the mended
+For release 1.2 the base freeze moved to commit fd2c372, for the mended
 RTL of section 12.4 and for four changes to the layout scripts that its
 first layout called for: tree wires of at most 800 um, the driver of each
 net that feeds a copied leaf sized to clkbuf_16, the routed repair's extra
