@@ -1817,17 +1817,13 @@ transmit slots of every VC with data words after its figures are taken.
                and after one with stalled VCs       next packets whole
    ==========  ===================================  ==============================================
 
-Sign-off's function checks of the ECO level (``--only
-lock,design,bench,coverage,mutants``) on commit 75fc83a passed. All twelve
-runs pass. Coverage leaves one point unreached, a transmit slot state in
-tx_buffers, with the five exclusions of the base. The mutant check caught
-27 of the 30 mutants drawn over all modules and 18 of the 20 in control
-logic, and the five survivors are those of the base (section 16). The
-workload figures are 937 words a kcycle each way and a turnaround of 6
-cycles, as in the base. eco_eep fails on the base RTL (``make
-eco-bench-bad``), on merged packets, lost acknowledged words and first FCTs
-that count the EEP's slot. The runs have not been simulated on a netlist
-of the ECO.
+All twelve runs pass on the patched RTL, and in sign-off's gate-level
+check on the patched synthesis and on the routed ECO netlist. Coverage
+reaches every line and branch with the five exclusions of the base. The
+mutant check draws the base's mutants from the patched RTL and leaves the
+base's survivors (section 16), and the workload figures are the base's.
+eco_eep fails on the base RTL (``make eco-bench-bad``), on merged packets,
+lost acknowledged words and first FCTs that count the EEP's slot.
 
 16. Verification
 ================
@@ -1881,20 +1877,17 @@ ignored; pending ACKs coalesce and an FCT's count is read when it is sent;
 and a duplicate is acknowledged even on a full VC.
 
 The bench has nine runs: workload, retry, qos, schedule, ring and each reset
-alone (core, model, ring, link). The sign-off mutant check catches 27 of the
-30 mutants drawn over all modules and 18 of the 20 drawn in control logic.
-Five survivors are left, and none changes an output that the specification
-constrains. SLOT_LEN 0 is mapped to 1 both in the register file and in the
-arbiter, so either mapping alone suffices. The core end's address capture
-reads an address that the ring end holds stable for the whole request. A
-core end acknowledge without reset only delays the first access after a
-core reset, which the collision table allows. The model half's status
-synchronizer without reset holds a live sample of the core half's status
-when the model reset releases, so model_in_ready rises one model cycle
-earlier (seven edges after the pin rises instead of eight), and no reopening
-time is specified. The inverted release condition of a transmit head pointer
-moves the head only while a VC has at most one closed slot, where either
-head value selects the same slot: both slots of a VC are never closed at
-once, because a VC's transmit readiness falls while its open slot has fewer
-than 16 words left and the other slot is in use (section 10.1). Each of the last two was traced
-through all nine runs with the mutant applied, which pass unchanged.
+alone (core, model, ring, link). The sign-off mutant check catches 29 of the
+30 mutants drawn over all modules and 18 of the 20 drawn in control logic,
+on both levels. Three survivors are left, and none changes an output that the
+specification constrains. The core end's address capture reads an address
+that the ring end holds stable for the whole request. A core end
+acknowledge without reset only delays the first access after a core reset,
+which the collision table allows. The inverted release condition of a
+transmit head pointer moves the head only while a VC has at most one
+closed slot, where either head value selects the same slot: both slots of
+a VC are never closed at once, because a VC's transmit readiness falls
+while its open slot has fewer than 16 words left and the other slot is in
+use (section 10.1). The last two were traced through all nine runs with
+the mutant applied on the RTL of release 1.1, which passed unchanged, and
+have not been traced again on the RTL of release 1.2.
