@@ -382,4 +382,19 @@ the row says otherwise.
          registers at ss, tt and ff (worst TX0 clk1, +0.181 ns at ss); the write
          port's clk0 is listed, up to +0.261 ns (RX3, ss), since it times no read;
          sign-off's clocks check passes at tt on both levels
+   R39   pass (r19): reset_link's cuts after words 56 to 61 of 64-word frames and 1 to
+         5 of 8-word frames pass on both levels, the resent frame whole with its
+         flag; on the RTL of release 1.1 the VC's next frame went out instead
+   R40   pass (r19): retry's frames behind a bad frame or a frame cut before its EOF
+         pass with CREDIT_ERR 0 on both levels; on the RTL of release 1.1 the frame
+         was refused with CREDIT_ERR 1; retry's duplicates are acknowledged
+   R41   pass (r19): make crossing-check passes its 82 trials; its two bad inputs
+         fail, on 16 stale words and on a crossing that stays shut
+   R42   pass (r19): reset_link counts the first run outside a frame once and
+         answers it with a NACK after a far-end restart, a LINK_CTRL write and a
+         core reset
+   R43   pass (r19): reset_model sees model_in_ready first high on the eighth
+         model_clk edge at five phases and two widths; the synchronizer mutant
+         fails it
+   R44   not tested at that cycle (r19): reset_link's cuts of the last words pass
    ====  ===========================================================================

@@ -1018,7 +1018,13 @@ row of about 400 um along the macro face, and a leaf over such a row is
 cut into pieces of at most 100 um, each driven by a copy of the leaf
 buffer fed from the same net, so that every piece keeps the leaf's depth.
 A bound of 60 um on every leaf served the same purpose at four times the
-buffers and 3.6 mW more clock power (run records r09 and r10).
+buffers and 3.6 mW more clock power (run records r09 and r10). The
+driver of each net that feeds such a copy, or a spare flip-flop's leaf of
+section 13.6, is made a clkbuf_16 once the spares are placed, since the
+tree sized it for its own loads alone, and the tree keeps its wires to
+800 um between two of its cells. Without both, sign-off found 0.55 ns at
+a clkbuf_4 that fed six clkbuf_16 inputs and 0.53 ns at the end of a
+1.7 mm trunk wire, against the limit of 0.5 ns (run record r19).
 
 14.1 Transition limits
 ----------------------
@@ -1646,23 +1652,23 @@ repair's names in the routed netlist.
 
 The new cells are listed below by their distance from the nearest cell of
 the base that they connect to, new buffers and inverters looked through
-(``make eco-report`` on the base of release 1.1, run record r18). The
+(``make eco-report`` on the base of release 1.2, run record r19). The
 cells of ``rx_eep`` are those that repair left under their spliced names.
-Their median distance is 9 um.
+The median distance is 11.5 um for those and 12.4 um for the others.
 
 .. table:: New cells against the cells of the base that they connect to, taps and ties aside
 
    ================================  =======  =====
    Distance                          rx_eep   Other
    ================================  =======  =====
-   up to 10 um                       106      103
-   10 to 25 um                       17       54
-   25 to 50 um                       28       23
-   50 to 100 um                      18       11
-   100 to 200 um                     25       29
-   further                           5        15
-   connected to new cells only       38       74
-   Total                             237      309
+   up to 10 um                       91       95
+   10 to 25 um                       37       54
+   25 to 50 um                       32       29
+   50 to 100 um                      16       23
+   100 to 200 um                     7        20
+   further                           9        10
+   connected to new cells only       39       79
+   Total                             231      310
    ================================  =======  =====
 
 Each new flop is a scan flop with asynchronous reset from the core reset.
@@ -1681,11 +1687,11 @@ base cell that drove the removed flop's scan input is held and cannot be
 sized for the longer wire. The ECO's [frozen] table lists the 82 removed
 flops and the 11 new ones as expected changes of the clock tree.
 
-Sign-off gives a worst setup slack at ss of +1.694 ns for the base of
-release 1.1 and +1.693 ns for the ECO, with tt, ff and hold within
-0.003 ns of the base (run record r18). The flow's timer, with the kit's
-slow extraction rules, gives +1.541 and +1.451 ns. In release 1.0 the ECO
-took sign-off's figure from +1.811 to +0.425 ns.
+Sign-off gives a worst setup slack at ss of +1.731 ns for both the base of
+release 1.2 and the ECO, and the same setup and hold at every other corner
+and mode to the picosecond (run record r19). The flow's timer, with the
+kit's slow extraction rules, gives +1.662 ns for both. In release 1.0 the
+ECO took sign-off's figure from +1.811 to +0.425 ns.
 
 15.4.7 Checks of the patch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
