@@ -717,7 +717,8 @@ frame on the same VC refused although the far end held credit
 last words (rtl/tx_framer.sv), the first run of words outside a frame after
 link initialisation not counted (rtl/rx_framer.sv), and a FIFO half that a
 short reset could reopen before the other half had cleared its pointers
-(rtl/model_fifo_half.sv and rtl/model_fifos.sv, section 2.2).
+(rtl/model_fifo_half.sv and rtl/model_fifos.sv, section 2.2). The RTL
+then synthesizes to 38,857 cells inside the same outline.
 
 12.5 Base freeze
 ----------------

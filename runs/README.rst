@@ -28,8 +28,9 @@ layout, on the base of r15. r15 and r16 are the whole sign-off runs of
 the base and of the ECO revision from clean clones, and r17 is one
 ``make signoff`` of both levels and their release runs, release 1.0. r18
 is one ``make signoff`` of both levels of release 1.1, whose ECO sign-off
-run was ended for want of memory and made again in the same checkout. The
-record of each run stands beside this table under its name.
+run was ended for want of memory and made again in the same checkout, and
+r19 one ``make signoff`` of both levels of release 1.2. The record of each
+run stands beside this table under its name.
 
 .. table:: Run table
 
@@ -56,4 +57,6 @@ record of each run stands beside this table under its name.
    r17_release, ECO          419c4b7                     sign-off      +0.425    0         +0.103     none      0      6.745
    r18_release_1_1           d9279bf                     sign-off      +1.694    0         +0.100     0         0      6.745
    r18_release_1_1, ECO      d9279bf                     sign-off      +1.693    0         +0.100     none      0      6.745
+   r19_release_1_2           90c43e6                     sign-off      @@B@@
+   r19_release_1_2, ECO      90c43e6                     sign-off      @@E@@
    ========================  ==========================  ============  ========  ========  =========  ========  =====  ==========

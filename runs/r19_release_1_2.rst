@@ -182,4 +182,126 @@ flow; met2 now holds back 22% of its tracks instead of 25%. On that layout
 sign-off's electrical, slack and clocks checks passed: setup +1.731 ns,
 hold +0.083 ns.
 
-@@RESULTS@@
+5. Runs
+=======
+
+Commit 90c43e6, with an empty HOME and the flow at 8 threads (the ECO
+stage at 4), on a clean clone: ``make signoff RECORD=1``, both levels from
+synthesis in one run, alone of its kind on the machine. Its RTL, layout
+scripts and constraints are those of fd2c372; the three bench cases of
+the mutant tests came after it. Sign-off's function checks (lock, design,
+bench, coverage, mutants and gatesim) then ran on both levels of the
+final bench, on copies of that run's synthesized and routed netlists.
+
+6. Results
+==========
+
+The run ended both levels' sign-off as the two before it, on Magic's wait
+alone:
+
+.. code-block:: text
+
+   OPEN  drc          2 of 3 items passed, 7959 s
+           error run: magic had not finished after 120 minutes
+   SIGNOFF OPEN carme_lsa (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+   OPEN  drc          2 of 3 items passed, 7907 s
+           error run: magic had not finished after 120 minutes
+   SIGNOFF OPEN carme_lsa_eco (not signed off): 29 passed; open: drc; not applicable: rebuilt, levels, faults, record
+
+In both runs the KLayout deck and its density rules left no marker
+(main.lyrdb and density.lyrdb of each level's drc folder, read here), and
+LVS passed its 10 items. @@OWN@@
+
+Sign-off's function checks of the final bench, on copies of this run's
+netlists:
+
+.. code-block:: text
+
+   carme_lsa      bench 14 of 14, coverage 1374 of 1374 lines and 540 of 540
+                  branches, mutants 29 of 30 and 18 of 20, gatesim 18 of 18
+   carme_lsa_eco  bench 17 of 17, coverage 1397 of 1397 lines and 544 of 544
+                  branches, mutants 29 of 30 and 18 of 20, gatesim 24 of 24
+
+The table below compares sign-off's figures of release 1.1 (r18) and of
+this run.
+
+.. table:: Sign-off figures, release 1.1 against 1.2
+
+   ===============================  ==========  ==========  ==========  ==========
+   Figure                           Base 1.1    Base 1.2    ECO 1.1     ECO 1.2
+   ===============================  ==========  ==========  ==========  ==========
+   Setup, func, ss                  +1.694 ns   +1.731 ns   +1.693 ns   +1.731 ns
+   Setup, func, tt                  +3.600 ns   +3.615 ns   +3.601 ns   +3.615 ns
+   Setup, func, ff                  +4.116 ns   +4.129 ns   +4.116 ns   +4.129 ns
+   Setup, shift, ss                 +3.997 ns   +5.364 ns   +3.997 ns   +5.364 ns
+   Hold, both modes, ss             +0.355 ns   +0.427 ns   +0.358 ns   +0.427 ns
+   Hold, both modes, tt             +0.188 ns   +0.166 ns   +0.187 ns   +0.166 ns
+   Hold, both modes, ff             +0.100 ns   +0.083 ns   +0.100 ns   +0.083 ns
+   Setup and hold TNS               0           0           0           0
+   Power, workload                  132.9 mW    133.3 mW    132.4 mW    132.8 mW
+   of it macros                     92.5 mW     92.5 mW     92.4 mW     92.4 mW
+   of it clock network              15.1 mW     15.6 mW     15.0 mW     15.5 mW
+   of it sequential                 17.7 mW     17.8 mW     17.4 mW     17.5 mW
+   of it combinational              7.6 mW      7.4 mW      7.5 mW      7.4 mW
+   Static IR drop, VDD              0.42%       0.42%       0.42%       0.42%
+   Clock slew at tt, worst          131 ps      130 ps      131 ps      130 ps
+   core_clk arrival at ss, mean     4.870 ns    4.702 ns    4.870 ns    4.704 ns
+   Synthesized cells                38,698      38,857      38,130      38,344
+   Placed cells                     59,575      59,313      59,852      59,590
+   Utilization, routed              47.7%       47.7%       47.7%       47.7%
+   ===============================  ==========  ==========  ==========  ==========
+
+The clock network gains 0.5 mW for the tree's new repeaters on wires over
+800 um and the eleven feeds made clkbuf_16. Hold at ff falls by 0.017 ns
+and stays above zero with the 0.05 ns uncertainty inside it.
+
+7. ECO revision
+===============
+
+The ECO stage on the routed base of this run, from ``make eco-report``:
+
+.. code-block:: text
+
+   Kind                       Added  Removed
+   buffers and inverters        307       98
+   logic gates                  223      166
+   registers                     11       82
+   ties                          82        0
+   total                        623      346
+
+   cells of the base resized      0
+   cells of the base replaced     0
+   cells of the base moved        0 (limit 300)
+
+Sign-off's frozen check counts 623 cells added, 346 removed, none resized
+or moved, and 1,488 nets rerouted (release 1.1: 629, 353, 0, 0 and
+1,520). The ECO's setup and hold at every corner and mode equal the
+base's to the picosecond, since no worst path passes through the edit.
+
+8. Continuous integration
+=========================
+
+``.ci/run`` on a clean clone of 85437c0, with an empty HOME, took 513 s
+(8 minutes 33 seconds), 11 of 11 steps passed, with the two sign-off runs
+of this record waiting on Magic beside it. The steps are those of release
+1.1 with crossing-check and crossing-check-bad added to the ECO's lane. A
+first run on a clean clone of 90c43e6, beside the flow of this record and
+three bench jobs, took 20 minutes, 11 of 11 passed.
+
+9. Not done
+===========
+
+- No level reaches SIGNOFF PASS, since Magic's whole-layout run cannot
+  finish (signoff/pending, 'tool:'). It was tried again on both levels
+  with sign-off 1.6d and again had not finished after 120 minutes.
+- The release runs of 1.2 (``signoff run --release``) were not made.
+- The bench's three mutant cases came after the commit of ``make
+  signoff``; on them sign-off's function checks ran again on both levels,
+  not the layout checks, which they do not touch.
+- The bench runs at NUM_VC 10 alone. In a trial copy at NUM_VC 6 (two of
+  the qos run's order checks, written for ten VCs, taken out), the
+  workload run gave 937 lane words a kcycle each way on the mended RTL,
+  and failed its full-window turnaround case, which needs 8 VCs.
+- The two ring core end survivors and the transmit head survivor were
+  traced with their mutants on the RTL of release 1.1 only.
