@@ -71,16 +71,16 @@ core_clk, model_clk and ring_clk are asynchronous to each other. The
 block's own trees start at the clock pins, and their insertion delay is in
 the timing models. The table below gives the mean insertion delay at the
 registers, from the project's clock report on the routed base of release
-1.1 (run record r18).
+1.2 (run record r19).
 
 .. table:: Mean clock insertion delay (ns)
 
    =========  ======  ======  ======
    Clock      ss      tt      ff
    =========  ======  ======  ======
-   core_clk   4.655   2.560   1.697
-   model_clk  1.338   0.748   0.506
-   ring_clk   1.504   0.839   0.563
+   core_clk   4.569   2.518   1.676
+   model_clk  1.676   0.930   0.624
+   ring_clk   1.519   0.849   0.573
    =========  ======  ======  ======
 
 Sign-off's timing reads the block flat, as it is laid out, so for this

@@ -57,6 +57,6 @@ run stands beside this table under its name.
    r17_release, ECO          419c4b7                     sign-off      +0.425    0         +0.103     none      0      6.745
    r18_release_1_1           d9279bf                     sign-off      +1.694    0         +0.100     0         0      6.745
    r18_release_1_1, ECO      d9279bf                     sign-off      +1.693    0         +0.100     none      0      6.745
-   r19_release_1_2           90c43e6                     sign-off      @@B@@
-   r19_release_1_2, ECO      90c43e6                     sign-off      @@E@@
+   r19_release_1_2           90c43e6                     sign-off      +1.731    0         +0.083     0         0      6.745
+   r19_release_1_2, ECO      90c43e6                     sign-off      +1.731    0         +0.083     none      0      6.745
    ========================  ==========================  ============  ========  ========  =========  ========  =====  ==========

@@ -211,7 +211,26 @@ alone:
 
 In both runs the KLayout deck and its density rules left no marker
 (main.lyrdb and density.lyrdb of each level's drc folder, read here), and
-LVS passed its 10 items. @@OWN@@
+LVS passed its 10 items. The whole
+``make signoff`` took 162 minutes and ended with "signoff: 29 passed, 0
+failed", its steps being the views, each level's sign-off run and the
+base's 9 and the ECO's 14 own checks, all passed:
+
+.. code-block:: text
+
+   magic_drc: PASS, 713 tiles of 100 um, 713 checked, 0 markers (0 inside the SRAMs left out)   (base and ECO)
+   scan_shift: PASS, 16 chains of 9437 flops, 3816 shift cycles, 5 patterns                    (base)
+   scan_shift: PASS, 16 chains of 9366 flops, 3828 shift cycles, 5 patterns                    (ECO)
+   four_state: PASS, 11524 checks of control outputs, all known                                (base and ECO)
+   crossing: PASS, 82 trials without a stale word                                              (base)
+   clock report: passed                                                                        (base and ECO)
+   floorplan check: passed                                                                     (base and ECO)
+   eco_frozen: 9 macros as in the base
+   eco_frozen: 148751 supply shapes and vias as in the base
+
+runs/signoff.csv holds the figures that this run recorded. Its mutant
+check, on the bench of 90c43e6, caught 26 of 30 and 18 of 20 on both
+levels, with coverage at 100% of lines and branches.
 
 Sign-off's function checks of the final bench, on copies of this run's
 netlists:
@@ -256,7 +275,38 @@ The clock network gains 0.5 mW for the tree's new repeaters on wires over
 800 um and the eleven feeds made clkbuf_16. Hold at ff falls by 0.017 ns
 and stays above zero with the 0.05 ns uncertainty inside it.
 
-7. ECO revision
+7. Clock trees
+==============
+
+From the project's clock report on the routed base, before (release 1.1,
+r18) and after (this run). Registers count every register clock pin of
+the clock, the 63 latches and 18 macro pins aside.
+
+.. table:: core_clk before and after
+
+   ==============================  =====================  =====================
+   Figure                          Base 1.1               Base 1.2
+   ==============================  =====================  =====================
+   Registers                       8,928                  8,949
+   Clock buffers, core_clk         1,003                  1,012
+   Tree wire                       292.9 mm               291.9 mm
+   Mean insertion, ss / tt / ff    4.655 / 2.560 /        4.569 / 2.518 /
+                                   1.697 ns               1.676 ns
+   Skew, ss / tt / ff              0.465 / 0.257 /        0.336 / 0.198 /
+                                   0.171 ns               0.140 ns
+   Worst register clock slew,      0.228 / 0.141 /        0.227 / 0.140 /
+   ss / tt / ff                    0.106 ns               0.102 ns
+   Macro clock pins against the    -0.213 to +0.071 ns    -0.087 to +0.136 ns
+   registers' mean, ss
+   ==============================  =====================  =====================
+
+Each read clock pin lies within 0.2 ns of its capture registers at every
+corner (worst RX0 clk1, +0.104 ns at ss), and the write clock pins lie
+from -0.100 (TX1) to +0.083 ns (RX1) at ss. model_clk has 32 buffers and
+ring_clk 11. The bound on tree wires added buffers on the trunk and took
+the skew at ss from 0.465 to 0.336 ns.
+
+8. ECO revision
 ===============
 
 The ECO stage on the routed base of this run, from ``make eco-report``:
@@ -279,7 +329,7 @@ or moved, and 1,488 nets rerouted (release 1.1: 629, 353, 0, 0 and
 1,520). The ECO's setup and hold at every corner and mode equal the
 base's to the picosecond, since no worst path passes through the edit.
 
-8. Continuous integration
+9. Continuous integration
 =========================
 
 ``.ci/run`` on a clean clone of 85437c0, with an empty HOME, took 513 s
@@ -289,8 +339,8 @@ of this record waiting on Magic beside it. The steps are those of release
 first run on a clean clone of 90c43e6, beside the flow of this record and
 three bench jobs, took 20 minutes, 11 of 11 passed.
 
-9. Not done
-===========
+10. Not done
+============
 
 - No level reaches SIGNOFF PASS, since Magic's whole-layout run cannot
   finish (signoff/pending, 'tool:'). It was tried again on both levels
