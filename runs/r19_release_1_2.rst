@@ -88,8 +88,8 @@ review, all closed in the specification.
 3. Tests
 ========
 
-Each new test fails on the RTL of release 1.1 and passes on the mended
-RTL, on both revisions. The bench keeps its nine runs (twelve in the ECO
+Each test of the four defects fails on the RTL of release 1.1 and passes
+on the mended RTL, on both revisions. The bench keeps its nine runs (twelve in the ECO
 revision), and the new cases run at the end of retry, reset_link and
 reset_model. Lines that they print on the RTL of release 1.1:
 
@@ -140,15 +140,15 @@ numbers 0 mod 8 whose side bits change every four words, and compares
 each replayed word with its first transmission; the earlier runs caught
 that mutant at 4 of the 64 word positions, the new case at all 64. Each
 case fails with its mutant applied in a scratch copy and passes without.
-The check then caught 29 of 30 and 18 of 20 (``make signoff-ci`` on the
-merged bench); the three survivors left are described in section 16 of
-the specification.
+Sign-off's function checks of the final bench then caught 29 of 30 and 18
+of 20 (section 6); the three survivors left are described in section 16
+of the specification.
 
 At NUM_VC 6 and 7 the workload run's turnaround case with a full replay
 window fails with "no frame released": it sends one frame a VC to fill the
 window of 8, which fewer than 8 VCs cannot do. The bench runs at NUM_VC
-10 only, as sign-off requires, so this is a limit of that case, found in a
-trial copy and not mended.
+10 only, since a sign-off bench overrides no parameter, so this is a limit
+of that case, found in a trial copy and not mended.
 
 4. Layouts on the way
 =====================
@@ -187,7 +187,8 @@ hold +0.083 ns.
 
 Commit 90c43e6, with an empty HOME and the flow at 8 threads (the ECO
 stage at 4), on a clean clone: ``make signoff RECORD=1``, both levels from
-synthesis in one run, alone of its kind on the machine. Its RTL, layout
+synthesis in one run. CI and the bench jobs of the mutant tests shared
+the machine in its first hour, and no process of it was ended. Its RTL, layout
 scripts and constraints are those of fd2c372; the three bench cases of
 the mutant tests came after it. Sign-off's function checks (lock, design,
 bench, coverage, mutants and gatesim) then ran on both levels of the
