@@ -333,9 +333,10 @@ base's to the picosecond, since no worst path passes through the edit.
 9. Continuous integration
 =========================
 
-``.ci/run`` on a clean clone of 85437c0, with an empty HOME, took 513 s
-(8 minutes 33 seconds), 11 of 11 steps passed, with the two sign-off runs
-of this record waiting on Magic beside it. The steps are those of release
+``.ci/run`` on a clean clone of b4b6f0b, with an empty HOME and nothing
+else running, took 534 s (8 minutes 54 seconds), 11 of 11 steps passed.
+On 85437c0, with the two sign-off runs of this record waiting on Magic
+beside it, it took 513 s, 11 of 11 passed. The steps are those of release
 1.1 with crossing-check and crossing-check-bad added to the ECO's lane. A
 first run on a clean clone of 90c43e6, beside the flow of this record and
 three bench jobs, took 20 minutes, 11 of 11 passed.
