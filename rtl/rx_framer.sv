@@ -132,7 +132,7 @@ module rx_framer
       frame_state <= FRAME_IDLE;
       word_count  <= 7'd0;
       scrambler   <= SCRAMBLE_SEED;
-    end else if (link_restart) begin
+    end else if (link_restart || !link_run) begin
       frame_state <= FRAME_IDLE;
     end else if (word_sof) begin
       frame_state <= FRAME_OPEN;
