@@ -271,8 +271,8 @@ EOF outside a frame, a frame of more than 64 data words, and a SOF inside a
 frame are framing errors: the open frame is discarded as if its CRC had
 failed, and a SOF starts a new frame. Words outside a frame are framing
 errors only while the link runs. The receiver takes every word before RUN
-as outside any frame and ignores it, so the first run of words outside a
-frame in RUN is counted and answered like every later one.
+as outside any frame and ignores it, a SOF included, so the first run of
+words outside a frame in RUN is counted and answered like every later one.
 
 Data bytes are scrambled and K characters are not. The scrambler is a 16-bit
 Fibonacci shift register s[15:0], set to FFFF by each SOF. One step outputs
@@ -720,6 +720,11 @@ short reset could reopen before the other half had cleared its pointers
 (rtl/model_fifo_half.sv and rtl/model_fifos.sv, section 2.2). The RTL
 then synthesizes to 38,857 cells inside the same outline.
 
+For release 1.3 the freeze moved to commit 5526d17, for the frame tracker
+of section 4.2, which now stays idle until RUN (rtl/rx_framer.sv). The RTL
+then synthesizes to 38,969 cells, 9,500 of them registers, inside the same
+outline.
+
 12.5 Base freeze
 ----------------
 
@@ -746,6 +751,11 @@ net that feeds a copied leaf sized to clkbuf_16, the routed repair's extra
 rounds, and 22% of met2's tracks held back from the global router instead
 of 25% (run record r19). The ECO revision is built again on the
 routed database of that commit.
+
+For release 1.3 the base freeze moved to commit 5526d17, for the mended
+RTL of section 12.4, with the layout scripts of release 1.2. The base is
+laid out again from synthesis, and the ECO revision is built again on its
+routed database (run record r20).
 
 .. table:: Outline of the frozen netlist
 
