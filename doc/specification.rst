@@ -1855,8 +1855,8 @@ workload run prints the figures below, which the sign-off limits bound.
    Figure                           Meaning                                                         Bound
    ===============================  ==============================================================  =========
    tx_lane_words_per_kcycle         words on lane_out that are not IDLE per 1000 core cycles, over  937 min
-                                    1024 cycles from full transmit slots and granted credits, with
-                                    receive traffic running
+                                    1024 cycles from the first SOF of the transmit workload below,
+                                    with receive traffic running
    rx_lane_words_per_kcycle         accepted words on lane_in that are not IDLE per 1000 core       937 min
                                     cycles, over 1024 cycles of back-to-back 64-word frames
                                     against full initial credits
@@ -1865,9 +1865,39 @@ workload run prints the figures below, which the sign-off limits bound.
    ===============================  ==============================================================  =========
 
 Both windows are 1024 cycles at every NUM_VC of the accepted range. The
-transmit window is tightest at NUM_VC = 6, where the full transmit slots and
-the model side's one word a model cycle behind them keep lane_out busy for
-just over 1024 cycles from the first SOF.
+receive window holds because the far end's initial credits cover 4 x NUM_VC
+frames of 66 lane words, 1,584 words at NUM_VC = 6 against the 960 that
+1024 cycles carry. The transmit window holds for this workload: before the
+credits are granted, each VC's first slot holds a closed 64-word frame and
+its second slot a 48-word packet, and the model side then offers twelve
+6-word packets on every VC, one word a model cycle, to the VCs with
+readiness high in turn. The first of these words takes the second slot to
+49 words and lowers the VC's readiness (section 9.3). That slot holds a
+packet end, so it closes when the first slot is freed, and each VC buffers
+117 lane words. The table below gives the cycles that these frames cover at
+15 words in 16. Below NUM_VC = 9 the frames that the model side's words
+fill carry the rest of the window, and at NUM_VC = 6, the tightest case,
+lane_out stays busy for 1,035 cycles from the first SOF (run record r20).
+
+.. table:: Transmit cycles covered by buffered frames
+
+   ======  ==========  ======  ===================
+   NUM_VC  Lane words  Cycles  First slots alone
+   ======  ==========  ======  ===================
+   6       702         749     396 words, 422
+   7       819         874     462 words, 493
+   8       936         998     528 words, 563
+   9       1,053       1,123   594 words, 634
+   10      1,170       1,248   660 words, 704
+   ======  ==========  ======  ===================
+
+A second slot that holds no packet end closes only at its 64th word, which
+the model side can bring no sooner than 15 model cycles after the first
+slot is freed, since its readiness fell at 49 words. With such slots only
+the first slots are buffered (last column), and the figure depends on the
+order in which the model side serves the VCs. In trials at NUM_VC = 6 it
+was 792 with the VCs served in turn and 665 with one VC at a time (run
+record r20).
 
 The bench also asserts that lane_out is never IDLE while a frame is
 eligible, and prints the frame-word and token counts beside the figures.
