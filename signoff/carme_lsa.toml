@@ -84,8 +84,8 @@ reason = "model-to-link FIFO words, read only after the synchronized write point
 [[crossing]]
 scheme = "qualified"
 from = ["u_vc_buffers.u_model_fifos.u_down_fifo.storage"]
-to = ["u_vc_buffers.u_model_fifos.model_out_data", "u_vc_buffers.u_model_fifos.model_out_vc", "u_vc_buffers.u_model_fifos.out_open", "u_vc_buffers.u_model_fifos.model_out_valid", "u_vc_buffers.u_model_fifos.u_down_fifo.rd_bin", "u_vc_buffers.u_model_fifos.u_down_fifo.rd_gray"]
-reason = "link-to-model FIFO words, read only after the synchronized write pointer has passed them"
+to = ["u_vc_buffers.u_model_fifos.model_out_data", "u_vc_buffers.u_model_fifos.model_out_vc", "u_vc_buffers.u_model_fifos.out_open", "u_vc_buffers.u_model_fifos.eep_pending", "u_vc_buffers.u_model_fifos.model_out_valid", "u_vc_buffers.u_model_fifos.u_down_fifo.rd_bin", "u_vc_buffers.u_model_fifos.u_down_fifo.rd_gray"]
+reason = "link-to-model FIFO words, read only after the synchronized write pointer has passed them; the open-packet and pending-EEP flags take a word's packet end only when it is popped"
 
 [[crossing]]
 scheme = "qualified"
