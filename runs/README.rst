@@ -29,8 +29,8 @@ the base and of the ECO revision from clean clones, and r17 is one
 ``make signoff`` of both levels and their release runs, release 1.0. r18
 is one ``make signoff`` of both levels of release 1.1, whose ECO sign-off
 run was ended for want of memory and made again in the same checkout, and
-r19 one ``make signoff`` of both levels of release 1.2. The record of each
-run stands beside this table under its name.
+r19 and r20 are one ``make signoff`` each, of both levels of releases 1.2
+and 1.3. The record of each run stands beside this table under its name.
 
 .. table:: Run table
 
@@ -59,4 +59,6 @@ run stands beside this table under its name.
    r18_release_1_1, ECO      d9279bf                     sign-off      +1.693    0         +0.100     none      0      6.745
    r19_release_1_2           90c43e6                     sign-off      +1.731    0         +0.083     0         0      6.745
    r19_release_1_2, ECO      90c43e6                     sign-off      +1.731    0         +0.083     none      0      6.745
+   r20_release_1_3           fd57b10                     sign-off      +1.592    0         +0.091     0         0      6.745
+   r20_release_1_3, ECO      fd57b10                     sign-off      +1.592    0         +0.091     none      0      6.745
    ========================  ==========================  ============  ========  ========  =========  ========  =====  ==========
