@@ -248,8 +248,8 @@ plusargs, and their state is given in section 2.
    * - R42
      - minor
      - A run of words outside a frame in RUN, a link reset, and another word outside a frame before any SOF: interface section 2 made it one run, section 4.2 a new one, and section 5 did not say that the NACK-sent flag is cleared.
-     - Entering REQUEST ends the run and clears the NACK-sent flag (specification section 5).
-     - bench reset_link: the first run of words outside a frame after each kind of link restart is counted once and answered with a NACK
+     - Entering REQUEST ends the run and clears the NACK-sent flag (specification section 5). The frame tracker stays idle until RUN, so a SOF received before RUN opens no frame (specification section 4.2).
+     - bench reset_link: the first run of words outside a frame after each kind of link restart, also after a cut frame's SOF received before RUN, is counted once and answered with NACK(255) 7 or 8 cycles after its first word
    * - R43
      - minor
      - The text gave model_in_ready six model cycles after a model reset's release, while the verification section said that no reopening time is specified.
@@ -390,9 +390,11 @@ the row says otherwise.
          was refused with CREDIT_ERR 1; retry's duplicates are acknowledged
    R41   pass (r19): make crossing-check passes its 82 trials; its two bad inputs
          fail, on 16 stale words and on a crossing that stays shut
-   R42   pass (r19): reset_link counts the first run outside a frame once and
-         answers it with a NACK after a far-end restart, a LINK_CTRL write and a
-         core reset
+   R42   pass (r20): reset_link counts the first run outside a frame once and
+         answers it with NACK(255) 7 or 8 cycles after its first word, after a
+         far-end restart, a LINK_CTRL write and a core reset, with and without a
+         cut frame's SOF before RUN; on the RTL of release 1.2 the five cases with
+         that SOF fail on both levels
    R43   pass (r19): reset_model sees model_in_ready first high on the eighth
          model_clk edge at five phases and two widths; the synchronizer mutant
          fails it

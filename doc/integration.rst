@@ -59,8 +59,8 @@ VDD and VSS are met5 straps, 1.6 um wide, in pairs every 27.2 um, that end
 on the east and west edges as block pins. The chip's met5 straps must join
 them there, on both edges. Fed from those ends, with each SRAM taken as
 10 mW, the base's static drop is 0.42% on VDD, and the workload draws
-133.3 mW, of which 90 mW is the SRAMs' 10 mW each (run record r19). The
-ECO revision draws 132.8 mW with a drop of 0.42%. The drop of the chip's own grid
+133.5 mW, of which 90 mW is the SRAMs' 10 mW each (run record r20). The
+ECO revision draws 133.0 mW with a drop of 0.42%. The drop of the chip's own grid
 down to the block's edges adds to the block's, and the two must share the
 2% of each rail.
 
@@ -71,16 +71,16 @@ core_clk, model_clk and ring_clk are asynchronous to each other. The
 block's own trees start at the clock pins, and their insertion delay is in
 the timing models. The table below gives the mean insertion delay at the
 registers, from the project's clock report on the routed base of release
-1.2 (run record r19).
+1.3 (run record r20).
 
 .. table:: Mean clock insertion delay (ns)
 
    =========  ======  ======  ======
    Clock      ss      tt      ff
    =========  ======  ======  ======
-   core_clk   4.569   2.518   1.676
-   model_clk  1.676   0.930   0.624
-   ring_clk   1.519   0.849   0.573
+   core_clk   4.619   2.543   1.691
+   model_clk  1.245   0.699   0.474
+   ring_clk   0.964   0.538   0.362
    =========  ======  ======  ======
 
 Sign-off's timing reads the block flat, as it is laid out, so for this
@@ -175,9 +175,9 @@ not, in its place. Such a change:
 
 Spares are counted apart from the cell estimate. Each group takes about
 96 um2, and the 54 groups 5,203 um2, 0.9% of the placed cell area; the
-594 cells are 1.0% of the 59,313 placed cells of the base (run record
-r19). The 23 spare flip-flops that stand more than 100 um from a leaf
+594 cells are 1.0% of the 60,145 placed cells of the base (run record
+r20). The 23 spare flip-flops that stand more than 100 um from a leaf
 buffer, or that stay in their group for reach, are clocked by a leaf of
 their own, driven by a clkbuf_16 beside the nearest leaf buffer
 (``clkbuf_spare_<group>``). Every logic cell of the base lies within
-400 um of a spare NAND2 and of a spare flip-flop (worst 397 and 395 um).
+400 um of a spare NAND2 and of a spare flip-flop (worst 370 and 385 um).

@@ -1663,23 +1663,23 @@ repair's names in the routed netlist.
 
 The new cells are listed below by their distance from the nearest cell of
 the base that they connect to, new buffers and inverters looked through
-(``make eco-report`` on the base of release 1.2, run record r19). The
+(``make eco-report`` on the base of release 1.3, run record r20). The
 cells of ``rx_eep`` are those that repair left under their spliced names.
-The median distance is 11.5 um for those and 12.4 um for the others.
+The median distance is 10.1 um for those and 11.4 um for the others.
 
 .. table:: New cells against the cells of the base that they connect to, taps and ties aside
 
    ================================  =======  =====
    Distance                          rx_eep   Other
    ================================  =======  =====
-   up to 10 um                       91       95
-   10 to 25 um                       37       54
-   25 to 50 um                       32       29
-   50 to 100 um                      16       23
-   100 to 200 um                     7        20
-   further                           9        10
-   connected to new cells only       39       79
-   Total                             231      310
+   up to 10 um                       96       123
+   10 to 25 um                       30       62
+   25 to 50 um                       29       16
+   50 to 100 um                      19       18
+   100 to 200 um                     13       21
+   further                           6        20
+   connected to new cells only       38       70
+   Total                             231      330
    ================================  =======  =====
 
 Each new flop is a scan flop with asynchronous reset from the core reset.
@@ -1698,10 +1698,10 @@ base cell that drove the removed flop's scan input is held and cannot be
 sized for the longer wire. The ECO's [frozen] table lists the 82 removed
 flops and the 11 new ones as expected changes of the clock tree.
 
-Sign-off gives a worst setup slack at ss of +1.731 ns for both the base of
-release 1.2 and the ECO, and the same setup and hold at every other corner
-and mode to the picosecond (run record r19). The flow's timer, with the
-kit's slow extraction rules, gives +1.662 ns for both. In release 1.0 the
+Sign-off gives a worst setup slack at ss of +1.592 ns for both the base of
+release 1.3 and the ECO, the same hold at every corner and mode, and setup
+within 0.002 ns at tt and ff (run record r20). The flow's timer, with the
+kit's slow extraction rules, gives +1.227 ns for both. In release 1.0 the
 ECO took sign-off's figure from +1.811 to +0.425 ns.
 
 15.4.7 Checks of the patch
@@ -1924,17 +1924,21 @@ ignored; pending ACKs coalesce and an FCT's count is read when it is sent;
 and a duplicate is acknowledged even on a full VC.
 
 The bench has nine runs: workload, retry, qos, schedule, ring and each reset
-alone (core, model, ring, link). The sign-off mutant check catches 29 of the
-30 mutants drawn over all modules and 18 of the 20 drawn in control logic,
-on both levels. Three survivors are left, and none changes an output that the
-specification constrains. The core end's address capture reads an address
-that the ring end holds stable for the whole request. A core end
-acknowledge without reset only delays the first access after a core reset,
-which the collision table allows. The inverted release condition of a
-transmit head pointer moves the head only while a VC has at most one
-closed slot, where either head value selects the same slot: both slots of
-a VC are never closed at once, because a VC's transmit readiness falls
-while its open slot has fewer than 16 words left and the other slot is in
-use (section 10.1). The last two were traced through all nine runs with
-the mutant applied on the RTL of release 1.1, which passed unchanged, and
-have not been traced again on the RTL of release 1.2.
+alone (core, model, ring, link). On the RTL of release 1.3 the sign-off
+mutant check catches 28 of the 30 mutants drawn over all modules and 18 of
+the 20 drawn in control logic on the base, and 29 of 30 and 18 of 20 on the
+ECO revision. Four survivors are left on the base and three on the ECO
+revision, and none changes an output that the specification constrains.
+The core end's address capture reads an address that the ring end holds
+stable for the whole request. A core end acknowledge without reset only
+delays the first access after a core reset, which the collision table
+allows. The inverted release condition of a transmit head pointer moves
+the head only while a VC has at most one closed slot, where either head
+value selects the same slot: both slots of a VC are never closed at once,
+because a VC's transmit readiness falls while its open slot has fewer than
+16 words left and the other slot is in use (section 10.1). The register
+file's check of SLOT_LEN for 0, stuck at 0, passes a length of 0 to the
+arbiter, which takes 0 as 1 itself, and the ECO level's check proves it
+equivalent. The core end acknowledge and the transmit head mutants were
+traced through all nine runs with the mutant applied on the RTL of release 1.1,
+which passed unchanged, and have not been traced again since.
