@@ -262,7 +262,10 @@ to the picosecond, and its setup at tt and ff is about 0.001 ns higher.
 9. Continuous integration
 =========================
 
-CIRESULT
+``.ci/run`` on a clean clone of 89dadb5, with an empty HOME and nothing
+else running, took 720 s (12 minutes), 11 of 11 steps passed. A run on a
+clean clone of f88ba16, beside the sign-off run on 5b02c3f, took 13
+minutes 27 seconds, 11 of 11 passed.
 
 10. Not done
 ============
